@@ -65,6 +65,7 @@ module tmem
   logic [BANKS-1:0][DATA_WIDTH-1:0] bank_req_data;
   logic [BANKS-1:0][MASK_WIDTH-1:0] bank_req_mask;
   logic [PORTS-1:0] issue_response;
+  logic [PORTS-1:0] issue_acknowledge;
   logic [PORTS-1:0][$clog2(BANKS)-1:0] issue_bank;
   logic [PORTS-1:0][TAG_WIDTH-1:0] issue_tag;
 
@@ -90,6 +91,7 @@ module tmem
     .bank_req_data(bank_req_data),
     .bank_req_mask(bank_req_mask),
     .issue_response(issue_response),
+    .issue_acknowledge(issue_acknowledge),
     .issue_bank(issue_bank),
     .issue_tag(issue_tag)
   );
@@ -244,8 +246,10 @@ module tmem
   tmem_ret_xbar u_ret_xbar (
     .clk(clk),
     .rst_n(rst_q),
+    .rst_n_port(rst_n),
     .scan_en(scan_en),
     .issue_response(issue_response),
+    .issue_acknowledge(issue_acknowledge),
     .issue_bank(issue_bank),
     .issue_tag(issue_tag),
     .bank_rsp_data(bank_rsp_data),
@@ -259,6 +263,7 @@ module tmem
     .clk(clk),
     .rst_n(rst_q),
     .ready_enable(ready_enable),
+    .rst_n_port(rst_n),
     .scan_en(scan_en),
     .ord_valid(ord_valid),
     .ord_ready(ord_ready),

@@ -7,6 +7,7 @@ module tmem_order_sb
   input  logic                                  clk,
   input  logic                                  rst_n,         // top reset register
   input  logic                                  ready_enable,  // second reset stage
+  input  logic                                  rst_n_port,    // the rst_n port, for the east reset copy
   input  logic                                  scan_en,
   input  logic [ORDER_LANES-1:0]                ord_valid,
   output logic                                  ord_ready,
@@ -409,6 +410,18 @@ module tmem_order_sb
     grant_tag_q[1] <= pick_tag[1];
   end
 
+  // EAST RESET COPY
+  // The east outputs fall in the first cycle of reset, gated by the top reset register. Gated from
+  // rst_q at the west edge, that path crossed the die and missed setup by 36.5 ps after the first
+  // clock tree, so this module keeps its own copy of the register, sampled from the same rst_n
+  // port on the same edge, which the placer puts beside the outputs. Being in another module,
+  // synthesis does not merge it back into rst_q.
+  logic output_enable;
+
+  always_ff @(posedge clk) begin
+    output_enable <= rst_n_port;
+  end
+
   // EAST GRANT REGISTER
 
   logic [ORDER_LANES-1:0] east_valid_q;
@@ -430,7 +443,7 @@ module tmem_order_sb
     end
   end
 
-  assign grant_valid = east_valid_q & {ORDER_LANES{rst_n}};
+  assign grant_valid = east_valid_q & {ORDER_LANES{output_enable}};
 
   for (genvar lane = 0; lane < ORDER_LANES; lane++) begin : g_east
     assign grant_id[lane*ENTRY_WIDTH +: ENTRY_WIDTH] = east_id_q[lane];

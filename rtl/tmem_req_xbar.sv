@@ -29,6 +29,7 @@ module tmem_req_xbar
 
   // RETURN METADATA, ISSUED AT EDGE A1
   output logic [PORTS-1:0] issue_response,
+  output logic [PORTS-1:0] issue_acknowledge,     // the response is a store acknowledgement
   output logic [PORTS-1:0][$clog2(BANKS)-1:0] issue_bank,
   output logic [PORTS-1:0][TAG_WIDTH-1:0] issue_tag
 );
@@ -284,7 +285,11 @@ module tmem_req_xbar
 
   // RETURN METADATA
   for (genvar port = 0; port < PORTS; port++) begin : gen_issue
-    assign issue_response[port] = pop[port] & ((head[port].request.op == OP_LOAD) | is_atomic(head[port].request.op));
+    // Loads and atomics return data; a store returns an acknowledgement in the same slot, so that a
+    // sender can wait for its stores before it releases a quad or passes a barrier.
+    assign issue_response[port] = pop[port] & ((head[port].request.op == OP_LOAD) | (head[port].request.op == OP_STORE)
+                                               | is_atomic(head[port].request.op));
+    assign issue_acknowledge[port] = head[port].request.op == OP_STORE;
     assign issue_bank[port] = head[port].bank;
     assign issue_tag[port] = head[port].tag;
   end

@@ -4,10 +4,12 @@ module tmem_ret_xbar
 (
   input  logic clk,
   input  logic rst_n,                  // top reset register
+  input  logic rst_n_port,             // the rst_n port, for the east reset copy
   input  logic scan_en,
 
   // RETURN METADATA, ISSUED AT EDGE A1
   input  logic [PORTS-1:0] issue_response,
+  input  logic [PORTS-1:0] issue_acknowledge,
   input  logic [PORTS-1:0][$clog2(BANKS)-1:0] issue_bank,
   input  logic [PORTS-1:0][TAG_WIDTH-1:0] issue_tag,
 
@@ -27,6 +29,7 @@ module tmem_ret_xbar
   logic [CARRY_STAGES-1:0][PORTS-1:0] response_pipe;
   logic [CARRY_STAGES-1:0][PORTS-1:0][BANK_BITS-1:0] bank_pipe;
   logic [CARRY_STAGES-1:0][PORTS-1:0][TAG_WIDTH-1:0] tag_pipe;
+  logic [CARRY_STAGES-1:0][PORTS-1:0] acknowledge_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -39,6 +42,7 @@ module tmem_ret_xbar
   always_ff @(posedge clk) begin
     bank_pipe <= {bank_pipe[CARRY_STAGES-2:0], issue_bank};
     tag_pipe <= {tag_pipe[CARRY_STAGES-2:0], issue_tag};
+    acknowledge_pipe <= {acknowledge_pipe[CARRY_STAGES-2:0], issue_acknowledge};
   end
 
   // RETURN SELECT, EDGE A5
@@ -57,9 +61,22 @@ module tmem_ret_xbar
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
-      select_bank[port] <= BANKS'(1) << bank_pipe[CARRY_STAGES-1][port];
+      // A store acknowledgement selects no bank, so its rsp_data is zero.
+      select_bank[port] <= acknowledge_pipe[CARRY_STAGES-1][port] ? '0 : BANKS'(1) << bank_pipe[CARRY_STAGES-1][port];
     end
     select_tag <= tag_pipe[CARRY_STAGES-1];
+  end
+
+  // EAST RESET COPY
+  // The east outputs fall in the first cycle of reset, gated by the top reset register. Gated from
+  // rst_q at the west edge, that path crossed the die and missed setup by 36.5 ps after the first
+  // clock tree, so this module keeps its own copy of the register, sampled from the same rst_n
+  // port on the same edge, which the placer puts beside the outputs. Being in another module,
+  // synthesis does not merge it back into rst_q.
+  logic output_enable;
+
+  always_ff @(posedge clk) begin
+    output_enable <= rst_n_port;
   end
 
   // RESPONSE REGISTERS, EDGE A6
@@ -73,7 +90,7 @@ module tmem_ret_xbar
     end
   end
 
-  assign rsp_valid = valid_q & {PORTS{rst_n}};
+  assign rsp_valid = valid_q & {PORTS{output_enable}};
 
   for (genvar port = 0; port < PORTS; port++) begin : gen_port
     logic response_clk;
