@@ -1,4 +1,4 @@
-include = "signoff/tmem.limits.toml"
+include = ["signoff/tmem.limits.toml", "signoff/tmem.power.toml"]
 design = "design.json"
 
 [files]
@@ -65,6 +65,7 @@ name = "tmem_bank"
 lef = "build/tmem/bank_views/tmem_bank.lef"
 gds = "build/tmem_bank/results/asap7/tmem_bank/base/6_final.gds"
 lib = { slow = "build/tmem/bank_views/tmem_bank_slow.lib", typical = "build/tmem/bank_views/tmem_bank_typical.lib", fast = "build/tmem/bank_views/tmem_bank_fast.lib" }
+report = "build/signoff_bank/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

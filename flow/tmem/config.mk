@@ -82,12 +82,34 @@ export SCAN_CHAINS = 8
 export SCAN_CHAIN_LIMIT = 1000
 export COMMON_FLOW_DIR = $(COMMON_FLOW)
 
+# CLOCK TREE
+# The tree is estimated on M5, as in the bank. The builder's branches are
+# balanced afterwards by clock_balance.tcl, the banks' registers counted at
+# their pin arrival plus the insertion delay of the bank's slow view (rise).
+# Port budgets count from the tree's mean arrival, so timing is repaired in
+# POST_CTS_TCL after the SDC is read again.
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -distance_between_buffers 60 -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_TOLERANCE_PS = 15
+BANK_INSERTION_PS := $(shell awk '/max_clock_tree_path/ {found = 1} found && /values/ {gsub(/[^0-9.]/, ""); print; exit}' $(BANK_SLOW_LIB) 2>/dev/null)
+export CLOCK_BALANCE_BLOCK_DELAYS = tmem_bank $(BANK_INSERTION_PS)
+
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
+
+# FINISH
+# The bank's GDS comes from its own routed run, and its macros are empty cells there.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/tmem_bank/results/asap7/tmem_bank/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+export FILL_CELLS = $(foreach flavour,L R,$(addsuffix $(flavour),$(FILL_CELLS_T)))
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/final_timing.tcl
 
 # POWER ABOVE M6
 # The platform gives M8 and M9 no resistance, which stops the flow's drop analysis (PSM-0021).

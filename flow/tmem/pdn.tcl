@@ -14,12 +14,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.736 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
-# pdngen's default arrays break the via spacing rules above M6, so the cut pitch is set.
+# pdngen's default arrays break the via spacing rules from M6 up (V6 cuts 34 nm apart where the
+# rules want 45), so the cut pitch is set on every connection that crosses them.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # BANKS
 # The banks' supply pins are horizontal M6 straps; the top's M7 straps cross them and land there.
 define_pdn_grid -name bank -macro -cells tmem_bank -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.34 0.08}

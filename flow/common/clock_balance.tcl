@@ -1,0 +1,132 @@
+# The tree builder leaves the top's branches unbalanced: on the 2:1 die its
+# last level drives leaf buffers up to 170 um away, and the clock gates hang
+# on the tree of the banks, so register arrivals spread over 200 to 290 ps.
+# Each branch point (a leaf buffer, a clock gate, a hardened block's clock
+# pin) is brought up to the latest branch's mean arrival by a chain of
+# clock buffers in front of it, measured again after every pass.
+set balance_cell [get_lib_cells */$::env(CLOCK_BALANCE_CELL)]
+set balance_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
+set tolerance $::env(CLOCK_BALANCE_TOLERANCE_PS)
+set block_delays $::env(CLOCK_BALANCE_BLOCK_DELAYS)
+if {$balance_cell eq "" || $balance_master eq "NULL"} {
+  utl::error FLW 940 "clock balance: no cell $::env(CLOCK_BALANCE_CELL)"
+}
+
+# BRANCH POINTS
+# A branch point is the clock input of a leaf buffer or clock gate whose
+# output drives register clock pins, or the clock pin of a hardened block.
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# A register behind a clock gate is balanced at the gate's clock input, whose
+# own subtree is balanced by the builder.
+proc clock_gate_above {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    set iterm [clock_input $inst]
+    if {$iterm eq "NULL" || $cell eq ""} {
+      return NULL
+    }
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc branch_points {block_delays} {
+  set arrivals {}
+  set terms {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $block_delays $master]} {
+      set point $iterm
+      set arrival [expr {$arrival + [dict get $block_delays $master]}]
+    } else {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set point [clock_input [$driver getInst]]
+      if {$point eq "NULL"} {
+        continue
+      }
+      set gate [clock_gate_above $point]
+      if {$gate ne "NULL"} {
+        set point $gate
+      }
+    }
+    set name "[[$point getInst] getName]/[[$point getMTerm] getName]"
+    dict lappend arrivals $name $arrival
+    dict set terms $name $point
+  }
+  set points {}
+  dict for {name values} $arrivals {
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    dict set points $name [list [dict get $terms $name] [expr {$sum / [llength $values]}]]
+  }
+  return $points
+}
+
+# PASSES
+# One buffer adds about the delay measured for it in the first pass; the
+# chain is lengthened by whole buffers until no point is short of the target
+# by more than the tolerance.
+set unit_delay 20.0
+set inserted 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set points [branch_points $block_delays]
+  if {$pass == 1} {
+    set target -1.0e9
+    dict for {name point} $points {
+      set target [expr {max($target, [lindex $point 1])}]
+    }
+  }
+  set added 0
+  set short 0
+  dict for {name point} $points {
+    lassign $point iterm mean
+    set deficit [expr {$target - $mean}]
+    if {$deficit <= $tolerance} {
+      continue
+    }
+    incr short
+    set count [expr {int(($deficit - $tolerance / 2.0) / $unit_delay)}]
+    if {$count < 1} {
+      set count 1
+    }
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set pin [get_pins $name]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $balance_cell -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+        -location $location -buffer_name clock_balance
+      incr added
+    }
+  }
+  set inserted [expr {$inserted + $added}]
+  utl::info FLW 942 [format "clock balance pass %d: target %.1f ps, %d of %d points short, %d buffers added" \
+    $pass $target $short [dict size $points] $added]
+  if {!$added} {
+    break
+  }
+}
+utl::info FLW 943 "clock balance: $inserted buffers in all"
