@@ -24,8 +24,16 @@ iverilog -g2012 -o "$out/sim" -s scan_shift_tb -DDUT="$level" -DCHAINS="$chains"
 vvp -n "$out/sim" >"$out/run.log" 2>&1 || true
 cat "$out/run.log" | grep -v '^VCD' | tail -n $((chains + 4))
 
-# Every scan flop of the netlists must sit on a chain
-flops=$(cat "$@" | grep -cE '^\s*SDFH' || true)
+# Every scan flop of the netlists must sit on a chain. The first netlist is the level's own; each
+# further one defines a hardened block, whose flops count once for every instance of it.
+flops=$(grep -cE '^\s*SDFH' "$1" || true)
+for block_netlist in "${@:2}"; do
+  module=$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "$block_netlist" | head -1)
+  copies=$(grep -cE "^\s*$module\s" "$1" || true)
+  block_flops=$(grep -cE '^\s*SDFH' "$block_netlist" || true)
+  echo "block $module: $copies copies of $block_flops scan flops"
+  flops=$((flops + copies * block_flops))
+done
 on_chains=$(sed -n 's/^SCAN FLOPS ON CHAINS //p' "$out/run.log")
 echo "scan flops in the netlist: $flops, on chains: ${on_chains:-none}"
 grep -q '^SCAN-SHIFT PASS$' "$out/run.log"

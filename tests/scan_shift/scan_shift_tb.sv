@@ -54,8 +54,10 @@ module scan_shift_tb;
     total = 0;
     scan_in = '0;
     for (cycle = 0; cycle < CYCLES; cycle = cycle + 1) begin
-      lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-      scan_in = lfsr[CHAINS-1:0] ^ lfsr[31:32-CHAINS];
+      for (integer chain = 0; chain < CHAINS; chain = chain + 1) begin
+        lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+        scan_in[chain] = lfsr[0];
+      end
       stream_in[cycle] = scan_in;
       @(posedge clk);
       #1;
