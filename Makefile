@@ -108,4 +108,5 @@ endif
 ifneq ($(wildcard flow/top.mk),)
 include flow/top.mk
 endif
+include flow/signoff.mk
 include ci.mk

@@ -1,20 +1,22 @@
 # The tree builder leaves the top's branches unbalanced: on the 2:1 die its
 # last level drives leaf buffers up to 170 um away, and the clock gates hang
 # on the tree of the banks, so register arrivals spread over 200 to 290 ps.
-# Each branch point (a leaf buffer, a clock gate, a hardened block's clock
-# pin) is brought up to the latest branch's mean arrival by a chain of
-# clock buffers in front of it, measured again after every pass.
-set balance_cell [get_lib_cells */$::env(CLOCK_BALANCE_CELL)]
+# Each branch point (the register clock pins of one net, a clock gate, a
+# hardened block's clock pin) is brought up to the latest branch's mean
+# arrival by a chain of clock buffers in front of it, measured again after
+# every pass. The chains drive the branch's own pins only, so a chain never
+# delays another branch.
+set balance_cell [lindex [get_lib_cells */$::env(CLOCK_BALANCE_CELL)] 0]
 set balance_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
+# The buffer next to a branch of more than four registers drives them all, so it is a strong one.
+set driver_cell [lindex [get_lib_cells */$::env(CLOCK_BALANCE_DRIVER_CELL)] 0]
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE_PS)
 set block_delays $::env(CLOCK_BALANCE_BLOCK_DELAYS)
-if {$balance_cell eq "" || $balance_master eq "NULL"} {
+if {$balance_cell eq "" || $balance_master eq "NULL" || $driver_cell eq ""} {
   utl::error FLW 940 "clock balance: no cell $::env(CLOCK_BALANCE_CELL)"
 }
 
 # BRANCH POINTS
-# A branch point is the clock input of a leaf buffer or clock gate whose
-# output drives register clock pins, or the clock pin of a hardened block.
 proc clock_input {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -54,25 +56,21 @@ proc branch_points {block_delays} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[dict exists $block_delays $master]} {
-      set point $iterm
-      set arrival [expr {$arrival + [dict get $block_delays $master]}]
-    } else {
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set point [clock_input [$driver getInst]]
-      if {$point eq "NULL"} {
-        continue
-      }
-      set gate [clock_gate_above $point]
-      if {$gate ne "NULL"} {
-        set point $gate
-      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      dict lappend arrivals $name [expr {$arrival + [dict get $block_delays $master]}]
+      dict lappend terms $name $iterm
+      continue
     }
-    set name "[[$point getInst] getName]/[[$point getMTerm] getName]"
+    set gate [clock_gate_above $iterm]
+    if {$gate ne "NULL"} {
+      set name "[[$gate getInst] getName]/[[$gate getMTerm] getName]"
+      dict lappend arrivals $name $arrival
+      dict set terms $name $gate
+      continue
+    }
+    set name "net [[$iterm getNet] getName]"
     dict lappend arrivals $name $arrival
-    dict set terms $name $point
+    dict lappend terms $name $iterm
   }
   set points {}
   dict for {name values} $arrivals {
@@ -80,7 +78,7 @@ proc branch_points {block_delays} {
     foreach value $values {
       set sum [expr {$sum + $value}]
     }
-    dict set points $name [list [dict get $terms $name] [expr {$sum / [llength $values]}]]
+    dict set points $name [list [lsort -unique [dict get $terms $name]] [expr {$sum / [llength $values]}]]
   }
   return $points
 }
@@ -103,7 +101,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set added 0
   set short 0
   dict for {name point} $points {
-    lassign $point iterm mean
+    lassign $point iterms mean
     set deficit [expr {$target - $mean}]
     if {$deficit <= $tolerance} {
       continue
@@ -113,11 +111,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$count < 1} {
       set count 1
     }
-    lassign [$iterm getAvgXY] found x y
+    set pins [lmap term $iterms {get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"}]
+    lassign [[lindex $iterms 0] getAvgXY] found x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set pin [get_pins $name]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $balance_cell -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+      set cell $balance_cell
+      if {$index == $count - 1 && [llength $pins] > 4} {
+        set cell $driver_cell
+      }
+      insert_buffer -buffer_cell $cell -net [get_nets [[[lindex $iterms 0] getNet] getName]] -load_pins $pins \
         -location $location -buffer_name clock_balance
       incr added
     }

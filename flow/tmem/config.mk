@@ -93,6 +93,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -distance_between_buffers 60 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_DRIVER_CELL = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE_PS = 15
 BANK_INSERTION_PS := $(shell awk '/max_clock_tree_path/ {found = 1} found && /values/ {gsub(/[^0-9.]/, ""); print; exit}' $(BANK_SLOW_LIB) 2>/dev/null)
 export CLOCK_BALANCE_BLOCK_DELAYS = tmem_bank $(BANK_INSERTION_PS)

@@ -1,0 +1,105 @@
+# SIGN-OFF
+# Every level from a clean build to GDS, then the sign-off command and the project's own checks. A
+# failing step does not stop the run, so every check gives its verdict, and the summary lists each
+# one with a figure and its wall time. Each group of steps can also be run alone. The builds are
+# called by variable, so 'make -n signoff' lists every step without running any.
+SIGNOFF_DIR := build/signoff
+SIGNOFF_LOGS := $(SIGNOFF_DIR)/logs
+SIGNOFF_SUMMARY := $(SIGNOFF_DIR)/summary.txt
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
+BANK_FINAL := $(call orfs_results,tmem_bank)
+# The top's levels check reads the bank's run here (report of the bank's [[macro]] entry).
+BANK_SIGNOFF_DIR := build/signoff_bank
+TOP_FINAL := $(call orfs_results,tmem)
+LIB_NLDM := $(PLATFORM_DIR)/lib/NLDM
+
+# Standard-cell Liberty of one corner (SS or FF), LVT and RVT, as the flow reads it
+corner_libs = $(foreach flavour,LVT RVT,$(addprefix $(LIB_NLDM)/asap7sc7p5t_, \
+  AO_$(flavour)_$(1)_nldm_211120.lib.gz INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+  OA_$(flavour)_$(1)_nldm_211120.lib.gz SEQ_$(flavour)_$(1)_nldm_220123.lib \
+  SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz))
+
+# The bank's insertion delay from its view of one corner (rise), as the top's clock balance counts it
+bank_insertion = $$(awk '/max_clock_tree_path/ {found = 1} found && /values/ {gsub(/[^0-9.]/, ""); print; exit}' \
+  $(BANK_VIEW_DIR)/tmem_bank_$(1).lib)
+
+# The spread of register arrivals is held to the window that sign-off gives port registers on ASAP7,
+# 5% of the functional period.
+CLOCK_SKEW_LIMIT_PS ?= 55.6
+
+# $(call signoff_step,NAME,COMMAND,FIGURE) runs COMMAND with its output in the step's log, and adds
+# a line to the summary: the name, PASS or FAIL by the exit status (OPEN for a sign-off run that
+# ends SIGNOFF OPEN), the lines that the extended regular expression FIGURE finds in the log, and
+# the step's start, end and seconds.
+signoff_step = @mkdir -p $(SIGNOFF_LOGS); started=$$(date +%s); echo "$$(date '+%F %T') $(1)"; \
+  ( $(2) ) >$(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; ended=$$(date +%s); \
+  verdict=$$( [ $$status -ne 0 ] && echo FAIL || { grep -q '^SIGNOFF OPEN' $(SIGNOFF_LOGS)/$(1).log && echo OPEN || echo PASS; } ); \
+  figure=$$(grep -E -- '$(3)' $(SIGNOFF_LOGS)/$(1).log | tr -s ' ' | awk '{printf "%s%s", (NR > 1 ? "; " : ""), $$0}'); \
+  printf '%-22s %-5s %s [%s to %s, %d s]\n' $(1) $$verdict "$${figure:--}" "$$(date -d @$$started +%T)" \
+    "$$(date -d @$$ended +%T)" $$((ended - started)) >>$(SIGNOFF_SUMMARY)
+
+.PHONY: signoff signoff-start signoff-clean signoff-build signoff-checks signoff-flat signoff-run signoff-summary
+.NOTPARALLEL: signoff
+
+signoff: signoff-start signoff-clean signoff-build signoff-checks signoff-flat signoff-run signoff-summary
+
+signoff-start:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_DIR)
+	@echo "make signoff started $$(date '+%F %T')" >$(SIGNOFF_SUMMARY)
+
+# CLEAN BUILD
+signoff-clean:
+	$(SIGNOFF_MAKE) clean-bank clean-top
+	rm -rf $(BANK_VIEW_DIR) $(BANK_SIGNOFF_DIR) $(SIGNOFF_DIR)/top build/flat_timing build/scan_shift build/reset_x
+
+# LEVELS TO GDS
+# The top's finish merges the bank's GDS, so the bank and its views come first.
+signoff-build:
+	$(call signoff_step,platform,$(SIGNOFF_MAKE) platform,^make_platform:)
+	$(call signoff_step,bank-gds,$(SIGNOFF_MAKE) bank-finish && test -s $(BANK_FINAL)/6_final.gds,final timing: worst|Error)
+	$(call signoff_step,bank-views,$(SIGNOFF_MAKE) bank-views,Error)
+	$(call signoff_step,top-gds,$(SIGNOFF_MAKE) top-finish && test -s $(TOP_FINAL)/6_final.gds,final timing: worst|Error)
+
+# OWN CHECKS
+signoff-checks:
+	$(call signoff_step,vt-count,$(SIGNOFF_MAKE) vt-count VT_LEVELS="tmem_bank tmem",netlist +all|FAIL)
+	$(call signoff_step,floorplan-check,$(SIGNOFF_MAKE) floorplan-check,utilization|check_floorplan: FAIL)
+	$(call signoff_step,scan-shift-bank,scripts/scan_shift.sh tmem_bank 4 $(BANK_FINAL)/6_final.v,scan flops in the netlist|SCAN-SHIFT FAIL)
+	$(call signoff_step,scan-shift-top,scripts/scan_shift.sh tmem 40 $(TOP_FINAL)/6_final.v $(BANK_FINAL)/6_final.v,scan flops in the netlist|SCAN-SHIFT FAIL)
+	$(call signoff_step,reset-x,scripts/reset_x.sh,RESET-X)
+	$(foreach corner,slow fast,\
+	  $(call signoff_step,clock-bank-$(corner),DATABASE=$(BANK_FINAL)/6_final.odb SDC=constraints/tmem_bank.sdc \
+	    SIGNOFF_MODE=func LIBS="$(call corner_libs,$(if $(filter slow,$(corner)),SS,FF)) $(LIB_NLDM)/fakeregfile_128x64.lib" \
+	    SPEF=$(BANK_FINAL)/6_final.spef MAX_SKEW_PS=$(CLOCK_SKEW_LIMIT_PS) REPORT=$(SIGNOFF_DIR)/clock_bank_$(corner).rpt \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl,spread|CLOCK REPORT FAIL)$(newline))
+	$(foreach corner,slow fast,\
+	  $(call signoff_step,clock-top-$(corner),DATABASE=$(TOP_FINAL)/6_final.odb SDC=constraints/tmem.sdc \
+	    SIGNOFF_MODE=func LIBS="$(call corner_libs,$(if $(filter slow,$(corner)),SS,FF)) $(BANK_VIEW_DIR)/tmem_bank_$(corner).lib" \
+	    SPEF=$(TOP_FINAL)/6_final.spef BLOCK_DELAYS="tmem_bank $(call bank_insertion,$(corner))" \
+	    MAX_SKEW_PS=$(CLOCK_SKEW_LIMIT_PS) REPORT=$(SIGNOFF_DIR)/clock_top_$(corner).rpt \
+	    $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/clock_report.tcl,spread|CLOCK REPORT FAIL)$(newline))
+	$(call signoff_step,outline,$(OPENROAD) -python -no_init -exit scripts/check_outline.py --database $(TOP_FINAL)/6_final.odb \
+	  --bank-database $(BANK_FINAL)/3_place.odb --config flow/tmem/config.mk,check_outline:)
+
+# FLAT TIMING
+# One corner and mode a session, each with the bank alone beside it for the comparison.
+signoff-flat:
+	$(foreach corner,slow fast,$(foreach mode,func shift,\
+	  $(call signoff_step,flat-$(mode)-$(corner),scripts/flat_timing.sh $(corner) $(mode),^(top|inside a bank):)$(newline)))
+
+# SIGN-OFF COMMAND
+signoff-run:
+	$(call signoff_step,signoff-bank,signoff run signoff/tmem_bank.toml --out $(BANK_SIGNOFF_DIR),^SIGNOFF)
+	$(call signoff_step,signoff-top,signoff run signoff/tmem.toml --out $(SIGNOFF_DIR)/top,^SIGNOFF)
+
+signoff-summary:
+	@echo "make signoff ended $$(date '+%F %T')" >>$(SIGNOFF_SUMMARY)
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -qE '^[a-z0-9-]+ +(FAIL|OPEN) ' $(SIGNOFF_SUMMARY)
+
+define newline
+
+
+endef
