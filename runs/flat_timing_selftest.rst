@@ -158,7 +158,7 @@ inputs below and expects each verdict and reason. It took 3 min 1 s with
      - tests/cases/flat_timing_fast_clock.sdc, the clock at 900 ps
      - ``setup slack -120.3 ps``
    * - bank_other_spef
-     - tests/cases/flat_timing_other_design.spef, nets of another block
+     - parasitics of another block, written by the selftest under build/, nets of another block
      - ``net split_q[0] not found``, 13,417 loaded nets unannotated
    * - top_missing_bank_spef
      - a bank SPEF path that does not exist

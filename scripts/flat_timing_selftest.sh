@@ -28,9 +28,41 @@ expect() {
 }
 
 # BANK ALONE
+# Parasitics of another block, written here, whose nets the bank does not hold
+mkdir -p build/flat_timing_selftest
+cat > build/flat_timing_selftest/other_design.spef <<'SPEF'
+*SPEF "ieee 1481-1999"
+*DESIGN "tmem_cfg"
+*DATE "0"
+*VENDOR "none"
+*PROGRAM "none"
+*VERSION "0"
+*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER []
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+// Parasitics of another block, whose nets the bank does not hold: flat timing must refuse them.
+
+*D_NET split_q[0] 0.0012
+*CONN
+*I split_q[0]_reg:QN O
+*I compare_split_0:A I
+*CAP
+1 split_q[0]_reg:QN 0.0006
+2 compare_split_0:A 0.0006
+*RES
+1 split_q[0]_reg:QN compare_split_0:A 12.5
+*END
+SPEF
+
 expect bank_good 0 '^FLAT TIMING PASS$' LEVEL=tmem_bank
 expect bank_fast_clock 1 '^FLAT TIMING FAIL.*setup slack -' LEVEL=tmem_bank SDC=tests/cases/flat_timing_fast_clock.sdc
-expect bank_other_spef 1 '^FLAT TIMING FAIL.*loaded nets unannotated' LEVEL=tmem_bank BANK_SPEF=tests/cases/flat_timing_other_design.spef
+expect bank_other_spef 1 '^FLAT TIMING FAIL.*loaded nets unannotated' LEVEL=tmem_bank BANK_SPEF=build/flat_timing_selftest/other_design.spef
 
 # TOP WITH THE BANKS
 top_netlist=${TOP_NETLIST:-build/tmem/results/asap7/tmem/base/6_final.v}
