@@ -51,7 +51,8 @@
       "+test=release_race",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=sender_rules"
     ]
   },
   "spec": "doc/specification.rst",

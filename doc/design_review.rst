@@ -90,3 +90,45 @@ The plan was reviewed against the requirements before design work began, by work
      - bank placement timing and routing (run r6), bank floorplan check, top placement (not yet run)
 
 Row A1 comes from later work that changed the architecture. It has not had an independent review yet. The smaller die also raises the planned power density of the array from about 1.6 to about 2.5 W/mm2, so finding M8 must be checked again at that density.
+
+Second review
+=============
+
+A second review worked four more cases through the plan and the RTL as they stood after the bank's layout. One showed a fault at the interface, which is fixed. The design or a stated sender rule already handled the other three, and each now has a directed test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 29 20 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Finding and fix
+     - Covered by
+     - Result
+   * - R1
+     - A store to word W, then two requests to other words and a load of W, back to back in one bank. The claim is that the macros capture writes from the write register at a6, so the load reads the macro on the edge of that write and returns the old data, and an atomic in its place loses the update.
+     - not a fault
+     - The macros capture every write at a5 from the ALU output bus, and the write register feeds forwarding only (specification, section Pipeline). A read three or more behind a write finds it in the macro.
+     - ``hazards`` (store or atomic, then load or atomic, at distances 1 to 4 with other words between, on one port and on two or three ports in one cycle), ``make model`` (bank pipeline model, case B3)
+     - already handled
+   * - R2
+     - All four ports contend for one bank. Quad A's store waits at the head of port 0's skid buffer while the sender releases A. Quad B at the same position is granted four cycles later, and its load of the same word on another port reaches the bank before A's store and returns the old data.
+     - serious
+     - Every store now returns an acknowledgement on its own port, in the slot a load would use, with zero data and the store's tag. The sender releases a quad, or passes a compute barrier, only after its stores are acknowledged. A load accepted in the cycle of the acknowledgement or later, on any port, sees the store.
+     - ``ordering`` (12 rounds of a store that waits behind the other ports, released at its acknowledgement, and a raster-order blend of 16 quads). With the release moved to the store's handshake, B's load returned the old data in all 12 rounds.
+     - fixed
+   * - R3
+     - A (sequence 10) is granted, then C (sequence 12) and B (sequence 11) arrive in that order at one position and group. C's row does not include B, so B and C are granted together when A is released.
+     - not a fault
+     - The sender rule already required checks of one position and group in sequence order, except the two checks of one cycle. The interface specification now states the rule more plainly and gives the outcome of a breach.
+     - ``sender_rules`` (the testbench's order check must catch C sent before B exactly once, and B and C are granted together)
+     - already handled
+   * - R4
+     - A check offered in the first cycle of a one-cycle reset, or just after it, is accepted and then lost, and the sender waits for its grant.
+     - not a fault
+     - Every ready is gated combinationally by the top's reset register and its second stage, so the readies fall in the cycle after ``rst_n`` is first low and rise two cycles after it returns high. A check taken in the first reset cycle is voided with everything before it, and a later one waits for the readies. The specification now states both.
+     - ``reset`` (one-cycle and four-cycle resets with requests and checks offered in every cycle)
+     - already handled
+
+The fix of R2 changes the interface, and it has not had an independent review yet.

@@ -67,9 +67,10 @@ The block checks none of these, and a breach gives wrong ordering without any er
 - The sequences of all quads in flight at the scoreboard, from check to release, lie within a span below 2^15.
 - Checks of one quad position and group are sent in sequence order. The two checks of one cycle may be in either order.
 - A release names the ``grant_id`` of a grant that has been received and not yet released, once.
+- A quad is released only after every one of its stores has been acknowledged (``rsp_valid`` with the store's tag and zero data) and every one of its atomics has responded. A compute barrier waits in the same way for the workgroup's stores. The acknowledgements arrive on the east edge with the read data, so the unit that counts a quad's outstanding stores must see ``rsp_valid`` and ``rsp_tag`` there.
 - The dispatcher takes the first cycle in which ``ord_release_ready`` is low as a reset, and drops every release it owes for grants received up to the cycle before.
 - Responses and grants have no ready, so the register file and the dispatcher take them in the cycle in which they are shown.
-- Accesses that must see each other go on one access port. Across ports, the order at a bank is that of its arbitration.
+- Accesses that must see each other go on one access port, or the second is sent once the first's response or acknowledgement is shown. Across ports, the order at a bank is that of its arbitration.
 
 Configuration
 =============

@@ -2,7 +2,7 @@
 Ruian-TMEM interface specification
 ===================================
 
-Ruian-TMEM is seen through four interfaces on one clock. The load-store pipeline sends quad accesses on the ``req_`` ports of the west edge and receives read data on the ``rsp_`` ports of the east edge. The fragment dispatcher sends ordering checks and releases on the ``ord_`` ports of the west edge and receives grants on the ``grant_`` ports of the east edge. Scan uses the ``scan_`` ports. This document gives what is seen at these ports and in the block's registers, cycle by cycle, as the testbench checks it.
+Ruian-TMEM is seen through four interfaces on one clock. The load-store pipeline sends quad accesses on the ``req_`` ports of the west edge and receives read data and store acknowledgements on the ``rsp_`` ports of the east edge. The fragment dispatcher sends ordering checks and releases on the ``ord_`` ports of the west edge and receives grants on the ``grant_`` ports of the east edge. Scan uses the ``scan_`` ports. This document gives what is seen at these ports and in the block's registers, cycle by cycle, as the testbench checks it.
 
 Conventions
 ===========
@@ -84,12 +84,12 @@ Top ports
    * - ``rsp_valid``
      - out
      - 4
-     - response valid, one cycle per load or atomic, on the requesting port
+     - response valid, one cycle per load, store or atomic, on the requesting port
      - east, out 445 ps
    * - ``rsp_data``
      - out
      - 4 x 128
-     - read data, or old values for an atomic
+     - read data, old values for an atomic, zero for a store
      - east, out 445 ps
    * - ``rsp_tag``
      - out
@@ -228,7 +228,7 @@ Each ``tmem_bank`` has these ports. Every input goes straight to a flip-flop and
      - 1, 128
      - response of a load or atomic, for one cycle
 
-A request presented to the bank in cycle c is captured at the edge ending c (a2), and a load or atomic has ``rsp_valid`` high in cycle c+4, from the output register loaded at a5. The top captures ``rsp_data`` at a6. The top does not use the bank's ``rsp_valid``, because its return crossbar carries each response's port, bank and tag from a1. The request carries 161 bits and the response 129.
+A request presented to the bank in cycle c is captured at the edge ending c (a2), and a load or atomic has ``rsp_valid`` high in cycle c+4, from the output register loaded at a5. The top captures ``rsp_data`` at a6. The top does not use the bank's ``rsp_valid``, because its return crossbar carries each response's port, bank and tag from a1. A store's acknowledgement comes from that pipeline alone, and the bank gives no response for it. The request carries 161 bits and the response 129.
 
 The bank treats every atomic as ``RAW`` whatever ``req_format`` holds, and format code 3 as ``RAW``.
 
@@ -249,7 +249,7 @@ Op codes
      - formatted by region and field
    * - 1
      - ``STORE``
-     - none
+     - acknowledgement, zero data
      - formatted by region and field, written under the mask
    * - 2
      - ``CONFIG``
@@ -335,11 +335,24 @@ In every cycle the heads of the four skid buffers compete for their banks, and t
 Timing
 ------
 
-A request that wins arbitration in cycle d is loaded into the bank request register at the edge ending d and into the bank input register at the edge ending d+1. A load or atomic then has ``rsp_valid[p]`` high in cycle d+6 on its port p. A request accepted in cycle h and never made to wait wins at the edge ending h+1, so its response is in cycle h+7. Each cycle of waiting, at the head or behind it, adds one cycle.
+A request that wins arbitration in cycle d is loaded into the bank request register at the edge ending d and into the bank input register at the edge ending d+1. A load, store or atomic then has ``rsp_valid[p]`` high in cycle d+6 on its port p. A request accepted in cycle h and never made to wait wins at the edge ending h+1, so its response is in cycle h+7. Each cycle of waiting, at the head or behind it, adds one cycle.
 
-- ``rsp_valid[p]`` is high for one cycle per load or atomic, and ``rsp_tag[p]`` equals the request's ``req_tag``.
-- Stores, configuration packets and reserved ops give no response.
+- ``rsp_valid[p]`` is high for one cycle per load, store or atomic, and ``rsp_tag[p]`` equals the request's ``req_tag``.
+- A store's response is its acknowledgement, and its ``rsp_data`` is all zero.
+- Configuration packets and reserved ops give no response.
 - A port's requests leave its buffer in order and all bank pipelines have the same length, so the responses of one port come back in the order of its requests. A port never gets two responses in one cycle.
+
+Store acknowledgement
+---------------------
+
+A store acknowledged in cycle k won its bank in cycle k-6. A load or atomic on any port whose handshake is in cycle k or later is therefore served after the store and sees its bytes. A load on another port accepted before cycle k may reach the bank first, because the store may still be waiting at its skid buffer head behind other ports (One word in consecutive cycles).
+
+The sender must therefore wait for the acknowledgements of its stores wherever another port must see them:
+
+- before it releases a quad (``ord_release_valid``), so that the next quad at the position sees the quad's stores on any port
+- before a compute barrier, so that the other threads of the workgroup see the stores on any port
+
+The responses of atomics serve the same purpose for atomics.
 
 Bank execution
 --------------
@@ -564,9 +577,12 @@ and ``ord_ready`` in the next cycle is high when the count after the edge is at 
 Sender rules
 ------------
 
-- The sequences of all quads in flight, from check to release, lie within a span below 2^15. The testbench asserts this.
-- Checks of one position and group must be sent in sequence order, except that the two checks of one cycle may be in either order. An entry already held never waits for a later check, so a check sent after a younger one at the same position and group does not hold it up.
+The block checks none of these rules. The testbench asserts the first three on the sender's side.
+
+- The sequences of all quads in flight, from check to release, lie within a span below 2^15.
+- Checks of one position and group are sent in sequence order. A check must not be older by sequence than a check at its position and group that has been accepted and not yet released. Only the two checks of one cycle may be in either order, because they are compared with each other. An entry already held never waits for a later check, so a breach lets two quads run together (Checks out of sequence order).
 - A release names the ``grant_id`` of a grant that has been received and not yet released.
+- A quad is released only after the acknowledgements of all its stores, and the responses of all its atomics, have been shown (Store acknowledgement).
 - The sender takes the first cycle in which ``ord_release_ready`` is low as a reset. In that cycle it drops every release that it owes for the grants it has seen up to the cycle before.
 
 Reset
@@ -577,7 +593,7 @@ Reset
 When ``rst_n`` is first low in cycle t:
 
 - ``req_ready``, ``ord_ready`` and ``ord_release_ready`` are low from cycle t+1. ``rsp_valid`` and ``grant_valid`` are low from cycle t+1 until traffic accepted after the reset produces them.
-- Everything accepted up to and including cycle t is discarded. A response or grant due in cycle t+1 or later is not shown, and a store may or may not have been written.
+- The readies of cycle t still hold their values from before the reset, so transfers take place in cycle t. They are voided together with everything accepted before cycle t. A response or grant due in cycle t+1 or later is not shown, and a store may or may not have been written.
 - The skid buffers and pipelines are emptied, the round-robin pointers return to 0, the split to 0 and all field formats to fp32.
 - The scoreboard is emptied and its count returns to ``SB_DEPTH``. Every outstanding grant, including one shown in cycle t, is void.
 - Memory contents are undefined.
@@ -601,7 +617,7 @@ When ``rst_n`` is low in cycle -1 and high from cycle 0:
    * - 6
      - earliest ``grant_valid``, for a check accepted in cycle 2
    * - 9
-     - earliest ``rsp_valid``, for a load or atomic accepted in cycle 2
+     - earliest ``rsp_valid``, for a load, store or atomic accepted in cycle 2
 
 A request, check or release offered in cycle 2 is accepted and served normally. No port accepts a transfer while any logic behind it is in reset. Clock-gated registers with a reset value are reset whatever their enable (enable or reset on the gate), so all control outputs are known from the cycle after ``rst_n`` is first seen low, including after power-up.
 
@@ -703,7 +719,7 @@ Requests to one word are executed in bank service order. The distance d is the n
      - load
      - both return the same data
 
-Requests of one port are served in the order of their handshakes. Requests of different ports are served in arbitration order, which follows handshake order only when neither waits. A sender that needs one access to see another sends both on the same port.
+Requests of one port are served in the order of their handshakes. Requests of different ports are served in arbitration order, which follows handshake order only when neither waits. A sender that needs one access to see another sends both on the same port, or sends the second once the first's response or acknowledgement is shown.
 
 Two ports to one word in one cycle
 ----------------------------------
@@ -838,6 +854,44 @@ Sequences compare modulo 2^16, so they may wrap while the span in flight stays b
      - 0x8011
      - difference above 2^15, the entry counts as younger, outside the sender rules
 
+Checks out of sequence order
+----------------------------
+
+Quad A (sequence 10) is held at position P in group g, and the sender breaks the order rule by sending C (sequence 12) before B (sequence 11) at P in g.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Outcome
+   * - C, accepted first
+     - depends on A only
+   * - B, accepted in a later cycle
+     - depends on A only, because C is younger. C's row is not written again, so C never depends on B
+   * - release of A
+     - B and C become grantable in the same cycle and are granted together, C on grant lane 0 as the older by age
+
+Sent in one cycle, B and C are compared with each other, C depends on B, and B is granted alone when A is released.
+
+Store and release of one quad
+-----------------------------
+
+Quad A stores to a word on port s, and quad B, the next at A's position, loads the word on port l after its grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - A's release
+     - B's load
+   * - after A's store acknowledgement
+     - returns A's data on any port
+   * - after the store's handshake but before its acknowledgement, l equal to s
+     - returns A's data, because one port is served in order
+   * - after the store's handshake but before its acknowledgement, l not equal to s
+     - may reach the bank before A's store and return the old data. The sender rules forbid this
+
 Two checks in one cycle
 -----------------------
 
@@ -892,6 +946,6 @@ Reset follows section Reset whatever is in flight. With ``rst_n`` low in cycle t
    * - t+7
      - earliest ``grant_valid``, for a check accepted in t+3
    * - t+10
-     - earliest ``rsp_valid``, for a load accepted in t+3
+     - earliest ``rsp_valid``, for a load, store or atomic accepted in t+3
 
 A release for a grant made before the reset must be dropped by the sender. If it is sent anyway in t+3 or t+4 it is ignored, and from t+5 on it can free a quad granted after the reset.

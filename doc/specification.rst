@@ -124,7 +124,7 @@ We number cycles from the handshake. A transfer whose valid and ready are both h
      - h+6
      - return selection into the ``rsp_`` output register, after the return crossing
 
-A conflict-free load or atomic with its handshake in cycle h has ``rsp_valid`` high in cycle h+7. The load latency is therefore 7 cycles from the handshake cycle, two below the limit of 9. A request that waits w cycles for its bank responds w cycles later. The two spare stages are held in reserve for retiming flops in either crossing or for the load converter. Using one would change the latency, and the interface specification with it.
+A conflict-free load, store or atomic with its handshake in cycle h has ``rsp_valid`` high in cycle h+7 (a store's response is its acknowledgement). The load latency is therefore 7 cycles from the handshake cycle, two below the limit of 9. A request that waits w cycles for its bank responds w cycles later. The two spare stages are held in reserve for retiming flops in either crossing or for the load converter. Using one would change the latency, and the interface specification with it.
 
 All writes (stores and atomic results) are captured by the macros at a5, and all reads at a3. Store data is converted between a3 and a4, so a formatted store writes at a5 like any other write. A store passes the ALU as an exchange. A read then needs the writes of the two requests ahead of it in the same bank.
 
@@ -141,7 +141,7 @@ Three more rules hold in the bank and the crossbars:
 
 - The bank treats every atomic as ``RAW``, whatever ``req_format`` holds, and treats format code 3 as ``RAW``. The top already sends atomics as ``RAW``.
 - Reserved ops 4 to 7 are consumed at the crossbar like configuration packets. They take no skid buffer entry and no bank cycle.
-- The top does not use the bank's ``rsp_valid``. The return crossbar makes ``rsp_valid`` from its own metadata pipeline, which carries the port's response flag, bank and tag from a1 to a6.
+- The top does not use the bank's ``rsp_valid``. The return crossbar makes ``rsp_valid`` from its own metadata pipeline, which carries the port's response flag, an acknowledgement flag, bank and tag from a1 to a6. An acknowledgement selects no bank at a5, so its ``rsp_data`` is zero.
 
 The ordering path has its own pipeline.
 
@@ -190,6 +190,8 @@ The scoreboard keeps ``SB_DEPTH`` entries, set to 24 (32 planned, 24 to 40 accep
 
 In the compare cycle, each of the two checks is compared with every valid entry and with the other check, so each incoming position bit fans out to every entry's comparator. The match and the hold decision are made in that one cycle. The grant pick reads only the valid and granted flags, the row-empty test and the age matrix, and its result is registered at the scoreboard on the edge that sets the granted flags. The east register then only retimes the grant across the die.
 
+The scoreboard orders grants, not the memory accesses of the granted quads. A quad's store can still wait in its skid buffer behind the other ports (up to 7 cycles with all four on one bank) when the quad is released, and the next quad at the position, granted four cycles after the release, can load the word on a free port and reach the bank first. Every store is therefore acknowledged on its own port, in the response slot a load would use, with zero data and the store's tag. The sender releases a quad only after all its stores are acknowledged, and passes a compute barrier only after the workgroup's stores are acknowledged. A load or atomic accepted in the cycle of an acknowledgement or later, on any port, sees the store. The acknowledgement takes no bank cycle and uses response slots that stores left empty. The rule is in the interface specification, section Store acknowledgement.
+
 Two rules keep the tables consistent when a release and a check meet. The new row is masked with the releases applied in the same cycle, because the column clear cannot reach a row that is being written. An entry freed in one cycle is allocatable only from the next. Flow control uses a count of unreserved entries that falls when a check is accepted and rises once for each entry that a release frees, and ``ord_ready`` is high when the count after the edge is at least two. The exact rules are in the interface specification, section Ordering scoreboard.
 
 These points are settled as well:
@@ -206,6 +208,8 @@ Clocks, reset and test
 
 - There is one clock, ``clk``, at 1.111 ns in functional mode (``func``, ``scan_en`` low) and 10 ns in scan shift (``shift``, ``scan_en`` high). There are no other clock domains and no synchronizers, so a reset always resets the whole block.
 - ``rst_n`` is synchronous and active low, because no ASAP7 scan flip-flop has an asynchronous reset. The top registers it once, and each bank registers the top's register once more, so the banks enter and leave reset one cycle after the top. All readies stay low until the banks have left reset.
+- If ``rst_n`` is first low in cycle t, the readies shown in cycle t were set before the reset, so transfers still take place in cycle t. Everything taken in cycle t or before is voided (no response, no grant, and a store may or may not be written). ``req_ready``, ``ord_ready`` and ``ord_release_ready`` are gated combinationally by the top's reset register and its second stage, so they fall in cycle t+1 and rise again in the second cycle after ``rst_n`` returns high, when the banks have left reset.
+- ``rsp_valid`` and ``grant_valid`` are also low from cycle t+1. They are gated by a copy of the top's reset register kept at the east edge in each of ``tmem_ret_xbar`` and ``tmem_order_sb``, sampled from ``rst_n`` on the same edge as the west register. Gated from the west register, the path crossed the die and failed setup after the first clock tree.
 - Register groups with an enable are clock gated through ``tmem_clock_gate``, whose test enable is ``scan_en``. A gated group that has a reset value takes its level's reset register into the gate enable (enable or reset), so the synchronous reset always gets an edge.
 - Scan is full scan with mux-D flip-flops (``SDFH``, whose output inverts), stitched by location. Each bank has four chains and the top has eight, 40 in all, and no chain is longer than 1,000 flops. The bank's 955 flops give chains of about 240. The top has about 5,500 flops at ``SB_DEPTH`` 24 (about 4,700 in the west region and 800 in the row channel and the east region), so its chains are about 700 long.
 - The SRAM write enables are forced off while ``scan_en`` is high, so a shift never writes a macro.
@@ -473,7 +477,7 @@ The interface specification and a reference model come before the RTL. The top-l
    * - ``conflicts``
      - ports meeting on one bank, round-robin order and the latency added by waiting
    * - ``hazards``
-     - atomic then load, atomic then formatted load, formatted store then load and atomic then atomic on one word, at bank distances 1, 2 and 3, and on two ports in one cycle
+     - atomic then load, atomic then formatted load, formatted store then load and atomic then atomic on one word, at bank distances 1, 2 and 3, and on two ports in one cycle. Back-to-back requests in one bank, a store or atomic to a word then a load or atomic of it at distances 1 to 4 with requests to other words between, on one port and on two or three ports in one cycle
    * - ``atomics``
      - every atomic op under partial masks, with signed and unsigned limits
    * - ``formats``
@@ -481,13 +485,15 @@ The interface specification and a reference model come before the RTL. The top-l
    * - ``config``
      - split at 0, 2047, 2048 and 4095, a packet beside other requests and behind requests in flight, two packets in one cycle
    * - ``ordering``
-     - dependencies, sequence wrap, allocation, oldest-first pick with several entries grantable at once, ``ord_ready`` with two and one entries short of full, duplicate and stray releases, and the sequence-span assertion
+     - dependencies, sequence wrap, allocation, oldest-first pick with several entries grantable at once, ``ord_ready`` with two and one entries short of full, duplicate and stray releases, and the sequence-span assertion. Quads whose stores wait behind the other ports are released when the store is acknowledged, and the next quad's load on another port must find the data. A raster-order blend of sixteen quads at four pixels follows the same rule
    * - ``release_race``
      - a release and an overlapping check in one cycle, then a younger check given the freed entry
    * - ``reset``
-     - reset in mid-traffic with the scoreboard full, granted entries held and the skid buffers full, a release during reset and in the first cycle after it, and a request in the first cycle after reset
+     - reset in mid-traffic with the scoreboard full, granted entries held and the skid buffers full, a release during reset and in the first cycle after it, and a request in the first cycle after reset. One-cycle and four-cycle resets with requests and checks offered in every cycle, where the transfers of the first reset cycle must give no response or grant and the offers waiting when the readies return must be served
    * - ``random``
      - a random mix of all ops, checks and releases on all ports, against the model
+   * - ``sender_rules``
+     - the testbench's sender rule checks (sequence order, sequence span, release of a held grant), each of which must catch one breach made on purpose, and the block's outcome of each breach. Passes only when every check has fired exactly once
 
 The sign-off goals take ``access_rate`` at least 4.0, ``order_rate`` at least 2.0, the largest ``load_latency`` over the runs at most 9, and the spread of ``load_latency`` over the runs at zero.
 
@@ -520,6 +526,7 @@ The models leave out these points:
 - Release ids of ``SB_DEPTH`` or more, releases of entries that the dispatcher does not hold, and a release in the same cycle as its ``grant_valid``.
 - Position and tag widths, configuration packets and depths of 24 to 40. The rules depend on the depth only through the ready threshold of two.
 - In the bank, byte values above 1 (three values reached 99 million states in 10 minutes without finishing), every atomic except add, the conversions (a formatted store is a masked store there), the other lanes and ports, arbitration, reset and the write-enable forcing in scan.
+- Memory accesses of granted quads. The ordering model has no memory and the bank model no ports, so the rule that a quad is released only after its stores are acknowledged is covered by the ``ordering`` run alone.
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +563,7 @@ The models leave out these points:
    * - B3
      - macros written from the write register at a6
      - store, two idle cycles, load
-     - ``hazards``, distance 3
+     - ``hazards``, distance 3, and back to back with other words between at distances 1 to 4
 
 Flow runs
 ---------

@@ -45,6 +45,7 @@ package tmem_ref_pkg;
     logic [7:0] tag;
     logic [3:0] op;
     logic [1:0] format;
+    int head_wait;
   } response_t;
 
   typedef struct {
@@ -206,6 +207,14 @@ package tmem_ref_pkg;
     logic [7:0] memory [2048][16];
     bit known [2048][16];
 
+    // READ-AFTER-WRITE DISTANCES
+    // Bank cycles from the last write of a word to a load or atomic of it, by [writer is atomic][reader is atomic]
+    // [writer on another port][distance, 7 for 7 or more]. Kept over resets.
+    longint last_write_cycle [2048];
+    bit last_writer_atomic [2048];
+    int last_writer_port [2048];
+    int read_distance [2][2][2][8];
+
     // SKID BUFFERS AND ARBITRATION
     queued_t fifo [PORTS][2];
     int fifo_count [PORTS];
@@ -241,6 +250,7 @@ package tmem_ref_pkg;
 
     // EVENTS OF THE LAST ADVANCE
     bit [3:0] last_req_accept;
+    bit [3:0] last_served;
     bit [1:0] last_check_accept;
     bit [1:0] last_release_accept;
     int last_alloc [ORDER_LANES];
@@ -257,7 +267,11 @@ package tmem_ref_pkg;
         for (int b = 0; b < 16; b++) begin
           memory[word][b] = 8'd0;
         end
+        last_write_cycle[word] = -100;
+        last_writer_atomic[word] = 1'b0;
+        last_writer_port[word] = 0;
       end
+      foreach (read_distance[w, r, x, d]) read_distance[w][r][x][d] = 0;
       clear_state();
     endfunction
 
@@ -314,9 +328,10 @@ package tmem_ref_pkg;
     endfunction
 
     // BANK EXECUTION IN SERVICE ORDER
-    function bit execute(queued_t item, longint cycle, output response_t response);
+    function bit execute(queued_t item, int port, longint cycle, output response_t response);
       request_t request;
       int word;
+      longint distance;
       int byte_index;
       logic [31:0] old_lane;
       logic [31:0] new_lane;
@@ -331,6 +346,19 @@ package tmem_ref_pkg;
       response.format = item.format;
       response.data = '0;
       response.known = '0;
+      response.head_wait = 0;
+
+      // Distance to the last write of the word
+      if (request.op == OP_LOAD || is_atomic(request.op)) begin
+        distance = cycle - last_write_cycle[word];
+        if (distance > 7) distance = 7;
+        read_distance[last_writer_atomic[word]][is_atomic(request.op)][last_writer_port[word] != port][distance]++;
+      end
+      if (request.op == OP_STORE || is_atomic(request.op)) begin
+        last_write_cycle[word] = cycle;
+        last_writer_atomic[word] = is_atomic(request.op);
+        last_writer_port[word] = port;
+      end
 
       if (request.op == OP_LOAD) begin
         for (int lane = 0; lane < LANES; lane++) begin
@@ -388,7 +416,9 @@ package tmem_ref_pkg;
             end
           endcase
         end
-        return 1'b0;
+        // Acknowledged with zero data
+        response.known = '1;
+        return 1'b1;
       end
 
       if (is_atomic(request.op)) begin
@@ -447,6 +477,7 @@ package tmem_ref_pkg;
     // ADVANCE OVER THE EDGE THAT ENDS THE CURRENT CYCLE
     function void advance(longint cycle, stimulus_t stimulus);
       last_req_accept = 4'h0;
+      last_served = 4'h0;
       last_check_accept = 2'b00;
       last_release_accept = 2'b00;
       last_alloc[0] = -1;
@@ -491,12 +522,16 @@ package tmem_ref_pkg;
       // SERVICE IN EACH BANK
       for (int b = 0; b < BANKS; b++) begin
         responds[b] = 1'b0;
-        if (winner[b] >= 0) responds[b] = execute(fifo[winner[b]][0], cycle, response[b]);
+        if (winner[b] >= 0) responds[b] = execute(fifo[winner[b]][0], winner[b], cycle, response[b]);
       end
       for (int b = 0; b < BANKS; b++) begin
-        if (responds[b]) response_queue[winner[b]].push_back(response[b]);
+        if (responds[b]) begin
+          response[b].head_wait = head_wait[winner[b]];
+          response_queue[winner[b]].push_back(response[b]);
+        end
       end
       for (int p = 0; p < PORTS; p++) begin
+        last_served[p] = served[p];
         if (served[p]) begin
           fifo[p][0] = fifo[p][1];
           fifo_count[p]--;

@@ -60,8 +60,19 @@ package tmem_bench_pkg;
     int grant_lane_of_tag [256];
     longint release_cycle_of_id [64];
 
+    // Responses as the sender sees them, by port and request tag
+    bit response_seen [PORTS][256];
+    longint response_cycle [PORTS][256];
+    logic [127:0] response_data [PORTS][256];
+    int response_head_wait [PORTS][256];
+    longint accept_cycle_of_tag [PORTS][256];
+
     // Set while a test sends checks outside the sender rules on purpose
     bit exempt_sender_rules = 1'b0;
+
+    // A sender rule that a test breaks on purpose, whose check must then fire instead of failing the run
+    string intended_breach = "";
+    int breaches_caught = 0;
 
     // Automatic release of grants
     bit auto_release = 1'b0;
@@ -85,7 +96,16 @@ package tmem_bench_pkg;
     function new(string name, int seed);
       model = new();
       test_name = name;
-      for (int p = 0; p < PORTS; p++) next_req_tag[p] = 8'd0;
+      for (int p = 0; p < PORTS; p++) begin
+        next_req_tag[p] = 8'd0;
+        for (int tag = 0; tag < 256; tag++) begin
+          response_seen[p][tag] = 1'b0;
+          response_cycle[p][tag] = 0;
+          response_data[p][tag] = '0;
+          response_head_wait[p][tag] = 0;
+          accept_cycle_of_tag[p][tag] = 0;
+        end
+      end
       for (int id = 0; id < 64; id++) begin
         grant_visible[id] = 1'b0;
         release_cycle_of_id[id] = 0;
@@ -171,6 +191,15 @@ package tmem_bench_pkg;
       if (!condition) fail({"scenario not reached: ", message});
     endfunction
 
+    function void sender_rule_broken(string rule, string message);
+      if (rule == intended_breach) begin
+        breaches_caught++;
+        $display("cycle %0d: sender rule check caught the intended breach: %s", cycle, message);
+      end else begin
+        fail({"sender rule: ", message});
+      end
+    endfunction
+
     // OUTPUT CHECKS
     // Checks the outputs of the cycle that has just begun
     function void observe(port_outputs_t outputs);
@@ -239,6 +268,17 @@ package tmem_bench_pkg;
           if (latency > latency_max) latency_max = latency;
           latency_count++;
           if (latency_exact && latency != 7) fail($sformatf("conflict-free load on port %0d took %0d cycles", p, latency));
+        end
+      end
+
+      // Responses seen by the sender
+      for (int p = 0; p < PORTS; p++) begin
+        if (outputs.rsp_valid[p] === 1'b1) begin
+          tag = int'(outputs.rsp_tag[8 * p +: 8]);
+          response_seen[p][tag] = 1'b1;
+          response_cycle[p][tag] = cycle;
+          response_data[p][tag] = outputs.rsp_data[128 * p +: 128];
+          response_head_wait[p][tag] = model.exp_response[p].head_wait;
         end
       end
 
@@ -333,9 +373,10 @@ package tmem_bench_pkg;
       for (int i = 0; i < ORDER_LANES; i++) begin
         if (check_accept[i] && !exempt_sender_rules) begin
           if (!model.span_ok(stimulus.check[i].sequence_number, extra_valid, extra_sequence))
-            fail($sformatf("sender rule: sequence %h on lane %0d leaves the span below 2^15", stimulus.check[i].sequence_number, i));
+            sender_rule_broken("span", $sformatf("sequence %h on lane %0d leaves the span below 2^15", stimulus.check[i].sequence_number, i));
           if (!model.order_ok(stimulus.check[i]))
-            fail($sformatf("sender rule: sequence %h on lane %0d is older than one in flight at its position", stimulus.check[i].sequence_number, i));
+            sender_rule_broken("order", $sformatf("sequence %h on lane %0d is older than one in flight at its position and group",
+                                                  stimulus.check[i].sequence_number, i));
           extra_valid[i] = 1'b1;
           extra_sequence[i] = stimulus.check[i].sequence_number;
         end
@@ -344,7 +385,7 @@ package tmem_bench_pkg;
         if (release_accept[i]) begin
           release_item = release_queue[i][0];
           if (!release_item.deliberate && !grant_visible[release_item.id])
-            fail($sformatf("sender rule: release of entry %0d, which holds no grant", release_item.id));
+            sender_rule_broken("release", $sformatf("release of entry %0d, which holds no grant", release_item.id));
         end
       end
       for (int i = 0; i < ORDER_LANES; i++) begin
@@ -361,6 +402,10 @@ package tmem_bench_pkg;
           if (request_accept[p] && stimulus.request[p].op != OP_CONFIG) window_accesses++;
         end
         for (int i = 0; i < ORDER_LANES; i++) if (check_accept[i]) window_checks++;
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        if (request_accept[p]) accept_cycle_of_tag[p][stimulus.request[p].tag] = cycle;
       end
 
       model.advance(cycle, stimulus);
@@ -396,8 +441,14 @@ package tmem_bench_pkg;
 
     function void push_request(int port, request_t request);
       request.tag = next_req_tag[port];
+      response_seen[port][request.tag] = 1'b0;
       next_req_tag[port] = next_req_tag[port] + 8'd1;
       req_queue[port].push_back(request);
+    endfunction
+
+    // Tag of the request pushed last on a port
+    function int last_tag(int port);
+      return int'(next_req_tag[port] - 8'd1);
     endfunction
 
     function void store(int port, int addr, logic [127:0] data, logic [15:0] mask = 16'hFFFF, int field = 0,
@@ -893,6 +944,80 @@ module tmem_tb;
     wait_idle();
   endtask
 
+  // Back-to-back requests in one bank: a write to word W, then a load or an atomic of W at bank distance 1 to 4,
+  // with stores, loads and atomics of other words of the bank between them. The other words differ from W in one
+  // word bit each. On one port the requests are served in consecutive cycles because every port works its own bank.
+  // On two or three ports accepted in one cycle the bank's pointer sets the distance.
+  task automatic back_to_back_hazards();
+    int writers [6] = '{0, 6, 7, 2, 5, 8};       // stores raw, fp16 and unorm8, atomics add, xor and exchange
+    int readers [6] = '{1, 3, 4, 2, 5, 10};      // loads raw, fp16 and unorm8, atomics add, xor and smin
+    int fillers [3] = '{0, 2, 1};                // store, atomic add and load of another word
+    int baseline [2][2][2][8];
+    int port;
+    int bank;
+    int word;
+    int other;
+    int third;
+
+    // Every word of banks 1, 3, 5 and 7 written first, so that every response is checked
+    for (int w = 0; w < 256; w++) begin
+      for (int p = 0; p < PORTS; p++) bench.store(p, w * 8 + 2 * p + 1, bench.random128());
+      tick();
+    end
+    wait_idle();
+    baseline = bench.model.read_distance;
+
+    // One port, consecutive cycles
+    for (int m = 0; m < 36; m++) begin
+      for (int distance = 1; distance <= 4; distance++) begin
+        port = m % 4;
+        bank = 2 * port + 1;
+        word = (37 * (4 * m + distance)) % 256;
+        bench.push_request(port, bench.hazard_request(writers[m / 6], word * 8 + bank));
+        for (int k = 1; k < distance; k++)
+          bench.push_request(port, bench.hazard_request(fillers[(k + m) % 3], (word ^ (1 << ((k + m + distance) % 8))) * 8 + bank));
+        bench.push_request(port, bench.hazard_request(readers[m % 6], word * 8 + bank));
+      end
+    end
+    wait_idle(2000);
+
+    // Two ports in one cycle, the reader behind 0, 1 or 2 other words, and in every other case a third port beside them
+    for (int m = 0; m < 36; m++) begin
+      for (int k = 0; k < 3; k++) begin
+        port = m % 4;
+        other = (port + 1 + (m / 4 + k) % 3) % 4;
+        third = (port + 1) % 4 == other ? (port + 2) % 4 : (port + 1) % 4;
+        bank = 2 * ((m + k) % 4) + 1;
+        word = (53 * (3 * m + k) + 11) % 256;
+        bench.push_request(port, bench.hazard_request(writers[m / 6], word * 8 + bank));
+        bench.push_request(port, bench.hazard_request(fillers[k], (word ^ 8'h01) * 8 + bank));
+        bench.push_request(port, bench.hazard_request(fillers[(k + 1) % 3], (word ^ 8'h80) * 8 + bank));
+        for (int j = 0; j < k; j++) bench.push_request(other, bench.hazard_request(fillers[(j + m) % 3], (word ^ (2 << j)) * 8 + bank));
+        bench.push_request(other, bench.hazard_request(readers[m % 6], word * 8 + bank));
+        if ((m + k) % 2 == 1) begin
+          bench.push_request(third, bench.hazard_request(fillers[m % 3], (word ^ 8'h10) * 8 + bank));
+          bench.push_request(third, bench.hazard_request(readers[(m + k) % 6], word * 8 + bank));
+        end
+        wait_idle();
+      end
+    end
+
+    // Every pairing at every distance, on one port and across ports
+    for (int writer = 0; writer < 2; writer++) begin
+      for (int reader = 0; reader < 2; reader++) begin
+        for (int distance = 1; distance <= 4; distance++) begin
+          $display("hazards: %s then %s at distance %0d, %0d on one port and %0d across ports",
+                   writer ? "atomic" : "store", reader ? "atomic" : "load", distance,
+                   bench.model.read_distance[writer][reader][0][distance] - baseline[writer][reader][0][distance],
+                   bench.model.read_distance[writer][reader][1][distance] - baseline[writer][reader][1][distance]);
+          bench.expect_true(bench.model.read_distance[writer][reader][0][distance] > baseline[writer][reader][0][distance]
+                            && bench.model.read_distance[writer][reader][1][distance] > baseline[writer][reader][1][distance],
+                            "back-to-back pairing at every distance");
+        end
+      end
+    end
+  endtask
+
   task automatic test_hazards();
     int pairs [16][2];
     int addr;
@@ -927,6 +1052,8 @@ module tmem_tb;
       bench.push_request(1, bench.hazard_request(pairs[(k + 7) % 16][1], addr));
       wait_idle();
     end
+
+    back_to_back_hazards();
 
     // Dense random traffic on one word per bank
     for (int n = 0; n < 300; n++) begin
@@ -1283,6 +1410,196 @@ module tmem_tb;
     probe(404 * 8 + 4, 0);
     for (int p = 0; p < PORTS; p++) bench.load(p, 403 * 8 + p, 0, 0);
     wait_idle();
+  endtask
+
+  // STORES OF GRANTED QUADS
+  // Requests to other words of one bank on the given ports, to keep the bank busy
+  task automatic keep_bank_busy(int bank, bit [3:0] ports);
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p] && bench.req_queue[p].size() < 2) begin
+        if (bench.random_below(2) == 0) bench.load(p, (200 + bench.random_below(16)) * 8 + bank);
+        else bench.store(p, (200 + bench.random_below(16)) * 8 + bank, bench.random128(), 16'(bench.random32()));
+      end
+    end
+  endtask
+
+  // One request at a time on a port, so that it takes its turns at the bank and runs empty soon after it stops
+  task automatic keep_one_request(int bank, int port);
+    if (bench.req_queue[port].size() == 0 && bench.model.fifo_count[port] == 0) bench.load(port, (200 + bench.random_below(16)) * 8 + bank);
+  endtask
+
+  // Quad A stores to a pixel while all four ports keep its bank busy. The store is offered in the cycle after its
+  // port was served, so that it waits behind one request to another word and then at the skid buffer head. The load
+  // port stops adding traffic at the same time and runs empty. The sender releases A in the cycle in which the store
+  // is acknowledged, and B, the next quad at the position, loads the pixel on the load port in the cycle in which its
+  // grant is shown. The load must return A's data. Released at the store's handshake instead, A would let B's load
+  // reach the bank ahead of the store.
+  task automatic release_after_acknowledgement(int store_port, int load_port, int bank, int round, output int head_wait,
+                                               output int total_wait);
+    int tag_a;
+    int tag_b;
+    int store_tag;
+    int load_tag;
+    int pixel;
+    int waited;
+    logic [127:0] data;
+    pixel = (100 + round) * 8 + bank;
+    bench.store(load_port, pixel, bench.random128());
+    wait_idle();
+    tag_a = bench.push_next_check(0, 1700 + round, 1);
+    tag_b = bench.push_next_check(1, 1700 + round, 1);
+    wait_grant(tag_a);
+
+    for (int n = 0; n < 6 + round; n++) begin
+      keep_bank_busy(bank, 4'hF & ~(4'b1 << load_port));
+      keep_one_request(bank, load_port);
+      tick();
+    end
+    waited = 0;
+    while (!(bench.model.last_served[store_port] && bench.req_queue[store_port].size() == 0 && bench.model.fifo_count[store_port] == 1)) begin
+      keep_bank_busy(bank, 4'hF & ~(4'b1 << store_port) & ~(4'b1 << load_port));
+      keep_one_request(bank, load_port);
+      tick();
+      waited++;
+      if (waited > 40) begin
+        bench.fail("store port never reached one waiting request");
+        bench.finish_run();
+      end
+    end
+    data = bench.random128();
+    bench.store(store_port, pixel, data);
+    store_tag = bench.last_tag(store_port);
+    waited = 0;
+    while (!bench.response_seen[store_port][store_tag]) begin
+      keep_bank_busy(bank, 4'hF & ~(4'b1 << load_port));
+      tick();
+      waited++;
+      if (waited > 40) begin
+        bench.fail("store of quad A was never acknowledged");
+        bench.finish_run();
+      end
+    end
+    head_wait = bench.response_head_wait[store_port][store_tag];
+    total_wait = int'(bench.response_cycle[store_port][store_tag] - bench.accept_cycle_of_tag[store_port][store_tag]) - 7;
+    bench.expect_true(bench.response_data[store_port][store_tag] == '0, "acknowledgement with zero data");
+    bench.release_tag(0, tag_a);
+
+    waited = 0;
+    while (!bench.grant_seen[tag_b]) begin
+      keep_bank_busy(bank, 4'hF & ~(4'b1 << load_port));
+      tick();
+      waited++;
+      if (waited > 40) begin
+        bench.fail("quad B was never granted");
+        bench.finish_run();
+      end
+    end
+    bench.load(load_port, pixel);
+    load_tag = bench.last_tag(load_port);
+    while (!bench.response_seen[load_port][load_tag]) begin
+      keep_bank_busy(bank, 4'hF & ~(4'b1 << load_port));
+      tick();
+    end
+    if (bench.response_data[load_port][load_tag] != data)
+      bench.fail($sformatf("quad B loaded %h on port %0d, quad A stored %h on port %0d", bench.response_data[load_port][load_tag],
+                           load_port, data, store_port));
+    bench.release_tag(1, tag_b);
+    wait_idle();
+    drain_scoreboard();
+  endtask
+
+  // Raster-order blend: sixteen quads at four pixels of one bank, four a pixel in sequence order. A granted quad
+  // loads its pixel, stores it back plus one in every lane on another port, and is released in the cycle in which
+  // the store is acknowledged. Two ports keep the bank busy, so stores wait at their skid buffer heads. Each quad
+  // must find the number of quads before it at its pixel.
+  task automatic blend_in_raster_order(int bank, output int longest_wait);
+    int tags [16];
+    int state [16];
+    int load_port [16];
+    int store_port [16];
+    int request_tag [16];
+    int finished;
+    int waited;
+    logic [127:0] value;
+    for (int k = 0; k < 4; k++) bench.store(k, (120 + k) * 8 + bank, '0);
+    wait_idle();
+    for (int q = 0; q < 16; q++) begin
+      tags[q] = bench.push_next_check(q % 2, 1800 + q % 4, 2);
+      state[q] = 0;
+    end
+    finished = 0;
+    waited = 0;
+    longest_wait = 0;
+    while (finished < 16) begin
+      keep_bank_busy(bank, 4'b1100);
+      for (int q = 0; q < 16; q++) begin
+        case (state[q])
+          0: begin
+            if (bench.grant_seen[tags[q]]) begin
+              load_port[q] = bench.random_below(PORTS);
+              bench.load(load_port[q], (120 + q % 4) * 8 + bank);
+              request_tag[q] = bench.last_tag(load_port[q]);
+              state[q] = 1;
+            end
+          end
+          1: begin
+            if (bench.response_seen[load_port[q]][request_tag[q]]) begin
+              value = bench.response_data[load_port[q]][request_tag[q]];
+              if (value != {4{32'(q / 4)}}) bench.fail($sformatf("quad %0d found %h at its pixel", q, value));
+              store_port[q] = (load_port[q] + 1 + bench.random_below(PORTS - 1)) % PORTS;
+              bench.store(store_port[q], (120 + q % 4) * 8 + bank,
+                          {value[127:96] + 32'd1, value[95:64] + 32'd1, value[63:32] + 32'd1, value[31:0] + 32'd1});
+              request_tag[q] = bench.last_tag(store_port[q]);
+              state[q] = 2;
+            end
+          end
+          2: begin
+            if (bench.response_seen[store_port[q]][request_tag[q]]) begin
+              if (bench.response_head_wait[store_port[q]][request_tag[q]] > longest_wait)
+                longest_wait = bench.response_head_wait[store_port[q]][request_tag[q]];
+              bench.release_tag(q % 2, tags[q]);
+              state[q] = 3;
+              finished++;
+            end
+          end
+          default: ;
+        endcase
+      end
+      tick();
+      waited++;
+      if (waited > 1500) begin
+        bench.fail("raster-order blend did not finish");
+        bench.finish_run();
+      end
+    end
+    wait_idle();
+    for (int k = 0; k < 4; k++) bench.load(k, (120 + k) * 8 + bank);
+    wait_idle();
+    drain_scoreboard();
+    for (int k = 0; k < 4; k++) begin
+      if (bench.response_data[k][bench.last_tag(k)] != {4{32'd4}}) bench.fail($sformatf("pixel %0d ends at %h", k, bench.response_data[k][bench.last_tag(k)]));
+    end
+  endtask
+
+  task automatic test_store_acknowledgement();
+    int head_wait;
+    int total_wait;
+    int shortest_head_wait;
+    int shortest_total_wait;
+    int longest_wait;
+    shortest_head_wait = 100;
+    shortest_total_wait = 100;
+    for (int k = 0; k < 12; k++) begin
+      release_after_acknowledgement(k % 4, (k + 2 + k / 8) % 4, 3 + k % 2, k, head_wait, total_wait);
+      if (head_wait < shortest_head_wait) shortest_head_wait = head_wait;
+      if (total_wait < shortest_total_wait) shortest_total_wait = total_wait;
+    end
+    $display("ordering: every store of quad A waited at least %0d cycles, %0d of them at its skid buffer head",
+             shortest_total_wait, shortest_head_wait);
+    bench.expect_true(shortest_total_wait >= 5 && shortest_head_wait >= 2, "quad A's store waits behind the other ports");
+    blend_in_raster_order(6, longest_wait);
+    $display("ordering: blend stores waited up to %0d cycles at the skid buffer head", longest_wait);
+    bench.expect_true(longest_wait >= 1, "blend stores wait at their skid buffer heads");
   endtask
 
   // ORDERING
@@ -1863,6 +2180,8 @@ module tmem_tb;
     drain_scoreboard();
     bench.exempt_sender_rules = 1'b0;
 
+    test_store_acknowledgement();
+
     // Random checks on few positions with delayed releases
     bench.auto_release = 1'b1;
     bench.release_delay_min = 0;
@@ -1967,6 +2286,73 @@ module tmem_tb;
     full = 0;
     for (int p = 0; p < PORTS; p++) if (bench.model.fifo_count[p] == 2) full++;
     bench.expect_true(full >= PORTS - 1 && bench.model.exp_req_ready != 4'hF, "skid buffers full");
+  endtask
+
+  task automatic keep_traffic();
+    for (int p = 0; p < PORTS; p++) if (bench.req_queue[p].size() < 2) bench.random_request(p);
+    for (int i = 0; i < ORDER_LANES; i++) begin
+      if (bench.check_queue[i].size() == 0) void'(bench.push_next_check(i, bench.random_below(8), bench.random_below(2)));
+    end
+  endtask
+
+  // Reset of the given length in mid-traffic, with requests and checks offered in every cycle. What is taken in the
+  // first cycle with rst_n low gives no response or grant, every ready is low from the next cycle, and the offers
+  // still waiting when the readies return are taken and served.
+  task automatic reset_in_traffic(int cycles);
+    int voided_check [ORDER_LANES];
+    int voided_request [PORTS];
+    int waiting_check [ORDER_LANES];
+    bit [3:0] request_taken;
+    bench.auto_release = 1'b1;
+    bench.release_delay_min = 0;
+    bench.release_delay_max = 3;
+    bench.release_hold_percent = 0;
+    for (int n = 0; n < 40 || !bench.model.exp_ord_ready || bench.release_queue[0].size() == 0; n++) begin
+      keep_traffic();
+      tick();
+    end
+
+    // Cycle t, the first with rst_n low
+    keep_traffic();
+    for (int i = 0; i < ORDER_LANES; i++) voided_check[i] = int'(bench.check_queue[i][0].tag);
+    for (int p = 0; p < PORTS; p++) voided_request[p] = int'(bench.req_queue[p][0].tag);
+    request_taken = bench.model.exp_req_ready;
+    bench.delayed_releases.delete();
+    bench.rst_drive = 1'b0;
+    tick();
+
+    // Cycle t+1: the offers of cycle t were taken, every ready is low, and the sender drops its releases
+    bench.expect_true(bench.model.last_check_accept == 2'b11 && bench.model.last_req_accept == request_taken
+                      && bench.model.last_release_accept[0], "transfers taken in the first cycle of reset");
+    bench.expect_true(bench.model.exp_req_ready == 4'h0 && !bench.model.exp_ord_ready && !bench.model.exp_release_ready,
+                      "readies low in the cycle after rst_n falls");
+    for (int i = 0; i < ORDER_LANES; i++) bench.release_queue[i].delete();
+    for (int id = 0; id < 64; id++) bench.grant_visible[id] = 1'b0;
+    keep_traffic();
+    repeat (cycles - 1) tick();
+    bench.rst_drive = 1'b1;
+    finish_reset_and_check_readies();
+
+    // First cycle with the readies high: the waiting offers are taken
+    for (int i = 0; i < ORDER_LANES; i++) waiting_check[i] = int'(bench.check_queue[i][0].tag);
+    tick();
+    bench.expect_true(bench.model.last_check_accept == 2'b11 && bench.model.last_req_accept == 4'hF, "waiting offers taken");
+    for (int n = 0; n < 30; n++) begin
+      keep_traffic();
+      tick();
+    end
+    for (int i = 0; i < ORDER_LANES; i++) begin
+      wait_grant(waiting_check[i]);
+      if (bench.grant_seen[voided_check[i]]) bench.fail($sformatf("check with tag %0d, taken as reset started, was granted", voided_check[i]));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (request_taken[p] && bench.response_seen[p][voided_request[p]])
+        bench.fail($sformatf("request with tag %0d on port %0d, taken as reset started, got a response", voided_request[p], p));
+    end
+    for (int i = 0; i < ORDER_LANES; i++) bench.check_queue[i].delete();
+    wait_idle();
+    drain_scoreboard();
+    bench.auto_release = 1'b0;
   endtask
 
   task automatic test_reset();
@@ -2085,11 +2471,81 @@ module tmem_tb;
     wait_grant(tag);
     bench.expect_true(bench.grant_id_of_tag[tag] == 0, "discarded check left no entry");
     drain_scoreboard();
+
+    // One-cycle and longer reset in mid-traffic
+    reset_in_traffic(1);
+    reset_in_traffic(4);
+  endtask
+
+  // SENDER RULES
+  // Each sender rule check of the testbench must catch one breach made on purpose, and the block must give the
+  // outcome that the interface specification states for it.
+  task automatic test_sender_rules();
+    int tag_a;
+    int tag_b;
+    int tag_c;
+
+    // Kept: the two checks of one cycle in either order
+    tag_a = bench.push_check(0, 30, 10, 1);
+    wait_grant(tag_a);
+    tag_c = bench.push_check(0, 30, 12, 1);
+    tag_b = bench.push_check(1, 30, 11, 1);
+    wait_cycles(6);
+    bench.expect_true(!bench.grant_seen[tag_b] && !bench.grant_seen[tag_c] && bench.breaches_caught == 0, "checks wait in sequence order");
+    bench.release_tag(0, tag_a);
+    wait_grant(tag_b);
+    wait_cycles(4);
+    bench.expect_true(!bench.grant_seen[tag_c], "C waits for B");
+    bench.release_tag(1, tag_b);
+    wait_grant(tag_c);
+    drain_scoreboard();
+
+    // Order: A (10) held, C (12) sent a cycle before B (11). C does not wait for B, so both go when A is released.
+    bench.intended_breach = "order";
+    tag_a = bench.push_check(0, 31, 10, 1);
+    wait_grant(tag_a);
+    tag_c = bench.push_check(0, 31, 12, 1);
+    tick();
+    tag_b = bench.push_check(1, 31, 11, 1);
+    wait_cycles(6);
+    bench.expect_true(bench.breaches_caught == 1, "order check fires once");
+    bench.expect_true(!bench.grant_seen[tag_b] && !bench.grant_seen[tag_c], "B and C wait for A");
+    bench.release_tag(0, tag_a);
+    wait_grant(tag_b);
+    wait_grant(tag_c);
+    bench.expect_true(bench.grant_cycle_of_tag[tag_b] == bench.grant_cycle_of_tag[tag_c], "B and C granted together");
+    drain_scoreboard();
+    bench.intended_breach = "";
+    bench.breaches_caught = 0;
+
+    // Span: a check 2^15 after a held one, at another position
+    bench.intended_breach = "span";
+    tag_a = bench.push_check(0, 32, 16'h1000, 0);
+    wait_grant(tag_a);
+    tag_b = bench.push_check(1, 33, 16'h9000, 0);
+    wait_grant(tag_b);
+    bench.expect_true(bench.breaches_caught == 1, "span check fires once");
+    drain_scoreboard();
+    bench.intended_breach = "";
+    bench.breaches_caught = 0;
+
+    // Release: an entry that holds no grant is named, and the block ignores it
+    bench.intended_breach = "release";
+    tag_a = bench.push_check(0, 34, 5, 0);
+    wait_grant(tag_a);
+    bench.push_release(1, 7);
+    wait_cycles(6);
+    bench.expect_true(bench.breaches_caught == 1, "release check fires once");
+    bench.expect_true(bench.model.held_entries() == 1 && bench.model.unreserved == SB_DEPTH - 1, "stray release ignored");
+    drain_scoreboard();
+    bench.intended_breach = "";
+    bench.breaches_caught = 0;
   endtask
 
   task automatic test_random();
     int reset_at;
     int stale;
+    int lane;
     for (int k = 0; k < 96; k++) bench.store(k % 4, bench.random_words[k / 8] * 8 + k % 8, bench.random128());
     wait_idle();
     bench.auto_release = 1'b1;
@@ -2107,9 +2563,13 @@ module tmem_tb;
           else void'(bench.push_next_check(i, bench.random_below(12), bench.random_below(4)));
         end
       end
+      // A release of a free entry is offered at once. Queued behind others it could be taken after the entry was
+      // reused and granted, and would then free that quad.
       if (bench.random_below(50) == 0) begin
         stale = bench.random_below(SB_DEPTH);
-        if (!bench.model.entry[stale].valid) bench.push_release(bench.random_below(2), stale, 1'b1);
+        lane = bench.random_below(2);
+        if (!bench.model.entry[stale].valid && bench.release_queue[lane].size() == 0 && bench.model.exp_release_ready)
+          bench.push_release(lane, stale, 1'b1);
       end
       if (n == reset_at) begin
         assert_reset(1 + bench.random_below(3), bench.random_below(2));
@@ -2204,6 +2664,7 @@ module tmem_tb;
       "release_race": test_release_race();
       "reset": test_reset();
       "random": test_random();
+      "sender_rules": test_sender_rules();
       default: bench.fail({"unknown test ", bench.test_name});
     endcase
     wait_idle();
