@@ -375,6 +375,27 @@ Die and end regions
      - 409.6 x 205.1 um
      - 2:1 within 0.68 um, 84,150 um2 at 2:1 against 110,800 um2 with stacked banks
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that carries this section, after the store acknowledgement and the east copy of the reset register. The outlines are fixed with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Level
+     - Die
+     - Core
+   * - ``tmem_bank``
+     - 82.89 x 61.56 um (5,102.7 um2)
+     - 80.73 x 57.24 um, four macros in one row on the south edge
+   * - ``tmem``
+     - 451.98 x 225.99 um (102,143 um2), 2:1
+     - eight banks in two rows of four, 4.05 um column channels, 10.26 um between the rows, 90.2 um west region, 18 um east region
+
+The top's flow derives its die from the bank's LEF and the strip and region widths. The west region came out at 90.2 um rather than the planned 48 um because the top is over its planned cell count (see Sizes from first synthesis), and the die grew to 451.98 um to keep 2:1. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and the outlines change only with the RTL.
+
 Clocking
 ========
 

@@ -155,3 +155,14 @@ Not checked
 - DRC ran on 36 of the die's 63 windows.
 - Flat timing of the bank inside the top is the top's own script and was
   not run here.
+
+Run again after the store acknowledgement
+-----------------------------------------
+
+The bank's bench runs on the whole design, so the store acknowledgement and
+the new directed tests changed its inputs. The whole run was repeated on the
+same r9 layout (``signoff run signoff/tmem_bank.toml --out
+build/signoff_bank -j 4 --record``) and gave SIGNOFF PASS again: 27 checks
+passed, 7 not applicable, setup +90.7 ps, hold +15.0 ps, power 31.55 mW.
+The bench figures are unchanged (access rate 4, order rate 2, load latency 7).
+This run's figures replace the earlier ones in ``runs/signoff.csv``.
