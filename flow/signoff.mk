@@ -69,6 +69,8 @@ signoff-checks:
 	$(call signoff_step,scan-shift-bank,scripts/scan_shift.sh tmem_bank 4 $(BANK_FINAL)/6_final.v,scan flops in the netlist|SCAN-SHIFT FAIL)
 	$(call signoff_step,scan-shift-top,scripts/scan_shift.sh tmem 40 $(TOP_FINAL)/6_final.v $(BANK_FINAL)/6_final.v,scan flops in the netlist|SCAN-SHIFT FAIL)
 	$(call signoff_step,reset-x,scripts/reset_x.sh,RESET-X)
+	$(call signoff_step,reset-x-netlist,OUT=build/reset_x/netlist scripts/reset_x.sh build/cell_models/cells.v \
+	  tests/scan_shift/physical_cells.v rtl/fakeregfile_128x64.sv $(TOP_FINAL)/6_final.v $(BANK_FINAL)/6_final.v,RESET-X)
 	$(foreach corner,slow fast,\
 	  $(call signoff_step,clock-bank-$(corner),DATABASE=$(BANK_FINAL)/6_final.odb SDC=constraints/tmem_bank.sdc \
 	    SIGNOFF_MODE=func LIBS="$(call corner_libs,$(if $(filter slow,$(corner)),SS,FF)) $(LIB_NLDM)/fakeregfile_128x64.lib" \

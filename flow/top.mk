@@ -84,3 +84,12 @@ TOP_EARLY_INPUT ?= $(TOP_RESULTS)/3_place.odb
 
 signoff-early-top:
 	signoff run signoff/tmem.toml --early $(TOP_EARLY_INPUT) --out build/tmem/signoff_early
+
+# TIMING ECO
+# The last misses after extraction, repaired on the filled database (flow/tmem/eco.tcl), then the
+# flow's report and GDS steps again from the new 6_1_fill.odb.
+TOP_ECO_HOLD_MARGIN ?= 5
+
+top-eco: $(PLATFORM_STAMP)
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/tmem/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+	$(call top_orfs,do-6_final.sdc do-6_report do-gds)
