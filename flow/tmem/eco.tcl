@@ -1,4 +1,4 @@
-# Timing ECO on the routed top: the last hold and setup misses after
+# Timing ECO on the routed top: the last setup and hold misses after
 # extraction are repaired on the filled database, only new and resized cells
 # move, the touched nets are routed again, and the fill is put back. The
 # result replaces 6_1_fill.odb, from which the flow's report and GDS steps
@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+repair_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 
 # Cells that were there keep their place; new and resized ones are legalized.
 set moved {}
