@@ -1,0 +1,114 @@
+Top run t8: clock tree, global route and detailed route
+========================================================
+
+Run t8 takes the top from the frozen RTL (store acknowledgement and east reset
+copy) through synthesis, the t7 floorplan and placement, the rebuilt clock
+tree and global route, on 8 threads (``make top TOP_STAGE=finish
+NUM_CORES=8``). Detailed routing was still running when this record was
+written, so the top has no routed database, GDS or whole sign-off run yet.
+
+Clock tree
+----------
+
+The tree is built with the settings of trial F in the branch-balance record
+(estimated on M5, ``-balance_levels``, buffers every 60 um, clusters within
+40 um), and ``flow/common/clock_balance.tcl`` balances the branches before the
+SDC is read again. The first t8 attempt stopped in the balance script
+(``STA-0116 -buffer_cell must be a single lib cell``, both corners' views were
+found); the second one inserted its chains in front of intermediate buffers,
+which then also delayed the leaves behind them, and the hold repair started
+from -281 ps on 4,241 endpoints. It was stopped, and the balance now drives
+each branch's own pins only. The third attempt:
+
+.. code-block:: text
+
+   [INFO FLW-0942] clock balance pass 1: target 682.3 ps, 99 of 104 points short, 397 buffers added
+   [INFO FLW-0942] clock balance pass 2: target 682.3 ps, 8 of 104 points short, 14 buffers added
+   [INFO FLW-0942] clock balance pass 3: target 682.3 ps, 2 of 104 points short, 2 buffers added
+   [INFO FLW-0943] clock balance: 413 buffers in all
+   [INFO RSZ-0046] Found 4321 endpoints with hold violations.
+       final |       0 |     654 |            0 |    +1.1% | -20.375 | -588.011 | u_ret_xbar/select_tag[24]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Setup after the tree's repair is +1.4 ps (flow's figure, both corners, 10 ps
+hold margin). ``scripts/clock_report.tcl`` on the global-route database
+(placement parasitics, functional mode) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - free registers
+     - clock gate groups (mean)
+     - bank registers (pin + insertion)
+     - spread, limit 55.6 ps
+   * - SS
+     - 659 to 724 ps
+     - 667 to 730 ps
+     - 678 to 703 ps
+     - 70.7 ps, fail
+   * - FF
+     - 410 to 445 ps
+     - 404 to 455 ps
+     - 413 to 424 ps
+     - 50.6 ps, pass
+
+The remaining spread at SS is inside the branches: a clock gate's own subtree
+of 171 registers spreads over about 50 ps, and the balance only moves whole
+branches.
+
+Global route
+------------
+
+Global route (M2 to M7) has no overflow after seven extra iterations, at
+18.7% of the resources and 1,089,943 um of wire. The flow's repair after it
+fixed the remaining hold misses (1,049 endpoints, 187 buffers, final hold
+slack at the 10 ps margin) and left setup at -27.6 ps, TNS -51.7 ps:
+
+.. code-block:: text
+
+   Startpoint: u_req_xbar/gen_port[3].read_slot$_SDFF_PN0_
+   Endpoint: u_ret_xbar/acknowledge_pipe[3]$_DFF_P_
+   ...
+     7   18.13  280.25  139.19 1162.98 ^ u_req_xbar/_07302_/Y (AO21x1_ASAP7_75t_R)
+     1    4.36   67.02   89.53 1255.91 ^ u_req_xbar/_13463_/Y (AND4x1_ASAP7_75t_L)
+                                         issue_acknowledge[3] (net)
+   ...
+                                -27.60   slack (VIOLATED)
+
+The new acknowledge bit leaves the request crossbar's pop logic at the west
+edge and crosses the die to the return crossbar's first metadata register in
+one cycle, as the response flag, bank and tag do. Its driver chain is weak
+(BUFx3 stages at 115 ps slew). It is the first path for the timing ECO after
+routing (``make top-eco``).
+
+.. list-table:: Cells at global route (from the netlist of ``5_1_grt.odb``)
+   :header-rows: 1
+
+   * - kind
+     - count
+   * - all standard cells
+     - 48,902 (30,034 RVT, 18,868 LVT, 0 SLVT)
+   * - tap cells
+     - 6,489
+   * - buffers
+     - 15,290 (placement repair in the strips, the tree, 413 balance and 841 hold buffers)
+   * - scan flops
+     - 5,566
+
+Detailed route
+--------------
+
+Detailed routing of the global-route database took 48.5 minutes for its first
+pass on 8 threads (peak 27.7 GB) and left 18,462 violations, nearly all on M2
+to M4 (eolKeepOut 6,609, shorts 3,912, recheck 3,697, spacing 2,130). The
+second pass had reached 20% after 13.5 minutes. At this rate the route needs
+about two more hours, so the top's GDS and its whole sign-off run are left to
+the next session, which restarts from ``5_1_grt.odb`` (results are rebuilt by
+``make top TOP_STAGE=finish``).
+
+The other checks on the t8 global-route database
+-----------------------------------------------
+
+- ``scripts/check_outline.py``: PASS. Die 451.98 x 225.99 um (2:1), banks locked in their rows, channels 4.04 to 4.09 um within the rows and 10.26 um between them, M8 and M9 supply only, bank utilization 54.0% at placement.
+- ``scripts/vt_count.py``: no SLVT instance in the top's netlist (30,034 RVT, 18,868 LVT) or the bank's netlist and GDS.

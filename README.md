@@ -4,19 +4,22 @@ Ruian-TMEM is the tile memory and raster-order scoreboard of a mobile GPU shader
 
 ![Bank partition after detailed placement](runs/tmem_bank_place.png)
 
+![Top level after the clock tree, run t8: banks, pins and placement density](runs/tmem_place.png)
+
 ## Status
 
-This is the trial netlist: the full design at full size, with its specification, models, testbench and constraints, taken through placement at both levels, and the bank partition on to routed GDS. The bank partition is signed off; the top level is not. The figures below come from the runs named in the table, which are recorded in `runs/` (run table `runs/table.csv`); they were made from the RTL and scripts of the commit that carries this README.
+This is the first full pass: both levels at full size from the frozen RTL, the bank partition signed off, and the top level through its clock tree and global route. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die. The figures below come from the runs named in the table, which are recorded in `runs/` (run table `runs/table.csv`); they were made from the RTL and scripts of the commit that carries this README. The bank is signed off; the top is not.
 
 Closed:
-- Function at the ports: the testbench passes all eleven runs on the RTL, with 100% line and branch coverage, and the mutant draw passes its bars.
-- The bank partition routes to GDS with no router violation and positive setup and hold at SS and FF after extraction, with no SLVT cell. Its whole sign-off run on r9 gives SIGNOFF PASS (28 checks passed, 6 not applicable; recorded in `runs/signoff.csv`, see `runs/bank_signoff.rst`). The run on r8 had failed IR drop (0.54%) and gate simulation, both since mended.
-- Early sign-off of the constraints passes on the placed bank and on the synthesized top.
+- Function at the ports: the testbench passes all twelve runs on the RTL, with 100% line and branch coverage, and the mutant draw passes its bars (`make ci`). Every store is acknowledged on its port, so that a sender can release a quad after its stores (design review, section Second review).
+- The bank partition routes to GDS with no router violation and positive setup and hold at SS and FF after extraction, with no SLVT cell. Its whole sign-off run on r9 gives SIGNOFF PASS (27 checks passed, 7 not applicable; repeated with the current bench and recorded in `runs/signoff.csv`, see `runs/bank_signoff.rst`).
+- The top's outline, bank rows and channels pass `scripts/check_outline.py`, and its clock tree is balanced branch by branch after the builder (`runs/top_clock_balance.rst`): the spread of register arrivals fell from 334 ps (t7) to 70.7 ps at SS and 50.6 ps at FF (t8).
 
 Open:
-- The top level is placed, with its eight chains stitched (690 to 694 flops each, run t7). A first clock tree (t7) balances the banks to the top's mean arrival, but the top's own registers spread over 334 ps (362 ps skew, 645 ps slew at leaf inputs of the free-register tree), which leaves 4,304 scan-in hold misses down to -250 ps; the tree must be rebuilt before hold repair. The reset register still misses setup to the east outputs by 36.5 ps after the tree. Routing, GDS and the whole sign-off run of the top are still to come.
-- Flat timing of the bank inside the top has not been run; the bank's 20 ps hold margin assumes the 4 to 6 ps loss seen before. Each miss of the top stands in `signoff/pending`.
-- The top exceeds its planned 18,000 cells (about 38,500 placed at SB_DEPTH 24), because the scoreboard's match, dependency matrix and pick take about 14,000 cells. The bank is under its planned 23,000 cells (about 12,400) with its full function, so its outline was re-derived in the specification.
+- The top is not routed. Run t8 reached global route with no overflow, setup -27.6 ps (the new acknowledge bit crossing the die in one cycle) and hold met; its detailed route left 18,462 violations on M2 to M4 after a 48.5-minute first pass and was still running at the end of this pass (`runs/top_route.rst`). The top's GDS, its whole sign-off run, flat timing with extracted parasitics and the scan shift of its final netlist wait for it. Each miss stands in `signoff/pending`.
+- The top is over its cell ceiling (36,000): about 42,400 standard cells without taps at global route, because the scoreboard takes about 14,000 cells at the smallest accepted depth and the strips need about 15,000 buffers.
+- The clock spread at SS (70.7 ps) is over the 55.6 ps limit of our clock report; what is left lies inside the clock gates' own subtrees.
+- `make signoff` exists but has not been run in full; the top's detailed route alone takes longer than the rest of this pass.
 - Every timing figure that involves the SRAM macros rests on their typical-only Liberty view with a 10% derate, so it is an estimate.
 
 ## Targets and results
@@ -28,15 +31,17 @@ Open:
 | load latency, conflict-free | at most 9 cycles, fixed | 7 in every run (min 7, max 7) | bench, all runs |
 | core clock, bank | 1.111 ns at SS | WNS +90.7 ps, TNS 0; sign-off slack passes | bank r9, whole sign-off run |
 | hold, bank | met at FF | +15.0 ps, clock skew 14.4 ps | bank r9, whole sign-off run |
-| core clock, top | 1.111 ns at SS | worst +1.5 ps, ideal clocks, placement parasitics (estimate) | top t6 placement repair |
-| SLVT instances | none | bank netlist: 0 (9,547 RVT, 3,819 LVT); bank GDS: 0; top: not yet final | bank r9 `make vt-count VT_LEVELS=tmem_bank` |
-| partition utilization | 54% | 54.0% at placement | bank r6 placement, kept by r8 |
-| top outline | 2:1, long west to east | 451.98 x 225.99 um | top t6 |
-| channels between partitions | at most 12 um | 4.05 um (columns), 10.26 um (rows) | top t6 |
-| routing layers | bank M1 to M6; top M1 to M7, M8 and M9 power | bank routed on M1 to M6 with no router violation; top not routed | bank r8 |
-| static IR drop | 0.5% bank, 2.5% top, 3% in all | bank 0.29% on VDD and VSS; top not yet measured | bank r9, whole sign-off run |
-| cells | bank 23,000, top 18,000 planned | bank about 13,370 routed; top 38,514 placed | bank r9, top t6 |
-| scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops, all 955 flops shifted | `scripts/scan_shift.sh` on the bank's r8 final netlist |
+| core clock, top | 1.111 ns at SS | -27.6 ps (TNS -51.7 ps) at global route, estimated parasitics; not routed | top t8 global route |
+| hold, top | met at FF | met to the 10 ps margin at global route; not extracted | top t8 global route |
+| SLVT instances | none | bank netlist and GDS: 0 (9,547 RVT, 3,819 LVT); top global-route netlist: 0 (30,034 RVT, 18,868 LVT) | bank r9, top t8, `scripts/vt_count.py` |
+| partition utilization | 54% | 54.0% at placement, cells and macros over the core | bank r6 placement, kept by r9; `scripts/check_outline.py` |
+| top outline | 2:1, long west to east | 451.98 x 225.99 um | top t8, `scripts/check_outline.py` |
+| channels between partitions | at most 12 um | 4.04 to 4.09 um (columns), 10.26 um (rows) | top t8, `scripts/check_outline.py` |
+| routing layers | bank M1 to M6; top M1 to M7, M8 and M9 power | bank routed on M1 to M6 with no router violation; top global route on M2 to M7, M8 and M9 supply only | bank r9, top t8 |
+| static IR drop | 0.5% bank, 2.5% top, 3% in all | bank 0.29% on VDD and VSS; top not yet measured (feed points of 50 um bumps given) | bank r9, whole sign-off run |
+| cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, about 13,370 routed; top about 42,400 without taps at global route | bank r9, top t8 |
+| scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops, all 955 shifted; top: eight chains of 690 to 694 flops and the 32 bank chains at its ports | `scripts/scan_shift.sh` on the bank's final netlist, and on the top's netlist of t7 |
+| reset | no control output unknown after reset | passes on the RTL and on the netlists of the top (t8 global route) and the bank (r9 final) | `scripts/reset_x.sh` |
 
 ## Building
 
@@ -49,9 +54,13 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 | `make platform` | the SLVT-free ASAP7 platform |
 | `make bank BANK_STAGE=finish` | the bank partition to GDS |
 | `make bank-views` | the bank's LEF and Liberty views for the top, one corner per session |
-| `make top TOP_STAGE=place` | the top level through placement |
+| `make top TOP_STAGE=finish` | the top level to GDS on the bank's views (`make top-eco` then repairs the last timing misses on the routed database) |
+| `make signoff` | every level rebuilt from a clean build to GDS, both sign-off runs and the project's own checks, with a summary in `build/signoff/summary.txt` |
 | `make vt-count` | RVT, LVT and SLVT instance counts of each level's final netlist and GDS |
 | `make floorplan-check` | the placed bank held to its floorplan and scan targets |
+| `scripts/flat_timing.sh CORNER MODE` | flat timing of the top with its eight banks from both levels' final netlists and SPEFs, with the bank alone beside it |
+| `scripts/check_outline.py` | the top's outline, bank rows, channels and layers, and the bank's utilization |
+| `scripts/clock_report.tcl` | clock arrivals by branch, insertion delay and skew of a level |
 
 `.ci/run` runs `make ci` on a clean checkout; it took 15 minutes on 8 cores. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
 
