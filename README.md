@@ -40,7 +40,7 @@ Open:
 | routing layers | bank M1 to M6; top M1 to M7, M8 and M9 power | bank routed on M1 to M6 with no router violation; top global route on M2 to M7, M8 and M9 supply only | bank r9, top t8 |
 | static IR drop | 0.5% bank, 2.5% top, 3% in all | bank 0.29% on VDD and VSS; top not yet measured (feed points of 50 um bumps given) | bank r9, whole sign-off run |
 | cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, about 13,370 routed; top about 42,400 without taps at global route | bank r9, top t8 |
-| scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops, all 955 shifted; top: eight chains of 690 to 694 flops and the 32 bank chains at its ports | `scripts/scan_shift.sh` on the bank's final netlist, and on the top's netlist of t7 |
+| scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops, all 955 shifted; top: eight chains of 694 to 696 flops and the 32 bank chains at its ports, all 13,206 flops shifted | `scripts/scan_shift.sh` on the bank's final netlist (r9), and on the top's global-route netlist (t8) with it |
 | reset | no control output unknown after reset | passes on the RTL and on the netlists of the top (t8 global route) and the bank (r9 final) | `scripts/reset_x.sh` |
 
 ## Building
