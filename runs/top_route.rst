@@ -4,8 +4,8 @@ Top run t8: clock tree, global route and detailed route
 Run t8 takes the top from the frozen RTL (store acknowledgement and east reset
 copy) through synthesis, the t7 floorplan and placement, the rebuilt clock
 tree and global route, on 8 threads (``make top TOP_STAGE=finish
-NUM_CORES=8``). Detailed routing was still running when this record was
-written, so the top has no routed database, GDS or whole sign-off run yet.
+NUM_CORES=8``). Detailed routing was still running at the end of the
+session, so the top has no routed database, GDS or whole sign-off run yet.
 
 Clock tree
 ----------
@@ -99,13 +99,43 @@ routing (``make top-eco``).
 Detailed route
 --------------
 
-Detailed routing of the global-route database took 48.5 minutes for its first
-pass on 8 threads (peak 27.7 GB) and left 18,462 violations, nearly all on M2
-to M4 (eolKeepOut 6,609, shorts 3,912, recheck 3,697, spacing 2,130). The
-second pass had reached 20% after 13.5 minutes. At this rate the route needs
-about two more hours, so the top's GDS and its whole sign-off run are left to
-the next session, which restarts from ``5_1_grt.odb`` (results are rebuilt by
-``make top TOP_STAGE=finish``).
+Detailed routing of the global-route database (8 threads, peak 29.2 GB) is
+slow on this die. Its passes so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - minutes
+     - violations after it
+     - mostly
+   * - 0
+     - 48.5
+     - 18,462
+     - eolKeepOut 6,609, shorts 3,912, recheck 3,697 and spacing 2,130, nearly all on M2 to M4
+   * - 1
+     - 62
+     - 3,300
+     - M3 shorts 870, M2 eolKeepOut 975, M3 spacing 223, V3 cut spacing 109
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3300.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6     V6
+   CutSpcTbl            0      0      0      0    109      0     22      0      0      2
+   EOL                  0    198      0     83      0     22      0      3      0      0
+   Metal Spacing       17     67      0    223      0     19      0     11      0      0
+   Short                0    157      2    870      2     12      0      1      1      0
+   eolKeepOut           0    975      0    243      0    100      0      9      0      0
+
+The third pass was running at the end of this session, so the top has no
+routed database, GDS or whole sign-off run yet, and the next session restarts
+from ``5_1_grt.odb`` (``make top TOP_STAGE=finish``). The router writes
+where its violations lie only at its end, so their places were not read. The
+layers are M2 and M3, which the stock global-route adjustment leaves as full
+as the upper layers, so a lower M2 and M3 capacity in global route is the
+first change to judge there before the next detailed route, with the
+placement density of the west region beside it.
 
 The other checks on the t8 global-route database
 -----------------------------------------------
