@@ -140,6 +140,8 @@ placement density of the west region beside it.
 The other checks on the t8 global-route database
 -----------------------------------------------
 
+- ``signoff run signoff/tmem.toml --early build/tmem/t8/5_1_grt.odb``: lock, placement (taps), exceptions, constrained and sdc pass, 26,262 timed endpoints with the banks' views (1 min 57 s).
+- ``signoff run signoff/tmem.toml --only size``: passes, 29,176 cells in the synthesized netlist against the 36,000-cell ceiling (the banks' cells are not counted there).
 - ``scripts/check_outline.py``: PASS. Die 451.98 x 225.99 um (2:1), banks locked in their rows, channels 4.04 to 4.09 um within the rows and 10.26 um between them, M8 and M9 supply only, bank utilization 54.0% at placement.
 - ``scripts/vt_count.py``: no SLVT instance in the top's netlist (30,034 RVT, 18,868 LVT) or the bank's netlist and GDS.
 - ``scripts/scan_shift.sh tmem 40`` on the top's global-route netlist with the bank's final netlist: SCAN-SHIFT PASS, the top's eight chains of 696 flops (694 in chain 39) and the 32 bank chains of 238 and 239, all 13,206 scan flops on chains (about 10 minutes in Icarus).

@@ -17,7 +17,7 @@ Closed:
 
 Open:
 - The top is not routed. Run t8 reached global route with no overflow, setup -27.6 ps (the new acknowledge bit crossing the die in one cycle) and hold met; its detailed route left 18,462 violations after a 48.5-minute first pass and 3,300 after a 62-minute second pass, mostly on M2 and M3, and was still running at the end of this pass (`runs/top_route.rst`). The top's GDS, its whole sign-off run, flat timing with extracted parasitics and the scan shift of its final netlist wait for it. Each miss stands in `signoff/pending`.
-- The top is over its cell ceiling (36,000): about 42,400 standard cells without taps at global route, because the scoreboard takes about 14,000 cells at the smallest accepted depth and the strips need about 15,000 buffers.
+- The top is over its planned 18,000 cells: 29,176 cells at synthesis (t8), within the 36,000-cell ceiling that sign-off's size check holds (it passes on t8), and about 42,400 standard cells without taps at global route, because the scoreboard takes about 14,000 cells at the smallest accepted depth and the strips need about 15,000 buffers.
 - The clock spread at SS (70.7 ps) is over the 55.6 ps limit of our clock report; what is left lies inside the clock gates' own subtrees.
 - `make signoff` exists but has not been run in full; the top's detailed route alone takes longer than the rest of this pass.
 - Every timing figure that involves the SRAM macros rests on their typical-only Liberty view with a 10% derate, so it is an estimate.
@@ -39,7 +39,7 @@ Open:
 | channels between partitions | at most 12 um | 4.04 to 4.09 um (columns), 10.26 um (rows) | top t8, `scripts/check_outline.py` |
 | routing layers | bank M1 to M6; top M1 to M7, M8 and M9 power | bank routed on M1 to M6 with no router violation; top global route on M2 to M7, M8 and M9 supply only | bank r9, top t8 |
 | static IR drop | 0.5% bank, 2.5% top, 3% in all | bank 0.29% on VDD and VSS; top not yet measured (feed points of 50 um bumps given) | bank r9, whole sign-off run |
-| cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, about 13,370 routed; top about 42,400 without taps at global route | bank r9, top t8 |
+| cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, about 13,370 routed; top 29,176 synthesized, about 42,400 without taps at global route | bank r9 whole run, top t8 (`signoff run --only size`) |
 | scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops, all 955 shifted; top: eight chains of 694 to 696 flops and the 32 bank chains at its ports, all 13,206 flops shifted | `scripts/scan_shift.sh` on the bank's final netlist (r9), and on the top's global-route netlist (t8) with it |
 | reset | no control output unknown after reset | passes on the RTL and on the netlists of the top (t8 global route) and the bank (r9 final) | `scripts/reset_x.sh` |
 
