@@ -131,11 +131,44 @@ slow on this die. Its passes so far:
 The third pass was running at the end of this session, so the top has no
 routed database, GDS or whole sign-off run yet, and the next session restarts
 from ``5_1_grt.odb`` (``make top TOP_STAGE=finish``). The router writes
-where its violations lie only at its end, so their places were not read. The
-layers are M2 and M3, which the stock global-route adjustment leaves as full
-as the upper layers, so a lower M2 and M3 capacity in global route is the
-first change to judge there before the next detailed route, with the
-placement density of the west region beside it.
+where its violations lie only at its end, so their places were not read.
+
+The layers are M2 and M3, which the platform's uniform global-route
+adjustment of 0.25 leaves as full as the upper layers. A global route of the
+t8 tree in a session of its own, with 0.5 on M2, 0.4 on M3, 0.25 on M4 and
+0.2 above, ended without overflow:
+
+.. list-table:: Global-route demand, t8 tree (thousands of track units)
+   :header-rows: 1
+
+   * - layer
+     - t8 flow (0.25 on every layer)
+     - trial
+   * - M2
+     - 521 (29.8%)
+     - 406 (35.0%)
+   * - M3
+     - 399 (18.7%)
+     - 347 (21.2%)
+   * - M4
+     - 395 (23.1%)
+     - 467 (27.4%)
+   * - M5
+     - 222 (13.9%)
+     - 268 (16.6%)
+   * - M6
+     - 155 (13.3%)
+     - 217 (16.5%)
+   * - M7
+     - 65 (6.3%)
+     - 90 (7.6%)
+   * - wire
+     - 1,089,943 um
+     - 1,115,102 um
+
+The top's flow now takes these adjustments (``flow/tmem/fastroute.tcl``), so
+the next run routes globally with them before its detailed route. Whether they
+cut the detailed router's violations is not known until that run.
 
 The other checks on the t8 global-route database
 -----------------------------------------------

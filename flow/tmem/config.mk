@@ -68,6 +68,7 @@ export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl

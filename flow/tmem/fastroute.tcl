@@ -1,0 +1,9 @@
+# Detailed routing of run t8 left nearly all its violations on M2 and M3, which the platform's
+# uniform 0.25 adjustment leaves as full as the upper layers. Less capacity there moves demand up:
+# on the t8 tree, M2 demand fell by 22% and M3 by 13%, with no overflow and 2.3% more wire.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.2
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
