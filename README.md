@@ -8,7 +8,7 @@ Ruian-TMEM is the tile memory and raster-order scoreboard of a mobile GPU shader
 
 ## Status
 
-This is the first full pass: both levels at full size from the frozen RTL, the bank partition signed off, and the top level through its clock tree and global route. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die. The figures below come from the runs named in the table, which are recorded in `runs/` (run table `runs/table.csv`); they were made from the RTL and scripts of the commit that carries this README. The bank is signed off; the top is not.
+This is the first full pass: both levels at full size from the frozen RTL, the bank partition signed off, and the top level through its clock tree and global route. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die. The figures below come from the runs named in the table, which are recorded in `runs/` (run table `runs/table.csv`); the bank's figures come from the RTL and scripts of the commit that carries this README, and the top's run t8 from commit 468df8e, whose RTL and flow are the same except for the timing ECO stage and the global-route adjustment added after it, which t8 did not use. The bank is signed off; the top is not.
 
 Closed:
 - Function at the ports: the testbench passes all twelve runs on the RTL, with 100% line and branch coverage, and the mutant draw passes its bars (`make ci`). Every store is acknowledged on its port, so that a sender can release a quad after its stores (design review, section Second review).
@@ -49,7 +49,7 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of design, bench and mutants, the four-state reset check, the bank flow through global placement with the floorplan check and early sign-off, and the top synthesis with early sign-off |
+| `make ci` | the test command: sign-off checks of design, bench, coverage and mutants, the four-state reset check, the bank flow through global placement with the floorplan check and early sign-off, and the top synthesis with early sign-off |
 | `make model` | the Murphi models of the ordering protocol and the bank pipeline (outside CI, about two minutes) |
 | `make platform` | the SLVT-free ASAP7 platform |
 | `make bank BANK_STAGE=finish` | the bank partition to GDS |
