@@ -36,4 +36,4 @@ tmem_bank,r9,final,0.091,0.000,0.015,,0,2670,13366,"extracted; clock skew 14 ps;
 tmem,t8,place,0.003,0.000,0.004,,,5023,39139,"frozen RTL (store acknowledgement, east reset copy); ideal clocks, flow's figures; cells include 6489 taps"
 tmem,t8,cts,0.001,0.000,-0.020,,,,,"tree of trial F and the branch balance (413 buffers); 654 hold buffers, hold left 20 ps short of the 10 ps margin; spread 70.7 ps at SS"
 tmem,t8,grt,-0.028,-0.052,0.010,0,,5877,48902,"18.7% of resources, no overflow; 187 more hold buffers; worst setup issue_acknowledge[3] to the return crossbar"
-tmem,t8,route,,,,,3300,,,"first pass 48.5 min on 8 threads, 18,462 violations; second pass 62 min, 3,300 violations; still running in its third pass at the end of the session"
+tmem,t8,route,,,,,2697,,,"first pass 48.5 min on 8 threads, 18,462 violations; second pass 62 min, 3,300; third pass 33 min, 2,697; still running at the end of the session"

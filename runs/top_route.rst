@@ -117,6 +117,10 @@ slow on this die. Its passes so far:
      - 62
      - 3,300
      - M3 shorts 870, M2 eolKeepOut 975, M3 spacing 223, V3 cut spacing 109
+   * - 2
+     - 33
+     - 2,697
+     - M2 eolKeepOut 835, M3 shorts 745, M2 EOL 177, M3 spacing 172
 
 .. code-block:: text
 
@@ -128,8 +132,10 @@ slow on this die. Its passes so far:
    Short                0    157      2    870      2     12      0      1      1      0
    eolKeepOut           0    975      0    243      0    100      0      9      0      0
 
-The third pass was running at the end of this session, so the top has no
-routed database, GDS or whole sign-off run yet, and the next session restarts
+Pass 3 was running at the end of this session (2,023 violations at 20%).
+Pass 2 removed only a fifth of what pass 1 left, and the same kinds stay on M2
+and M3, so the route is converging slowly. The top therefore has no routed
+database, GDS or whole sign-off run yet, and the next session restarts
 from ``5_1_grt.odb`` (``make top TOP_STAGE=finish``). The router writes
 where its violations lie only at its end, so their places were not read.
 

@@ -16,7 +16,7 @@ Closed:
 - The top's outline, bank rows and channels pass `scripts/check_outline.py`, and its clock tree is balanced branch by branch after the builder (`runs/top_clock_balance.rst`): the spread of register arrivals fell from 334 ps (t7) to 70.7 ps at SS and 50.6 ps at FF (t8).
 
 Open:
-- The top is not routed. Run t8 reached global route with no overflow, setup -27.6 ps (the new acknowledge bit crossing the die in one cycle) and hold met; its detailed route left 18,462 violations after a 48.5-minute first pass and 3,300 after a 62-minute second pass, mostly on M2 and M3, and was still running at the end of this pass (`runs/top_route.rst`). The top's GDS, its whole sign-off run, flat timing with extracted parasitics and the scan shift of its final netlist wait for it. Each miss stands in `signoff/pending`.
+- The top is not routed. Run t8 reached global route with no overflow, setup -27.6 ps (the new acknowledge bit crossing the die in one cycle) and hold met; its detailed route left 18,462 violations after a 48.5-minute first pass 3,300 after a 62-minute second pass and 2,697 after a 33-minute third, mostly on M2 and M3, and was still running at the end of this pass (`runs/top_route.rst`). The top's GDS, its whole sign-off run, flat timing with extracted parasitics and the scan shift of its final netlist wait for it. Each miss stands in `signoff/pending`.
 - The top is over its planned 18,000 cells: 29,176 cells at synthesis (t8), within the 36,000-cell ceiling that sign-off's size check holds (it passes on t8), and about 42,400 standard cells without taps at global route, because the scoreboard takes about 14,000 cells at the smallest accepted depth and the strips need about 15,000 buffers.
 - The clock spread at SS (70.7 ps) is over the 55.6 ps limit of our clock report; what is left lies inside the clock gates' own subtrees.
 - `make signoff` exists but has not been run in full; the top's detailed route alone takes longer than the rest of this pass.
