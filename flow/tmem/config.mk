@@ -68,7 +68,6 @@ export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
@@ -105,6 +104,11 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
+
+# GLOBAL ROUTE
+# Less capacity on M2 and M3 for global routing only (fastroute.tcl). The floorplan keeps the
+# platform's uniform adjustment, so that placement sees the same capacities as in run t8.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 
 # FINISH
 # The bank's GDS comes from its own routed run, and its macros are empty cells there.
