@@ -55,10 +55,11 @@ signoff-clean:
 	rm -rf $(BANK_VIEW_DIR) $(BANK_SIGNOFF_DIR) $(SIGNOFF_DIR)/top build/flat_timing build/scan_shift build/reset_x
 
 # LEVELS TO GDS
-# The top's finish merges the bank's GDS, so the bank and its views come first.
+# The top's finish merges the bank's GDS, so the bank, its timing ECO and its views come first.
 signoff-build:
 	$(call signoff_step,platform,$(SIGNOFF_MAKE) platform,^make_platform:)
 	$(call signoff_step,bank-gds,$(SIGNOFF_MAKE) bank-finish && test -s $(BANK_FINAL)/6_final.gds,final timing: worst|Error)
+	$(call signoff_step,bank-eco,$(SIGNOFF_MAKE) bank-eco && test -s $(BANK_FINAL)/6_final.gds,FLW-097[67]|final timing: worst|Error)
 	$(call signoff_step,bank-views,$(SIGNOFF_MAKE) bank-views,Error)
 	$(call signoff_step,top-gds,$(SIGNOFF_MAKE) top-finish && test -s $(TOP_FINAL)/6_final.gds,final timing: worst|Error)
 

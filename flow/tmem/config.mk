@@ -109,6 +109,8 @@ export FLOW_SDC = $(SDC_FILE)
 # Less capacity on M2 and M3 for global routing only (fastroute.tcl). The floorplan keeps the
 # platform's uniform adjustment, so that placement sees the same capacities as in run t8.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+# Hold buffers that the repair after global route may add, in percent of the instances (fastroute.tcl)
+export GRT_HOLD_BUFFER_PERCENT = 1.5
 
 # FINISH
 # The bank's GDS comes from its own routed run, and its macros are empty cells there.

@@ -1,0 +1,133 @@
+# Timing ECO on a routed level: clock leaves over the slew limit get a
+# buffer beside their far registers (ECO_CLOCK_PINS, from clock_slew_pins.tcl),
+# the last setup and hold misses after extraction are repaired on the filled
+# database, only new and resized cells move, the touched nets are routed
+# again, and the fill is put back. The result replaces 6_1_fill.odb, from
+# which the flow's report and GDS steps run again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+# PARASITICS
+# Extracted per corner, as sign-off reads them.
+set_thread_count $::env(NUM_CORES)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# CLOCK LEAVES
+# Each listed net's listed pins are moved to a new buffer at their centre, so the long wire from the
+# tree's buffer drives one input instead of the registers.
+set clock_buffers 0
+if {[env_var_exists_and_non_empty ECO_CLOCK_PINS]} {
+  if {![file exists $::env(ECO_CLOCK_PINS)]} {
+    error "eco.tcl: ECO_CLOCK_PINS $::env(ECO_CLOCK_PINS) does not exist"
+  }
+  set leaves {}
+  set file [open $::env(ECO_CLOCK_PINS)]
+  foreach line [split [read $file] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      error "eco.tcl: unreadable line in $::env(ECO_CLOCK_PINS): $line"
+    }
+    lassign $line net pin slew x y
+    dict lappend leaves $net [list $pin $x $y]
+  }
+  close $file
+  dict for {net members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach member $members {
+      lassign $member pin x y
+      lappend pins [get_pins $pin]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets $net] -load_pins $pins \
+      -location $location -buffer_name clock_leaf
+    incr clock_buffers
+    utl::info FLW 976 [format "clock leaf %s: %d pins to a buffer at (%.1f, %.1f)" $net [llength $pins] \
+      {*}$location]
+  }
+}
+utl::info FLW 977 "timing ECO: $clock_buffers clock leaf buffers"
+repair_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+
+# Cells that were there keep their place; new and resized ones are legalized.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend moved $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTING
+# Every net on a new or resized cell loses its wires and is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+}
+# The router takes up every net that has a guide, and the incremental global route rewrites the
+# guides of all nets, so with ECO_REROUTE = all every signal and clock wire is routed again from the
+# new guides; a bank's first ECO left 131,757 violations in a third of its first pass with only the
+# touched nets' wires removed.
+if {[env_var_exists_and_non_empty ECO_REROUTE] && $::env(ECO_REROUTE) eq "all"} {
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 970 "timing ECO: [llength $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 978 "timing ECO: 6_1_fill.odb written"

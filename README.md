@@ -53,6 +53,7 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 | `make model` | the Murphi models of the ordering protocol and the bank pipeline (outside CI, about two minutes) |
 | `make platform` | the SLVT-free ASAP7 platform |
 | `make bank BANK_STAGE=finish` | the bank partition to GDS |
+| `make bank-eco` | the bank's timing ECO on its routed database: a buffer for each clock leaf over the typical-corner slew limit, hold and setup repair, every wire routed again, then the final report and GDS |
 | `make bank-views` | the bank's LEF and Liberty views for the top, one corner per session |
 | `make top TOP_STAGE=finish` | the top level to GDS on the bank's views (`make top-eco` then repairs the last timing misses on the routed database) |
 | `make signoff` | every level rebuilt from a clean build to GDS, both sign-off runs and the project's own checks, with a summary in `build/signoff/summary.txt` |
