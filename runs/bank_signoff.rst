@@ -166,3 +166,12 @@ build/signoff_bank -j 4 --record``) and gave SIGNOFF PASS again: 27 checks
 passed, 7 not applicable, setup +90.7 ps, hold +15.0 ps, power 31.55 mW.
 The bench figures are unchanged (access rate 4, order rate 2, load latency 7).
 This run's figures replace the earlier ones in ``runs/signoff.csv``.
+
+Run r11
+-------
+
+The bank was rebuilt from a clean build folder (r10), failed clock slew at
+the typical corner, and was repaired by the timing ECO stage (r11). The
+whole sign-off run on r11 gives SIGNOFF PASS again (27 passed, 7 not
+applicable) and its figures replace r9's in ``runs/signoff.csv``. The
+diagnosis and figures are in ``runs/bank_eco.rst``.

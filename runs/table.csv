@@ -37,3 +37,5 @@ tmem,t8,place,0.003,0.000,0.004,,,5023,39139,"frozen RTL (store acknowledgement,
 tmem,t8,cts,0.001,0.000,-0.020,,,,,"tree of trial F and the branch balance (413 buffers); 654 hold buffers, hold left 20 ps short of the 10 ps margin; spread 70.7 ps at SS"
 tmem,t8,grt,-0.028,-0.052,0.010,0,,5877,48902,"18.7% of resources, no overflow; 187 more hold buffers; worst setup issue_acknowledge[3] to the return crossbar"
 tmem,t8,route,,,,,2697,,,"first pass 48.5 min on 8 threads, 18,462 violations; second pass 62 min, 3,300; third pass 33 min, 2,697; still running at the end of the session"
+tmem_bank,r10,final,0.082,0.000,0.016,,0,,,"clean rebuild on 8 threads (r9 was built on 4 from the r6 placement); flow's final report; sign-off fails clock slew at TT, 86.8 ps on 16 registers of one leaf 40 um from its buffer"
+tmem_bank,r11,final,0.031,0.000,0.019,,0,,13472,"r10 after make bank-eco: one clock leaf buffer, 50 hold buffers, every wire routed again (clean); sign-off figures; SIGNOFF PASS"
