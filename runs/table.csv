@@ -39,3 +39,7 @@ tmem,t8,grt,-0.028,-0.052,0.010,0,,5877,48902,"18.7% of resources, no overflow; 
 tmem,t8,route,,,,,2697,,,"first pass 48.5 min on 8 threads, 18,462 violations; second pass 62 min, 3,300; third pass 33 min, 2,697; still running at the end of the session"
 tmem_bank,r10,final,0.082,0.000,0.016,,0,,,"clean rebuild on 8 threads (r9 was built on 4 from the r6 placement); flow's final report; sign-off fails clock slew at TT, 86.8 ps on 16 registers of one leaf 40 um from its buffer"
 tmem_bank,r11,final,0.031,0.000,0.019,,0,,13472,"r10 after make bank-eco: one clock leaf buffer, 50 hold buffers, every wire routed again (clean); sign-off figures; SIGNOFF PASS"
+tmem,t9,cts,0.000,0.000,0.010,,,,,"clean build with bank r10's views; branch balance 509 buffers; 3873 hold buffers to the 10 ps margin; flow's figures"
+tmem,t9,grt,-0.004,-0.008,-0.020,0,,,49697,"bank r11's views; 20.9% of resources, M2 33.0%, M3 20.5% with the M2/M3 adjustment; hold repair capped at 730 buffers; cells include 6489 taps"
+tmem,t9,route,,,,,107,,,"14 threads, capped at four passes: 15,676 / 2,308 / 1,821 / 107 violations in 111 min"
+tmem,t9,final,-0.055,-2.885,-0.024,,104,,43208,"sign-off figures after extraction; SIGNOFF FAIL only on stale pending rows; open: structure, routing, ir 5.11%, drc, lvs, slack, clocks, electrical"

@@ -183,3 +183,59 @@ tmem"`` run again after it gives 0 SLVT in both netlists and both GDS
 (bank netlist 9,649 RVT and 3,823 LVT, top netlist 30,666 RVT and 12,542
 LVT). The bank's spread of 61.3 ps comes from the 16 registers behind the
 ECO's leaf buffer (247.0 ps against a mean of 196.3 ps).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/tmem.toml --out build/signoff/top -j 10 --record``
+on t9's final database and GDS with bank r11's views and sign-off report
+(53.5 min, DRC on 212 of the die's 1,058 windows taking most of it):
+
+.. code-block:: text
+
+   SIGNOFF FAIL tmem (not signed off): 10 passed; failed: gatesim, equiv, rtl, crossings, placement,
+   macros, grid, antenna, power, corners, parasitics, levels, record; open: structure, routing, ir,
+   drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, faults
+
+Every check listed as failed failed only on its pending row, which nothing
+failed under any more (``nothing fails under the pending row ...: remove
+the row``): gatesim, equiv and rtl on the final netlist, crossings,
+placement, macros, grid, antenna, power (278.9 mW, each bank counted at its
+own run's 31.57 mW), corners, parasitics and levels now pass, and the rows
+are removed. The open checks, each now in ``signoff/pending`` with its
+figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - structure
+     - ``grant_id[5]`` and ``grant_id[11]`` constant: each lane's 6-bit
+       grant id encodes one of 24 entries, so its top bit stays 0
+   * - routing
+     - 104 router violations (47 M3 shorts, 21 M2 end-of-line keep-outs)
+   * - drc
+     - 2 M4.S.2 and 2 V4.S.1-2-3 markers at the router's leftovers
+   * - lvs
+     - 5 shorts, the router's leftovers
+   * - ir
+     - 5.11% on VDD, 4.63% on VSS (limit 2.5%), at banks 0 and 4
+   * - slack
+     - setup -55.0 ps at SS (189 endpoints), hold -24.2 ps at SS and
+       -22.5 ps at FF (313 endpoints at FF)
+   * - clocks
+     - clock slew 216.9 ps at TT on 187 of 5,566 clock pins; port skew
+       31.9 ps, clock skew 117.5 ps
+   * - electrical
+     - 420 pins over the 0.32 ns slew limit at SS, 31 at TT, 13 at FF
+
+Wall times of this pass
+-----------------------
+
+``make signoff`` was not run as one command. Its stages, run one by one in
+this pass with other runs beside them: bank to GDS 41 min (8 threads), bank
+ECO 53 min (4 threads), bank views 1 min, bank sign-off run 15.5 min, top
+synthesis to global route 88 min (without the two stopped global routes),
+top detailed route to GDS 126 min (14 threads), project checks 22 min, flat
+timing 11 min, top sign-off run 53.5 min: about 6.9 hours in all.

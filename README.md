@@ -21,8 +21,8 @@ Open (each in `signoff/pending` with its figure):
 - The top's detailed route stopped at its cap of four passes with 107 violations (M3 shorts 47, M2 end-of-line 21), converging fast (1,821 before the last pass); the next run routes without the cap.
 - Top timing after extraction (flow's final report, t9): setup -55.0 ps at SS (a request-crossbar register launched late through a clock wire of 202 ps slew) and hold -12.1 ps at FF; the top's timing ECO routes every wire again and was not run.
 - The top's clock spread after routing is 125.1 ps at SS and 108.5 ps at FF against our 55.6 ps limit; the bank's is 61.3 ps at SS after its ECO's leaf buffer (`scripts/clock_report.tcl`).
-- The whole sign-off run of the top: see `runs/top_t9.rst` for each check's verdict and figure.
-- `make signoff` has not been run as one command; the stages it runs took about 5.5 hours in this pass when run one by one.
+- The top's whole sign-off run (t9) fails only on items listed in `signoff/pending`: constant `grant_id[5]` and `grant_id[11]` (by construction: 24 entries in 6-bit ids), the router's 104 leftovers (with 4 DRC markers and 5 LVS shorts at them), static IR drop 5.11% on VDD against 2.5%, setup -55.0 ps and hold -24.2 ps, clock slew 216.9 ps at TT on 187 pins, and slew on 420 pins at SS. Gate-level simulation, equivalence, crossings, placement, macros, grid, power, corners, parasitics and levels pass (`runs/top_t9.rst`).
+- `make signoff` has not been run as one command; the stages it runs add up to about 6.9 hours of wall time in this pass, run one by one (`runs/top_t9.rst`).
 - Every timing figure that involves the SRAM macros rests on their typical-only Liberty view with a 10% derate, so it is an estimate.
 
 ## Targets and results
@@ -41,8 +41,8 @@ Open (each in `signoff/pending` with its figure):
 | top outline | 2:1, long west to east | 451.98 x 225.99 um | top t9 final, `scripts/check_outline.py` |
 | channels between partitions | at most 12 um | 4.04 to 4.09 um (columns), 10.26 um (rows) | top t9 final, `scripts/check_outline.py` |
 | routing layers | bank M1 to M6; top M1 to M7, M8 and M9 power | bank routed on M1 to M6 with no router violation; top routed on M2 to M7 with 107 router violations left, M8 and M9 supply only | bank r11, top t9 |
-| static IR drop | 0.5% bank, 2.5% top, 3% in all | bank 0.29% on VDD and VSS; top not yet measured (feed points of 50 um bumps given) | bank r9, whole sign-off run |
-| cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, about 13,370 routed; top 29,176 synthesized, about 42,400 without taps at global route | bank r9 whole run, top t8 (`signoff run --only size`) |
+| static IR drop | 0.5% bank, 2.5% top, 3% in all | bank 0.29% on VDD and VSS; top 5.11% on VDD and 4.63% on VSS with the feed points of 50 um bumps (fails) | bank r11 and top t9, whole sign-off runs |
+| cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, 13,472 placed; top 29,176 synthesized, 43,208 placed without taps | bank r11 and top t9, whole sign-off runs |
 | scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops, all 955 shifted; top: eight chains of 694 to 696 flops and the 32 bank chains at its ports, all 13,206 flops shifted | `scripts/scan_shift.sh` on the final netlists of bank r11 and top t9 |
 | reset | no control output unknown after reset | passes on the RTL and on the final netlists of the top (t9) and the bank (r11) | `scripts/reset_x.sh` |
 
