@@ -78,6 +78,8 @@ export LAYER_PARASITICS_FILE = $(BANK_FLOW)/layer_rc.tcl
 export PRE_CTS_TCL = $(COMMON_FLOW)/macro_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+# Leaf buffers further than this from a register they drive are moved to their registers (clock_leaves.tcl)
+export CLOCK_LEAF_REACH_UM = 25
 export FLOW_SDC = $(SDC_FILE)
 
 # TIMING REPAIR
