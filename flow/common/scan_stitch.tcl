@@ -53,11 +53,72 @@ proc serpentine {flops band} {
   return $order
 }
 
-set by_x [lsort -integer -index 0 $flops]
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set strip [lrange $by_x [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
-  lappend chains [serpentine $strip $band]
+# With SCAN_ORDER_BY_CLOCK, the flops are first grouped by the clock gate that drives them and by
+# tiles of the tree's clustering diameter, so that a chain runs through one clock branch before it
+# moves on. A shift path between branches meets their skew, which hold repair after the tree must
+# cover with buffers. The groups follow each other from the west, nearest first.
+proc clock_key {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return free
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return free
+  }
+  return [[$driver getInst] getName]
+}
+
+if {[info exists ::env(SCAN_ORDER_BY_CLOCK)] && $::env(SCAN_ORDER_BY_CLOCK)} {
+  set tile [expr {round($::env(SCAN_CLOCK_TILE_UM) * $dbu)}]
+  set groups {}
+  foreach flop $flops {
+    lassign $flop x y inst
+    dict lappend groups [list [clock_key $inst] [expr {$x / $tile}] [expr {$y / $tile}]] $flop
+  }
+  set centres {}
+  dict for {key members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      incr sum_x [lindex $flop 0]
+      incr sum_y [lindex $flop 1]
+    }
+    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $key]
+  }
+
+  set remaining [lsort -integer -index 0 $centres]
+  set current [lindex $remaining 0]
+  set remaining [lrange $remaining 1 end]
+  set sequence [serpentine [dict get $groups [lindex $current 2]] $band]
+  while {[llength $remaining]} {
+    set best 0
+    set best_distance -1
+    for {set index 0} {$index < [llength $remaining]} {incr index} {
+      set centre [lindex $remaining $index]
+      set distance [expr {abs([lindex $centre 0] - [lindex $current 0]) + abs([lindex $centre 1] - [lindex $current 1])}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set current [lindex $remaining $best]
+    set remaining [lreplace $remaining $best $best]
+    lappend sequence {*}[serpentine [dict get $groups [lindex $current 2]] $band]
+  }
+  utl::info FLW 926 "scan stitch: [dict size $groups] clock groups"
+
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend chains [lrange $sequence [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+  }
+} else {
+  set by_x [lsort -integer -index 0 $flops]
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set strip [lrange $by_x [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+    lappend chains [serpentine $strip $band]
+  }
 }
 
 # PORT NETS

@@ -75,23 +75,38 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Routability mode measures the congestion over the banks, which no cell can move: in run t9 its 19
+# rounds left 38% of the tiles overflowed, took 25 of the 30 minutes of global placement and
+# inflated the request fence to 0.77. Global route of that placement had no overflow.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/fence_release.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_LIMIT = 1000
+# Chains run through one clock gate's group and one tile of the clustering diameter at a time
+export SCAN_ORDER_BY_CLOCK = 1
+export SCAN_CLOCK_TILE_UM = 40
+# Clock gates whose registers span more than the clustering diameter are split, each part with a
+# gate of its own at its centre (clock_gate_split.tcl)
+export CLOCK_GATE_SPAN_UM = 40
+export CLOCK_GATE_MIN_SINKS = 24
 export COMMON_FLOW_DIR = $(COMMON_FLOW)
 
 # CLOCK TREE
-# The tree is estimated on M5, as in the bank. The builder's branches are
+# The tree is estimated on M5, as in the bank, and routed from M5 up, so that the routed
+# clock agrees with the estimate (run t9 routed it from M4 by the platform's default). The builder's branches are
 # balanced afterwards by clock_balance.tcl, the banks' registers counted at
 # their pin arrival plus the insertion delay of the bank's slow view (rise).
 # Port budgets count from the tree's mean arrival, so timing is repaired in
 # POST_CTS_TCL after the SDC is read again.
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+export MIN_CLK_ROUTING_LAYER = M5
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -distance_between_buffers 60 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export CLOCK_LEAF_REACH_UM = 25
+export CLOCK_MAX_WIRE_UM = 80
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_DRIVER_CELL = BUFx12_ASAP7_75t_L
 export CLOCK_BALANCE_TOLERANCE_PS = 15
@@ -101,6 +116,10 @@ export CLOCK_BALANCE_BLOCK_DELAYS = tmem_bank $(BANK_INSERTION_PS)
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Slew and load are repaired with a margin, so that long wires in the strips stay under the limit
+# after extraction (run t9: 420 pins over 0.32 ns at SS).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
@@ -109,7 +128,10 @@ export FLOW_SDC = $(SDC_FILE)
 # Less capacity on M2 and M3 for global routing only (fastroute.tcl). The floorplan keeps the
 # platform's uniform adjustment, so that placement sees the same capacities as in run t8.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
-# Hold buffers that the repair after global route may add, in percent of the instances (fastroute.tcl)
+# The repair after global route is the top's own step (global_route_repair.tcl), which holds the
+# hold buffers it may add to a share of the instances.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
 export GRT_HOLD_BUFFER_PERCENT = 1.5
 
 # FINISH

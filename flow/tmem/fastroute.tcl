@@ -8,19 +8,14 @@ set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.2
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Hold repair after global route holds its buffers to a share of the instances. In run t9 it took
-# hold TNS from -2,960 ps to -82.4 ps with about 700 buffers, then stalled at -13.3 ps on one scan
-# input (u_req_xbar/bank_req_data[845]/SI) and went on adding buffers without changing the slack
-# of any endpoint (over 500 more in 500 iterations) until it was stopped. The repair ends with an
-# error (RSZ-0060) at the cap, which here ends the repair only; any other error stops the flow.
-if {[info procs ::orfs_repair_timing_helper] eq ""} {
-  rename ::repair_timing_helper ::orfs_repair_timing_helper
-  proc ::repair_timing_helper {args} {
-    if {[catch {::orfs_repair_timing_helper -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT) {*}$args} message]} {
-      if {![string match "*RSZ-0060*" $message]} {
-        error $message
-      }
-      utl::warn FLW 979 "hold repair after global route stopped at its cap of $::env(GRT_HOLD_BUFFER_PERCENT)% buffers"
-    }
-  }
-}
+
+# WEST FENCES
+# The request and order fences hold three quarters of the cells, and in run t9 their M2 and M3
+# guides were twice as dense as anywhere else. The router spent about two thirds of every pass
+# there, and all of its last violations were there. Less M2 and M3 capacity there moves demand up
+# to M4 and M5, which were 28% and 17% used.
+set bank_lef $::env(TMEM_BANK_LEF)
+source $::env(TMEM_FLOW)/outline.tcl
+set west_fences [list $order_fence_lx $core_margin $request_fence_ux [expr {$die_height - $core_margin}]]
+set_global_routing_region_adjustment $west_fences -layer M2 -adjustment 0.6
+set_global_routing_region_adjustment $west_fences -layer M3 -adjustment 0.5
