@@ -174,6 +174,8 @@ Top ports
 
 Budgets are external delays against ``clk``. Inputs are driven by ``BUFx4_ASAP7_75t_R``, outputs load 4 fF, setup uncertainty is 33 ps and hold uncertainty 8 ps. How the remaining time is used inside the block is given in the Ruian-TMEM specification, section Timing budgets.
 
+``grant_id`` and ``ord_release_id`` are 6 bits a lane for every accepted depth. Entries are numbered 0 to ``SB_DEPTH`` - 1, and the largest accepted depth, 40, needs 6 bits, so the ports do not change when the depth is set anywhere from 24 to 40. At the built depth of 24 the top bit of each grant lane's id (``grant_id[5]`` and ``grant_id[11]``) is always 0, and both outputs are tied to 0 in the final netlist. The sign-off configuration lists the two as allowed constant outputs for this reason. This paragraph was added after RTL freeze because the sign-off report of top run t9 flagged the two constant outputs. The RTL and the ports are unchanged.
+
 Partition ports
 ===============
 
