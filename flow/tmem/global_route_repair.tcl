@@ -1,8 +1,8 @@
 # Repair after global route, in place of the flow's own (SKIP_INCREMENTAL_REPAIR), so that hold
 # repair can be held to a share of the instances. In run t9 the flow's hold repair stalled at
-# -13.3 ps on one scan input and added over 500 buffers without changing any slack; the shift
-# chains now stay within clock branches, and the cap stops a stall of that kind from filling the
-# rows. A repair that reaches the cap ends with RSZ-0060, which ends this step only.
+# -20.1 ps (10 ps margin included) on one scan input, u_req_xbar/bank_req_data[845]/SI, and its
+# last 300 buffers changed no slack. The shift chains now stay within clock branches, and the cap
+# stops a stall of that kind from filling the rows. A repair that reaches the cap ends with RSZ-0060, which ends this step only.
 estimate_parasitics -global_routing
 repair_design_helper
 
