@@ -136,3 +136,4 @@ include flow/top.mk
 endif
 include flow/signoff.mk
 include ci.mk
+include flow/handoff.mk

@@ -37,21 +37,24 @@ clean-top:
 	rm -rf build/tmem/results build/tmem/logs build/tmem/objects build/tmem/reports
 
 # BANK VIEWS
-# One openroad session per corner, so every view keeps its own corner's clock-to-output. All corners
-# read one copy of the bank's database, taken first, so a bank run in progress can't mix them.
+# Written as the hand-off views are (scripts/handoff_views.tcl): one openroad session per corner, so
+# every view keeps its own corner's clock-to-output, no port driving cell in the arcs, and the input
+# checks measured again with the derates on, which write_timing_model leaves out (8 to 12 ps of
+# setup and 22 ps of hold at the bank inputs on run r11). All sessions read one copy of the bank's
+# database, taken first, so a bank run in progress can't mix them.
 BANK_VIEW_DB ?= $(call orfs_results,tmem_bank)/6_final.odb
 BANK_VIEW_SPEF ?= $(call orfs_results,tmem_bank)/6_final.spef
 BANK_VIEW_CORNERS ?= slow typical fast
+bank_view_session = HANDOFF_LEVEL=tmem_bank HANDOFF_OUT=$(BANK_VIEW_DIR) HANDOFF_DB=$(BANK_VIEW_DIR)/tmem_bank_source.odb \
+  HANDOFF_SPEF=$(BANK_VIEW_DIR)/tmem_bank_source.spef HANDOFF_SDC=constraints/tmem_bank.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) scripts/handoff_views.tcl
 
-$(BANK_VIEW_DIR)/tmem_bank.lef: $(wildcard $(BANK_VIEW_DB)) flow/bank_views.tcl constraints/tmem_bank.sdc
+$(BANK_VIEW_DIR)/tmem_bank.lef: $(wildcard $(BANK_VIEW_DB)) scripts/handoff_views.tcl constraints/tmem_bank.sdc
 	@mkdir -p $(BANK_VIEW_DIR)
 	cp $(BANK_VIEW_DB) $(BANK_VIEW_DIR)/tmem_bank_source.odb
-	$(if $(wildcard $(BANK_VIEW_SPEF)),cp $(BANK_VIEW_SPEF) $(BANK_VIEW_DIR)/tmem_bank_source.spef,rm -f $(BANK_VIEW_DIR)/tmem_bank_source.spef)
-	$(foreach corner,$(BANK_VIEW_CORNERS),\
-	  VIEW_CORNER=$(corner) VIEW_DB=$(BANK_VIEW_DIR)/tmem_bank_source.odb \
-	  VIEW_SPEF=$(BANK_VIEW_DIR)/tmem_bank_source.spef VIEW_DIR=$(BANK_VIEW_DIR) \
-	  VIEW_SDC=constraints/tmem_bank.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/bank_views.tcl && ) true
+	cp $(BANK_VIEW_SPEF) $(BANK_VIEW_DIR)/tmem_bank_source.spef
+	$(foreach corner,$(BANK_VIEW_CORNERS),HANDOFF_TASK=liberty HANDOFF_CORNER=$(corner) $(bank_view_session) && ) true
+	HANDOFF_TASK=physical $(bank_view_session)
 
 bank-views: $(BANK_VIEW_DIR)/tmem_bank.lef
 

@@ -1,0 +1,87 @@
+# HAND-OFF VIEWS
+# Each level's final database gives GDS, LEF, Liberty at three corners, two netlists, SPEF and the
+# SDC of each mode at each corner, under HANDOFF_DIR/LEVEL, and a manifest of them all. The
+# database, its SPEF and GDS are copied first, so a flow run in progress can't mix two runs.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_BANK_DIR ?= $(BANK_RESULTS)
+HANDOFF_TOP_DIR ?= $(TOP_RESULTS)
+# The top's Liberty view is written with the bank views that the top run was timed with.
+HANDOFF_BANK_VIEWS ?= $(BANK_VIEW_DIR)
+HANDOFF_RUN ?= unnamed
+HANDOFF_BANK_RUN ?= $(HANDOFF_RUN)
+HANDOFF_THREADS ?= 2
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_LEVELS := tmem_bank tmem
+
+handoff_source = $(if $(filter tmem,$(1)),$(HANDOFF_TOP_DIR),$(HANDOFF_BANK_DIR))
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .spef .lef .v _physical.v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
+handoff_session = HANDOFF_LEVEL=$(1) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_DB=$(HANDOFF_DIR)/$(1)/source/6_final.odb \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_SDC=constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  HANDOFF_BANK_LIB=$(HANDOFF_BANK_VIEWS)/tmem_bank_$(2).lib \
+  $(OPENROAD) -no_init -exit -threads $(HANDOFF_THREADS) scripts/handoff_views.tcl
+
+.PHONY: handoff handoff-selftest handoff-boundary handoff-boundary-selftest
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --run tmem=$(HANDOFF_RUN) --run tmem_bank=$(HANDOFF_BANK_RUN) \
+	  $(foreach level,$(HANDOFF_LEVELS),--source $(level)=$(call handoff_source,$(level))) \
+	  $(foreach view,$^,--view $(view))
+
+define handoff_level
+# One copy of the level's results, checked before any session reads it
+$(HANDOFF_DIR)/$(1)/source/6_final.odb $(HANDOFF_DIR)/$(1)/$(1).spef $(HANDOFF_DIR)/$(1)/$(1).gds &: \
+    $(addprefix $(call handoff_source,$(1))/6_final.,odb spef gds)
+	@for input in $$^; do test -s $$$$input || { echo "handoff: $(1) input $$$$input is empty"; exit 1; }; done
+	@mkdir -p $(HANDOFF_DIR)/$(1)/source
+	cp $(call handoff_source,$(1))/6_final.odb $(HANDOFF_DIR)/$(1)/source/6_final.odb
+	cp $(call handoff_source,$(1))/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(call handoff_source,$(1))/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+
+$(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_physical.v &: \
+    $(HANDOFF_DIR)/$(1)/source/6_final.odb scripts/handoff_views.tcl
+	HANDOFF_TASK=physical $(call handoff_session,$(1),slow)
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/source/6_final.odb $(HANDOFF_DIR)/$(1)/$(1).spef \
+    scripts/handoff_views.tcl constraints/$(1).sdc
+	HANDOFF_TASK=liberty HANDOFF_MODE=func HANDOFF_CORNER=$$* $(call handoff_session,$(1),$$*)
+
+endef
+
+# One session for each mode and corner, because the register that the port budgets count from
+# differs by corner
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_DIR)/$(1)/source/6_final.odb $(HANDOFF_DIR)/$(1)/$(1).spef \
+    scripts/handoff_views.tcl constraints/$(1).sdc
+	HANDOFF_TASK=sdc HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) $(call handoff_session,$(1),$(3))
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# BOUNDARY TIMING OF THE TOP'S VIEW
+# The top's Liberty view in a wrapper against the full layout with the bank views, port budgets of
+# func mode, worst slack of each port group at SS and FF (scripts/boundary_check.sh).
+BOUNDARY_OUT ?= build/handoff_boundary
+
+handoff-boundary:
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TOP_DIR=$(HANDOFF_TOP_DIR) HANDOFF_BANK_VIEWS=$(HANDOFF_BANK_VIEWS) \
+	  BOUNDARY_OUT=$(BOUNDARY_OUT) BOUNDARY_THREADS=$(HANDOFF_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  scripts/boundary_check.sh
+
+# SELFTESTS
+# Each must see its check fail: the hand-off on a missing database and on an empty view, the
+# boundary comparison with the fast view read as the slow one (against the last handoff-boundary),
+# where it must fail on input groups, which the right view passes.
+handoff-selftest:
+	scripts/handoff_selftest.sh
+
+handoff-boundary-selftest:
+	@set -a; . tests/cases/boundary_fast_view_as_slow.env; set +a; \
+	HANDOFF_DIR=$(HANDOFF_DIR) BOUNDARY_FULL=$(BOUNDARY_OUT) BOUNDARY_OUT=$(BOUNDARY_OUT)_selftest \
+	  BOUNDARY_LIB_slow=$(HANDOFF_DIR)/tmem/$$BOUNDARY_VIEW_SLOW PLATFORM_DIR=$(PLATFORM_DIR) \
+	  BOUNDARY_THREADS=$(HANDOFF_THREADS) scripts/boundary_check.sh; status=$$?; \
+	if [ $$status -ne 0 ] && grep -Eq '^slow +(setup|hold) +[a-z]+ +in .*FAIL' $(BOUNDARY_OUT)_selftest/comparison.txt; then \
+	  echo "HANDOFF BOUNDARY SELFTEST PASS: the wrong view failed on its inputs at SS"; \
+	else echo "HANDOFF BOUNDARY SELFTEST FAIL: the wrong view was not refused on its inputs"; exit 1; fi
