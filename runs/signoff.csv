@@ -28,15 +28,15 @@ tmem_bank,bench_min_load_latency,7
 tmem_bank,bench_order_rate,2
 tmem_bank,bench_window_end_ns,2332
 tmem_bank,bench_window_start_ns,108
-tmem_bank,cell_area_um2,1531.13
+tmem_bank,cell_area_um2,1526.07
 tmem_bank,core_area_um2,4620.99
 tmem_bank,die_area_um2,5102.71
 tmem_bank,excepted_endpoints,0
 tmem_bank,exceptions,2
-tmem_bank,hold_slack_ns,0.019003
+tmem_bank,hold_slack_ns,0.013491
 tmem_bank,period_ns,1.111
-tmem_bank,power_mw,31.567
-tmem_bank,setup_slack_ns,0.030551
+tmem_bank,power_mw,31.5585
+tmem_bank,setup_slack_ns,0.083717
 tmem_bank,synth_cells,11603
 tmem_bank,timed_endpoints,5304
-tmem_bank,wire_length_um,57944.9
+tmem_bank,wire_length_um,57974.8

@@ -43,3 +43,6 @@ tmem,t9,cts,0.000,0.000,0.010,,,,,"clean build with bank r10's views; branch bal
 tmem,t9,grt,-0.004,-0.008,-0.020,0,,,49697,"bank r11's views; 20.9% of resources, M2 33.0%, M3 20.5% with the M2/M3 adjustment; hold repair capped at 730 buffers; cells include 6489 taps"
 tmem,t9,route,,,,,107,,,"14 threads, capped at four passes: 15,676 / 2,308 / 1,821 / 107 violations in 111 min"
 tmem,t9,final,-0.055,-2.885,-0.024,,104,,43208,"sign-off figures after extraction; SIGNOFF FAIL only on stale pending rows; open: structure, routing, ir 5.11%, drc, lvs, slack, clocks, electrical"
+tmem_bank,r12,grt,0.058,,,0,,,,"clean build on 4 threads, same placement as r10; 4 leaf clock buffers moved to their registers (clock_leaves.tcl)"
+tmem_bank,r12,route,,,,,0,,,"5 passes: 4474 / 562 / 474 / 10 / 0 violations, 54 min on 4 threads"
+tmem_bank,r12,final,0.084,0.000,0.013,,0,,13423,"sign-off figures; SIGNOFF PASS without the ECO; clock slew 31.7 ps, skew 19.3 ps, spread 19.0 ps SS"
