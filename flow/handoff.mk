@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # Each level's final database gives GDS, LEF, Liberty at three corners, two netlists, SPEF and the
-# SDC of each mode at each corner, under HANDOFF_DIR/LEVEL, and a manifest of them all. The
+# SDC of each mode at each corner, under HANDOFF_DIR/LEVEL, and a manifest of them all. Each corner
+# has a second Liberty view, LEVEL_CORNER_min.lib, for read_liberty -min (hold on the outputs). The
 # database, its SPEF and GDS are copied first, so a flow run in progress can't mix two runs.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_BANK_DIR ?= $(BANK_RESULTS)
@@ -16,7 +17,7 @@ HANDOFF_LEVELS := tmem_bank tmem
 
 handoff_source = $(if $(filter tmem,$(1)),$(HANDOFF_TOP_DIR),$(HANDOFF_BANK_DIR))
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .spef .lef .v _physical.v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_min.lib $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
 handoff_session = HANDOFF_LEVEL=$(1) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) HANDOFF_DB=$(HANDOFF_DIR)/$(1)/source/6_final.odb \
   HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef HANDOFF_SDC=constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
   HANDOFF_BANK_LIB=$(HANDOFF_BANK_VIEWS)/tmem_bank_$(2).lib \
@@ -42,11 +43,13 @@ $(HANDOFF_DIR)/$(1)/source/6_final.odb $(HANDOFF_DIR)/$(1)/$(1).spef $(HANDOFF_D
 $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_physical.v &: \
     $(HANDOFF_DIR)/$(1)/source/6_final.odb scripts/handoff_views.tcl
 	HANDOFF_TASK=physical $(call handoff_session,$(1),slow)
+endef
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(HANDOFF_DIR)/$(1)/source/6_final.odb $(HANDOFF_DIR)/$(1)/$(1).spef \
-    scripts/handoff_views.tcl constraints/$(1).sdc
-	HANDOFF_TASK=liberty HANDOFF_MODE=func HANDOFF_CORNER=$$* $(call handoff_session,$(1),$$*)
-
+# One session for each corner, which writes both Liberty views of that corner
+define handoff_liberty
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_DIR)/$(1)/$(1)_$(2)_min.lib &: $(HANDOFF_DIR)/$(1)/source/6_final.odb \
+    $(HANDOFF_DIR)/$(1)/$(1).spef scripts/handoff_views.tcl constraints/$(1).sdc
+	HANDOFF_TASK=liberty HANDOFF_MODE=func HANDOFF_CORNER=$(2) $(call handoff_session,$(1),$(2))
 endef
 
 # One session for each mode and corner, because the register that the port budgets count from
@@ -58,11 +61,12 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_DIR)/$(1)/source/6_final.odb $
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(level),$(corner)))) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 # BOUNDARY TIMING OF THE TOP'S VIEW
-# The top's Liberty view in a wrapper against the full layout with the bank views, port budgets of
-# func mode, worst slack of each port group at SS and FF (scripts/boundary_check.sh).
+# The top's Liberty views (-max and -min) in a wrapper against the full layout with the bank views,
+# port budgets of func mode, worst slack of each port group at SS and FF (scripts/boundary_check.sh).
 BOUNDARY_OUT ?= build/handoff_boundary
 
 handoff-boundary:
@@ -72,16 +76,21 @@ handoff-boundary:
 
 # SELFTESTS
 # Each must see its check fail: the hand-off on a missing database and on an empty view, the
-# boundary comparison with the fast view read as the slow one (against the last handoff-boundary),
-# where it must fail on input groups, which the right view passes.
+# boundary comparison on each wrong pair of slow views in tests/cases/boundary_*.env (against the
+# last handoff-boundary), on the port groups that the case names and that the right views pass.
 handoff-selftest:
 	scripts/handoff_selftest.sh
 
 handoff-boundary-selftest:
-	@set -a; . tests/cases/boundary_fast_view_as_slow.env; set +a; \
-	HANDOFF_DIR=$(HANDOFF_DIR) BOUNDARY_FULL=$(BOUNDARY_OUT) BOUNDARY_OUT=$(BOUNDARY_OUT)_selftest \
-	  BOUNDARY_LIB_slow=$(HANDOFF_DIR)/tmem/$$BOUNDARY_VIEW_SLOW PLATFORM_DIR=$(PLATFORM_DIR) \
-	  BOUNDARY_THREADS=$(HANDOFF_THREADS) scripts/boundary_check.sh; status=$$?; \
-	if [ $$status -ne 0 ] && grep -Eq '^slow +(setup|hold) +[a-z]+ +in .*FAIL' $(BOUNDARY_OUT)_selftest/comparison.txt; then \
-	  echo "HANDOFF BOUNDARY SELFTEST PASS: the wrong view failed on its inputs at SS"; \
-	else echo "HANDOFF BOUNDARY SELFTEST FAIL: the wrong view was not refused on its inputs"; exit 1; fi
+	@failed=0; for case in tests/cases/boundary_*.env; do \
+	  name=$$(basename $$case .env); \
+	  ( set -a; . $$case; set +a; \
+	    HANDOFF_DIR=$(HANDOFF_DIR) BOUNDARY_FULL=$(BOUNDARY_OUT) BOUNDARY_OUT=$(BOUNDARY_OUT)_selftest/$$name \
+	      BOUNDARY_LIB_slow=$(HANDOFF_DIR)/tmem/$$BOUNDARY_VIEW_SLOW BOUNDARY_MIN_LIB_slow=$(HANDOFF_DIR)/tmem/$$BOUNDARY_MIN_VIEW_SLOW \
+	      PLATFORM_DIR=$(PLATFORM_DIR) BOUNDARY_THREADS=$(HANDOFF_THREADS) scripts/boundary_check.sh >/dev/null; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -Eq "$$BOUNDARY_EXPECT" $(BOUNDARY_OUT)_selftest/$$name/comparison.txt; then \
+	      echo "ok      $$name: $$(grep -E "$$BOUNDARY_EXPECT" $(BOUNDARY_OUT)_selftest/$$name/comparison.txt | head -1)"; \
+	    else echo "missed  $$name: the wrong views were not refused on $$BOUNDARY_EXPECT"; exit 1; fi ) || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then echo "HANDOFF BOUNDARY SELFTEST PASS: every wrong pair of views failed where expected"; \
+	else echo "HANDOFF BOUNDARY SELFTEST FAIL"; exit 1; fi

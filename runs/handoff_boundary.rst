@@ -1,11 +1,15 @@
 Hand-off views and the top's boundary timing
 ============================================
 
-``make handoff`` wrote the hand-off views of bank run r11 and top run t9 from
-the kept copies of their final databases, and ``make handoff-boundary``
-compared the top's Liberty view, timed as a black box, with the full layout
-of t9. The views are built from one copy of each level's results, with
-``openroad -threads 2`` and one corner a session:
+``make handoff`` writes the hand-off views of each level, and
+``make handoff-boundary`` times the top's Liberty views as a black box
+against the full layout. This record covers top run t9 with the views of
+bank run r11, built from the kept copies of both final databases with
+``openroad -threads 2`` (``-threads 1`` for the second set) and one corner a
+session.
+
+First set
+---------
 
 .. code-block:: text
 
@@ -17,7 +21,8 @@ of t9. The views are built from one copy of each level's results, with
 
 The hand-off took 36 min, 5 min of it for the bank. Each Liberty session of
 the top took about 9 min, most of it in the second measurement of the input
-checks described below, and each SDC session about 1.5 min. The manifest lists 30 files:
+checks described below, and each SDC session about 1.5 min. The manifest
+listed 30 files:
 
 .. code-block:: text
 
@@ -28,142 +33,258 @@ ASAP7 has one extraction rule set. Sign-off of t9 extracted SS, TT and FF
 with it and got three identical files, whose values are those of the flow's
 ``6_final.spef``, so each level hands off one SPEF for all three corners.
 
+Second set, with the min views
+------------------------------
+
+The Liberty views of both levels were written again at all three corners
+into ``build/handoff_test2`` by the targets of ``make handoff`` (two
+sessions side by side, ``HANDOFF_THREADS=1``), and the comparison was run
+against them:
+
+.. code-block:: text
+
+   make -j2 HANDOFF_DIR=build/handoff_test2 HANDOFF_TOP_DIR=build/keep/t9 HANDOFF_BANK_DIR=build/keep/r11 \
+     HANDOFF_BANK_VIEWS=build/keep/t9/bank_views HANDOFF_THREADS=1 \
+     build/handoff_test2/tmem/tmem_{slow,typical,fast}.lib build/handoff_test2/tmem_bank/tmem_bank_{slow,typical,fast}.lib
+   make handoff-boundary HANDOFF_DIR=build/handoff_test2 HANDOFF_TOP_DIR=build/keep/t9 \
+     HANDOFF_BANK_VIEWS=build/keep/t9/bank_views BOUNDARY_OUT=build/handoff_boundary_t9b HANDOFF_THREADS=1
+
+Each target writes ``LEVEL_CORNER.lib`` and ``LEVEL_CORNER_min.lib``. A
+Liberty session of the top took about 13 min at one thread. The netlists,
+LEF and SDC views in ``build/handoff_test2`` are copies of the first set,
+because their tasks in ``scripts/handoff_views.tcl`` did not change. At SS:
+
+.. code-block:: text
+
+   handoff_views: 3300 input checks of tmem at slow written with OCV
+   handoff_views: 1244 output arcs of tmem at slow moved by -16.5 to -4.4 ps to the arrival at the budget's load
+   handoff_views: tmem_slow_min.lib written with the shortest arrivals
+   handoff_views: 266 output arcs of tmem_bank at slow moved by -14.4 to -10.4 ps to the arrival at the budget's load
+
 Comparison
 ----------
 
 The full run reads t9's final database, its SPEF and r11's views of the same
 corner (``build/keep/t9/bank_views``), as sign-off does. The view run reads
-``tmem_CORNER.lib`` in a wrapper with the top's ports. Both read
+``tmem_CORNER.lib`` with ``read_liberty -max`` and ``tmem_CORNER_min.lib``
+with ``read_liberty -min``, in a wrapper with the top's ports, and an
+integration must read the pair in the same way. Both runs read
 ``constraints/tmem.sdc`` in func mode with the tree built. The port budgets
 count from a register inside the top, which the view does not hold, so the
-view run adds that register's clock arrival to every port delay. The
-arrival comes from the header of the hand-off SDC of the same corner (late on
-max paths and early on min paths, as sta takes a reference pin). The figure
-is the worst slack of each port group (ports with the same first word and
+view run adds that register's clock arrival to every port delay. The arrival
+comes from the header of the hand-off SDC of the same corner (late on max
+paths and early on min paths, as sta takes a reference pin). The figure is
+the worst slack of each port group (ports with the same first word and
 direction). The check fails when the view reads more than 5 ps above the
 full run, which would hide a miss, or more than 5 ps below it.
 
-.. list-table:: Worst slack per port group, top run t9 with bank run r11's views (ps)
+The input groups read the same in both sets, within 4.0 ps of the full run
+at SS and FF, and the view shows the input hold misses of t9
+(``req_data[454]`` at SS and FF, ``scan_in[15]`` at FF). The output groups
+changed as follows.
+
+.. list-table:: Output groups of top run t9 with bank run r11's views: full-run slack, and view less full run with the first and the second set (ps)
    :header-rows: 1
 
    * - group
-     - SS setup, full / view
-     - SS hold, full / view
-     - FF setup, full / view
-     - FF hold, full / view
-   * - ``req`` in
-     - 41.1 / 38.9
-     - -24.2 / -24.6
-     - 267.2 / 264.5
-     - -22.5 / -23.0
-   * - ``ord`` in
-     - 51.3 / 52.4
-     - 63.4 / 63.6
-     - 282.1 / 285.7
-     - 13.0 / 9.9
-   * - ``rst_n``
-     - 116.5 / 116.4
-     - 88.6 / 89.3
-     - 236.0 / 235.7
-     - 24.7 / 24.2
-   * - ``scan`` in
-     - 125.5 / 129.2
-     - 22.5 / 22.7
-     - 270.6 / 274.1
-     - -1.2 / -5.2
-   * - ``req_ready``
-     - 135.4 / 130.1
-     - 156.7 / 362.6
-     - 367.2 / 360.9
-     - 83.8 / 187.2
-   * - ``ord`` out
-     - 218.8 / 208.5
-     - 147.6 / 232.6
-     - 357.2 / 349.5
-     - 73.6 / 127.8
-   * - ``rsp`` out
-     - 238.4 / 230.2
-     - 105.1 / 135.1
-     - 453.9 / 446.4
-     - 37.5 / 55.8
-   * - ``grant`` out
-     - 103.9 / 95.2
-     - 99.6 / 123.0
-     - 243.3 / 235.2
-     - 40.9 / 56.2
-   * - ``scan_out``
-     - 146.2 / 135.7
-     - 111.7 / 141.4
-     - 250.6 / 246.8
-     - 53.5 / 63.8
+     - SS full
+     - SS first
+     - SS second
+     - FF full
+     - FF first
+     - FF second
+   * - ``req_ready`` setup
+     - 135.4
+     - -5.3
+     - +5.0
+     - 367.2
+     - -6.3
+     - -1.3
+   * - ``req_ready`` hold
+     - 156.7
+     - +205.9
+     - -4.2
+     - 83.8
+     - +103.4
+     - +1.3
+   * - ``ord`` out setup
+     - 218.8
+     - -10.3
+     - +5.0
+     - 357.2
+     - -7.7
+     - -1.3
+   * - ``ord`` out hold
+     - 147.6
+     - +85.0
+     - -4.3
+     - 73.6
+     - +54.2
+     - +1.3
+   * - ``rsp`` out setup
+     - 238.4
+     - -8.2
+     - +5.0
+     - 453.9
+     - -7.5
+     - -1.3
+   * - ``rsp`` out hold
+     - 105.1
+     - +30.0
+     - -4.0
+     - 37.5
+     - +18.3
+     - +1.5
+   * - ``grant`` out setup
+     - 103.9
+     - -8.7
+     - +4.9
+     - 243.3
+     - -8.1
+     - -1.4
+   * - ``grant`` out hold
+     - 99.6
+     - +23.4
+     - -4.2
+     - 40.9
+     - +15.3
+     - +1.3
+   * - ``scan_out`` setup
+     - 146.2
+     - -10.5
+     - +5.0
+     - 250.6
+     - -3.8
+     - -1.3
+   * - ``scan_out`` hold
+     - 111.7
+     - +29.7
+     - -4.0
+     - 53.5
+     - +10.3
+     - +1.4
 
 .. code-block:: text
 
-   BOUNDARY FAIL: 19 of 36 port groups outside +5/-5 ps
+   first set:  BOUNDARY FAIL: 19 of 36 port groups outside +5/-5 ps
+   second set: BOUNDARY PASS: 36 port groups within +5/-5 ps
 
-Every input group agrees within 4.0 ps at both corners, and the view shows
-the input hold misses of t9 (``req_data[454]`` at SS and FF, ``scan_in[15]``
-at FF). The output groups fail, so the top's Liberty view is not yet a
-substitute for the layout at its outputs.
+The output setup slacks at SS sit at the edge of the tolerance on the
+optimistic side (+4.9 to +5.0 ps), for the clock-pin reason given below.
 
-Causes
-------
+Causes and fixes
+----------------
 
 - Input checks without OCV. ``write_timing_model`` sets the SDC's derates
-  aside: a bank view written with and without the derate lines was the same
-  file. At the next level the derates reach the view's delay arcs but not
-  its setup and hold values, so the first bank view read 8 to 12 ps too much
-  setup slack and 22 ps too much hold slack at its inputs (r11, SS).
-  ``scripts/handoff_views.tcl`` now measures each input's setup and hold
-  again with the derates on (worst slack from the port, no clock
-  uncertainty, less the port's arrival) and writes it over the model's
-  value. With the derate lines removed, the 664 values of r11 measured so
-  agree with the tool's within 0.0005 ps. The views are also written with no driving cell
-  on any port, since the next level sets its own and the model would count
-  it twice.
-- Output hold, view 10 to 206 ps optimistic. The model has one
-  clock-to-output arc per output, from the longest path at the late
-  analysis, and hold at the next level uses the same arc. ``req_ready[2]``
-  has a long and a short path to the port, hence the 205.9 ps. The fix is a
-  second view with the shortest paths, read with ``read_liberty -min``; it
-  is not written yet.
-- Output setup, view 4 to 11 ps pessimistic. The clock port's driver gives
-  46.4 ps into the clock net in the full run and 32.4 ps into the view's
-  clock pin (same 16.8 fF). The view's worst arc to the scan outputs
-  (``scan_out[35]``, 1,036.8 ps at SS) is 24.5 ps longer than the full
-  run's worst path from the clock port (``scan_out[39]``, 1,012.3 ps). The
-  cause of the longer arc was not found.
+  aside. At the next level the derates reach the view's delay arcs but not
+  its setup and hold values, so the first bank view read 8 to 12 ps too
+  much setup slack and 22 ps too much hold slack at its inputs (r11, SS).
+  ``scripts/handoff_views.tcl`` measures each input's setup and hold again
+  with the derates on (worst slack from the port, no clock uncertainty,
+  less the port's arrival) and writes it over the model's value. With the
+  derate lines removed, the 664 values of r11 measured so agree with the
+  tool's within 0.0005 ps. The views are written with no driving cell on
+  any port, since the next level sets its own and the model would count it
+  twice.
+- Output hold, first set 10 to 206 ps optimistic. The model has one
+  clock-to-output arc per output, from the longest path, and hold at the
+  next level uses the same arc. ``req_ready[2]`` is driven by the reset
+  register on its longest path (978.3 ps, rise, SS, no derates) and by its
+  own ready register on the shortest (770.2 ps). Each corner now has a min
+  view, the same file with every clock-to-output table moved to the
+  shortest arrival, for ``read_liberty -min``.
+- Output load counted twice, first set 4 to 11 ps pessimistic in setup.
+  The model's table for an output is its longest arrival, taken with the
+  SDC's ``set_load`` still on the port, plus the driver's delay from the
+  port's own load up to the table's load, so the 4 fF were counted twice.
+  For ``scan_out[35]`` at SS the table gives 987.4 ps at the budget's load
+  (4.23 fF) against an arrival of 972.3 ps. With ``set_load`` left out of
+  the SDC the same table starts 15.4 ps lower, but it then misses the wire
+  delay that the 4 fF add on long output routes (2.8 ps on the bank's
+  ``scan_out`` at SS, r11). The session now keeps the load, measures the longest
+  and the shortest arrival of each output at it without derates (the next
+  level derates the arcs) and moves each table so that it gives exactly
+  these arrivals at the budget's load. The view's tables and the min view's
+  differ only by that offset, and the slews are the model's.
+- Clock pin, 4 to 5 ps at SS. The model's arcs start from an ideal edge at
+  the clock port, and a Liberty arc of this kind has no term for the slew
+  or the driver on its clock pin. In the full run at SS the clock's BUFx4
+  driver and the clock net's RC give 93.5 ps up to ``wire18940/Y`` (46.4 ps
+  into the net, 47.1 ps to the output of the first buffer, late). In the
+  view run the same driver gives 32.4 ps into the lumped 16.8 fF of the
+  view's clock pin, and the model has 56.9 ps from the ideal edge, 89.3 ps
+  in all. The view's clock is therefore 4.2 ps early on late paths and
+  3.6 ps early on early paths, which is most of the +4.9 to +5.0 ps on
+  output setup and of the -4.0 to -4.3 ps on output hold at SS. At FF the
+  output groups are within 1.5 ps, the other way round. It was not
+  corrected, because the correction depends on the driver of the level
+  above.
 
-Bank run r11, timed the same way with ``scripts/boundary_check.tcl`` alone,
-shows the same pattern: inputs within 3 ps at SS and FF, outputs 3 to 7 ps
-pessimistic in setup and 9 to 20 ps optimistic in hold.
+Bank run r11, timed the same way with the second set
+(``BOUNDARY_LEVEL=tmem_bank BOUNDARY_SOURCE_DIR=build/keep/r11
+scripts/boundary_check.sh``, results in ``build/handoff_boundary_r11b``),
+has every input group within 2.9 ps at SS and FF and every output group
+within 2.6 ps at FF. At SS its outputs fail by the clock-pin effect alone:
+
+.. code-block:: text
+
+   slow   setup rsp    out       169.4      176.4     +7.0  rsp_data[23]  FAIL: view optimistic
+   slow   hold  rsp    out        95.8       90.5     -5.3  rsp_data[40]  FAIL: view pessimistic
+   slow   setup scan   out       323.4      330.6     +7.2  scan_out[2]  FAIL: view optimistic
+   slow   hold  scan   out       108.3      103.1     -5.2  scan_out[3]  FAIL: view pessimistic
+   BOUNDARY FAIL: 4 of 20 port groups outside +5/-5 ps
+
+The bank's clock driver gives 8.9 ps in the full run against 8.5 ps in the
+view run, so most of its 7 ps is in the first clock buffers, which see a
+25 ps slew in the full run and an ideal edge in the model. This was not
+broken down further.
+
+The bank views that the top's flow reads (``bank-views``) are written by the
+same task. Their clock-to-output arcs are now 10.4 to 14.4 ps shorter at
+SS (5.0 to 6.2 ps at FF, func mode) than ``write_timing_model`` writes them,
+and they come with min views, which the top's flow and sign-off do not read
+yet. Until they do, hold at the top on paths launched in the banks
+is timed on the banks' longest clock-to-output paths, which is optimistic.
 
 Selftests
 ---------
 
 ``make handoff-selftest`` points ``make handoff`` at a results folder that
 does not exist (``tests/cases/handoff_missing_database.args``) and gives the
-manifest an empty view. ``make handoff-boundary-selftest`` reads the fast
-view as the slow one (``tests/cases/boundary_fast_view_as_slow.env``), as a
-view written with several corners loaded would be, against the full
-results above. It must fail on the input groups, which the right view
-passes:
+manifest an empty view. ``make handoff-boundary-selftest`` runs the view
+side of the comparison for each case in ``tests/cases/boundary_*.env``
+against the full results of the last ``make handoff-boundary``. Each case
+names a wrong pair of slow views and the port groups on which it must fail,
+where the right pair passes. ``boundary_fast_view_as_slow`` reads the fast
+views as the slow ones, as views written with several corners loaded would
+be, and must fail on inputs. ``boundary_max_view_as_min`` reads the slow
+view for min as well, as an integration without the min view would, and
+must fail on output hold as optimistic. Against
+``build/handoff_boundary_t9b``:
 
 .. code-block:: text
 
-   ok      missing_database: exit 2, make[1]: *** No rule to make target 'build/handoff_selftest/no_such_run/6_final.odb', needed by 'build/handoff_selftest/missing/tmem_bank/tmem_bank.gds'.  Stop.
-   ok      empty_view: exit 1, HANDOFF FAIL: 1 of 1 views missing or wrong, no manifest written
-   slow   hold  req    in        -24.2      194.8   +219.0  req_data[454]  FAIL: view optimistic
-   HANDOFF BOUNDARY SELFTEST PASS: the wrong view failed on its inputs at SS
+   ok      boundary_fast_view_as_slow: slow   setup ord    in         51.3       39.4    -11.9  ord_valid[0]  FAIL: view pessimistic
+   ok      boundary_max_view_as_min: slow   hold  grant  out        99.6      111.5    +11.9  grant_tag[1]  FAIL: view optimistic
+   HANDOFF BOUNDARY SELFTEST PASS: every wrong pair of views failed where expected
 
-With the fast view, the hold miss on ``req_data[454]`` at SS would read as
-194.8 ps of slack.
+With the fast views the hold miss on ``req_data[454]`` at SS reads as
+194.8 ps of slack, and without the min view ``req_ready[2]`` reads 193.6 ps
+too much hold slack at SS.
 
 Not checked
 -----------
 
+- ``make handoff`` was not run again in full. ``scripts/handoff_manifest.py``
+  does not yet accept the ``_min.lib`` names and refuses the second set
+  (``HANDOFF FAIL: 6 of 34 views missing or wrong``). A copy of it that
+  takes ``LEVEL_CORNER_min.lib`` as a Liberty view of kind ``liberty min``
+  listed 36 files of the second set.
 - Shift mode and TT were not compared, and neither was the bank's LEF or the
   top's LEF against the layout (the top's abstract is 7.9 MB).
+- The top's views are written with bank run r11's views of the first kind
+  (``build/keep/t9/bank_views``), as t9 was timed, so paths through the
+  banks keep those views' longest clock-to-output arcs in both runs.
 - In shift mode at SS the hand-off SDC counts from
   ``u_order_sb/age_q[219]``, while the SDC of t9's sign-off run counts from
   ``u_req_xbar/gen_port[3].gen_slot[1].entry[129]``. The func SDC agrees with

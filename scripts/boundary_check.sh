@@ -1,9 +1,11 @@
 #!/bin/bash
-# Worst port slacks of the top's Liberty view against the full layout, at SS and FF in func mode
+# Worst port slacks of a level's Liberty views against its full layout, at SS and FF in func mode
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-handoff=${HANDOFF_DIR:-build/handoff}/tmem
+level=${BOUNDARY_LEVEL:-tmem}
+handoff=${HANDOFF_DIR:-build/handoff}/$level
+source=${BOUNDARY_SOURCE_DIR:-${HANDOFF_TOP_DIR:-}}
 out=${BOUNDARY_OUT:-build/handoff_boundary}
 optimism=${BOUNDARY_OPTIMISM_PS:-5}
 pessimism=${BOUNDARY_PESSIMISM_PS:-5}
@@ -16,8 +18,8 @@ session() {
   local log=$out/${view}_$corner.log
   shift 3
   rm -f "$out/${view}_$corner.tsv"
-  env "$@" BOUNDARY_VIEW=$view BOUNDARY_LEVEL=tmem BOUNDARY_CORNER=$corner BOUNDARY_RESULT="$out/${view}_$corner.tsv" \
-    BOUNDARY_SDC=constraints/tmem.sdc PLATFORM_DIR="${PLATFORM_DIR:-build/platform/asap7}" \
+  env "$@" BOUNDARY_VIEW=$view BOUNDARY_LEVEL=$level BOUNDARY_CORNER=$corner BOUNDARY_RESULT="$out/${view}_$corner.tsv" \
+    BOUNDARY_SDC=constraints/$level.sdc PLATFORM_DIR="${PLATFORM_DIR:-build/platform/asap7}" \
     $tool -threads "$threads" -exit scripts/boundary_check.tcl >"$log" 2>&1
   local result=$?
   grep -E '^(boundary_check|port reference|BOUNDARY ERROR|Error)' "$log"
@@ -33,12 +35,14 @@ for corner in slow fast; do
   if [ -n "${BOUNDARY_FULL:-}" ]; then
     cp "$BOUNDARY_FULL/full_$corner.tsv" "$out/full_$corner.tsv" || status=1
   else
-    session full $corner "openroad -no_init" BOUNDARY_DB="$HANDOFF_TOP_DIR/6_final.odb" \
-      BOUNDARY_SPEF="$HANDOFF_TOP_DIR/6_final.spef" BOUNDARY_BANK_LIB="$HANDOFF_BANK_VIEWS/tmem_bank_$corner.lib"
+    session full $corner "openroad -no_init" BOUNDARY_DB="$source/6_final.odb" \
+      BOUNDARY_SPEF="$source/6_final.spef" BOUNDARY_BANK_LIB="${HANDOFF_BANK_VIEWS:-}/tmem_bank_$corner.lib"
   fi
   library=BOUNDARY_LIB_$corner
-  session view $corner "sta -no_init -no_splash" BOUNDARY_LIB="${!library:-$handoff/tmem_$corner.lib}" \
-    BOUNDARY_NETLIST="$handoff/tmem.v" BOUNDARY_REFERENCE="$handoff/tmem_func_$corner.sdc"
+  library_min=BOUNDARY_MIN_LIB_$corner
+  session view $corner "sta -no_init -no_splash" BOUNDARY_LIB="${!library:-$handoff/${level}_$corner.lib}" \
+    BOUNDARY_MIN_LIB="${!library_min:-$handoff/${level}_${corner}_min.lib}" BOUNDARY_NETLIST="$handoff/$level.v" \
+    BOUNDARY_REFERENCE="$handoff/${level}_func_$corner.sdc"
 done
 [ $status = 0 ] || exit 1
 

@@ -36,12 +36,15 @@ if {$view eq "full"} {
 }
 
 # BLACK BOX
-# The level's Liberty view in a wrapper with the same ports, taken from the hand-off netlist.
+# The level's Liberty views in a wrapper with the same ports, taken from the hand-off netlist. The
+# min view holds the shortest clock-to-output paths, and integration reads the pair the same way.
 if {$view eq "view"} {
   require $::env(BOUNDARY_LIB) "Liberty view"
+  require $::env(BOUNDARY_MIN_LIB) "min Liberty view"
   require $::env(BOUNDARY_NETLIST) netlist
   require $::env(BOUNDARY_REFERENCE) "mode SDC"
-  read_liberty $::env(BOUNDARY_LIB)
+  read_liberty -max $::env(BOUNDARY_LIB)
+  read_liberty -min $::env(BOUNDARY_MIN_LIB)
 
   set netlist [open $::env(BOUNDARY_NETLIST)]
   set declarations {}

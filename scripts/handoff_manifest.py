@@ -89,11 +89,12 @@ def inspect(path, level):
         if physical and not grep(path, r"\.VDD\("):
             return kind, "", "", "no supply connections"
         return kind, "", "", None
-    match = re.fullmatch(rf"{level}_(slow|typical|fast)\.lib", name)
+    match = re.fullmatch(rf"{level}_(slow|typical|fast)(_min)?\.lib", name)
     if match:
         text = head(path)
         fine = re.search(rf"^\s*cell\s*\(\s*\"?{level}\"?\s*\)", text, re.M) and "timing_type : setup_rising" in open(path).read()
-        return "liberty", match[1], "func", None if fine else f"no cell {level} with setup arcs"
+        kind = "liberty min" if match[2] else "liberty"
+        return kind, match[1], "func", None if fine else f"no cell {level} with setup arcs"
     match = re.fullmatch(rf"{level}_(func|shift)_(slow|typical|fast)\.sdc", name)
     if match:
         text = head(path)

@@ -114,38 +114,135 @@ if {$task eq "liberty"} {
     }
   }
 
+  # CLOCK TO OUTPUT AT THE BUDGET'S LOAD
+  # write_timing_model takes each output's longest arrival with the SDC's load on the port and then
+  # adds the driver's delay from the port's own load up to the table's load, so the SDC's load is
+  # counted twice. It also has one arc per output, from the longest path, and the next level would
+  # time hold on it too. The longest and the shortest arrival of each output are therefore measured
+  # at the SDC's load, and the view's arcs and those of the min view (read with read_liberty -min)
+  # are shifted to meet them at that load. Both are measured without derates, as the model's arcs
+  # are, because the next level derates the view's delay arcs itself.
+  unset_timing_derate
+  set arrivals {}
+  set loads {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    dict set loads $name [sta::capacitance_sta_ui [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]]
+    foreach rf {rise fall} {
+      foreach delay {max min} {
+        set path [lindex [find_timing_paths -${rf}_to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path eq ""} {
+          continue
+        }
+        set points [get_property $path points]
+        set start [get_property [lindex $points 0] pin]
+        if {[get_property $start is_port]} {
+          error "handoff_views.tcl: path from input [get_full_name $start] to $name, which the views do not model"
+        }
+        dict set arrivals $name,$rf,$delay [get_property [lindex $points end] arrival]
+      }
+    }
+  }
+
+  # Linear in the load, and extrapolated from the end segments, as sta reads a table
+  proc table_value {indices values load} {
+    set last [expr {[llength $indices] - 2}]
+    for {set segment 0} {$segment < $last && $load > [lindex $indices $segment+1]} {incr segment} {}
+    lassign [lrange $indices $segment $segment+1] x0 x1
+    lassign [lrange $values $segment $segment+1] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+  }
+
+  # PATCHED VIEW AND MIN VIEW
   set library_file [open $library.partial]
   set lines [split [read $library_file] \n]
   close $library_file
   set replaced 0
+  set shifted 0
+  set offsets {}
   set pin ""
+  set direction ""
   set check ""
   set rf ""
+  set table ""
   set patched {}
+  set patched_min {}
   foreach line $lines {
+    set line_min $line
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set check ""
+      set direction ""
+    } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+    } elseif {[regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> capacitance]} {
     } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
       set check [expr {$type in {setup_rising hold_rising} ? [string range $type 0 end-7] : ""}]
+      if {$direction eq "output" && $type ne "rising_edge"} {
+        error "handoff_views.tcl: $pin has a $type arc, which the min view does not handle"
+      }
     } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> rf]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+      set indices ""
+    } elseif {[regexp {^\s*index_1\("([^"]*)"\);} $line -> indices]} {
     } elseif {$check ne "" && [regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail]} {
       if {![dict exists $margins $pin,$check,$rf]} {
         error "handoff_views.tcl: the model has a $check arc on $pin ($rf) that no path from the port explains"
       }
       set line $head[dict get $margins $pin,$check,$rf]$tail
+      set line_min $line
       dict unset margins $pin,$check,$rf
       incr replaced
+    } elseif {$direction eq "output" && $table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+      set edge [string range $table 5 end]
+      if {![dict exists $arrivals $pin,$edge,max] || ![dict exists $arrivals $pin,$edge,min]} {
+        error "handoff_views.tcl: the model has a clock arc to $pin ($edge) that no path to the port explains"
+      }
+      set indices [split [string map {" " ""} $indices] ,]
+      set values [split $values ,]
+      set load [expr {$capacitance + [dict get $loads $pin]}]
+      if {[llength $values] == 1} {
+        set modelled $values
+      } elseif {[llength $indices] == [llength $values]} {
+        set modelled [table_value $indices $values $load]
+      } else {
+        error "handoff_views.tcl: the $table table of $pin is not indexed by load alone"
+      }
+      foreach delay {max min} {
+        set offset($delay) [expr {[dict get $arrivals $pin,$edge,$delay] - $modelled}]
+        set table_values($delay) $head[join [lmap value $values {format %.5f [expr {$value + $offset($delay)}]}] ,]$tail
+        dict unset arrivals $pin,$edge,$delay
+      }
+      set line $table_values(max)
+      set line_min $table_values(min)
+      lappend offsets $offset(max)
+      incr shifted
     }
     lappend patched $line
+    lappend patched_min $line_min
   }
   if {[dict size $margins]} {
     error "handoff_views.tcl: [dict size $margins] checks from ports have no arc in the model ([lindex [dict keys $margins] 0])"
   }
-  set library_file [open $library w]
-  puts -nonewline $library_file [join $patched \n]
-  close $library_file
-  file delete $library.partial
+  if {[dict size $arrivals]} {
+    error "handoff_views.tcl: [dict size $arrivals] arrivals at outputs have no arc in the model ([lindex [dict keys $arrivals] 0])"
+  }
+  if {![regsub {^library \(([^)]+)\)} [lindex $patched_min 0] {library (\1_min)} first_line]} {
+    error "handoff_views.tcl: no library name in the first line of $library"
+  }
+  lset patched_min 0 $first_line
+
+  set library_min [file rootname $library]_min.lib
+  foreach {file_name content} [list $library.partial $patched $library_min.partial $patched_min] {
+    set library_file [open $file_name w]
+    puts -nonewline $library_file [join $content \n]
+    close $library_file
+  }
+  file rename -force $library_min.partial $library_min
+  file rename -force $library.partial $library
   puts "handoff_views: $replaced input checks of $level at $corner written with OCV"
+  set offsets [lsort -real $offsets]
+  puts [format "handoff_views: %d output arcs of %s at %s moved by %.1f to %.1f ps to the arrival at the budget's load" \
+    $shifted $level $corner [lindex $offsets 0] [lindex $offsets end]]
+  puts "handoff_views: [file tail $library_min] written with the shortest arrivals"
   exit 0
 }
 
