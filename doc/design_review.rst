@@ -132,3 +132,68 @@ A second review worked four more cases through the plan and the RTL as they stoo
      - already handled
 
 The fix of R2 changes the interface, and it has not had an independent review yet.
+
+Findings from the top runs
+==========================
+
+The first top run to routed GDS (top run t9), its sign-off run and the bank rebuild before it (bank runs r10 and r11) showed the faults below, which no review of the plan had found. They are kept in the same form. Where a fix has not yet been through a run, the last column names the run that will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The top's clock tree is built and timed with clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), but the router takes clock nets from M4 up, the platform's default lowest clock layer, and pin access drops to M2 and M3. In top run t9 the net ``clknet_2_1_0_clk_regs`` (BUFx12, 16 loads) was routed over about 200 um on M4 and M5 and reached ``clkbuf_leaf_31_clk_regs`` with 202 ps of slew and 66 ps of wire delay. That late launch clock makes the worst setup path (-55.0 ps at SS), and routed clock nets give the clock-slew miss (216.9 ps at TT against 60 ps).
+     - serious
+     - Clock nets are routed from M5 up, so that the routed clock matches its estimate. Clock wires longer than 80 um get repeaters before the branches are balanced, and a leaf buffer that stands more than 25 um from its registers is moved to them.
+     - next top run, clock report and the sign-off clocks and slack checks (not yet run)
+   * - T2
+     - Each bank's request clock gate in the request crossbar drives 160 registers. In top run t9 (global route, SS) they arrive between 696 and 765 ps, while the rest of the top lies between 680 and 725 ps, so they are up to 60 ps late. The branch balance moves whole branches only and cannot reach the spread inside one gate's subtree. After routing, the register arrivals spread 125.1 ps at SS against 55.6 ps.
+     - serious
+     - Before the tree is built, a clock gate whose registers span more than the clustering diameter (40 um) is split, and each part gets a gate of its own at the centre of its registers.
+     - next top run, clock report at SS and FF (not yet run)
+   * - T3
+     - The top's chains are stitched by location, so a chain links registers of different clock branches, and a shift path from an early register into a late one needs more delay than the hold repair places. In top run t9 the repair after global route stalled at -20.1 ps (its 10 ps margin included) on ``u_req_xbar/bank_req_data[845]/SI``, and its last 300 buffers changed no slack until its cap stopped it. Flat timing in ``shift`` fails hold by 26.1 ps at SS.
+     - serious
+     - Chains are ordered by clock-gate group and within 40 um tiles, so that neighbours on a chain share a branch.
+     - next top run, hold after global route, flat timing in ``shift`` and the scan shift simulation (not yet run)
+   * - T4
+     - A clean rebuild of the bank (bank run r10) fails sign-off on clock slew, 86.8 ps at TT against 60 ps, on the 16 registers of one leaf net whose BUFx8 driver stands about 40 um away. The flow does not see it, because Liberty's slew limits are far above sign-off's limit for clock pins and the flow loads no typical corner. Bank run r11 passed only after the timing ECO added a leaf buffer and routed every net again.
+     - serious
+     - The bank's flow moves a leaf buffer that stands more than 25 um from a register it drives to its registers, so that a clean rebuild passes without the ECO. The timing ECO stage stays for a layout that still misses.
+     - bank run r12: clean rebuild with the leaf rule, SIGNOFF PASS without the ECO, clock slew 31.7 ps at TT
+   * - T5
+     - Static IR drop at sign-off of top run t9 is 5.11% on VDD and 4.63% on VSS, worst at banks 0 and 4, against the top's share of 2.5%. The M8 and M9 mesh and its connections to the banks' supply pins were planned at 1.6 W/mm2 and have not been sized for the row floorplan's density of about 2.5 W/mm2.
+     - serious
+     - M8 and M9 straps at 5.4 um pitch, M7 over each bank at 1.8 um from the bank's origin, and a pair at the west row end, derived in the specification, section Power (our estimate on the t9 database: 1.98% VDD, 1.78% VSS).
+     - sign-off IR-drop check of the next top run (not yet run)
+   * - T6
+     - ``make signoff`` has never run as one command. Its steps, run one by one beside other runs in top run t9's pass, add up to about 6.9 hours (bank to GDS 41 min, bank ECO 53 min, top to global route 88 min, top detailed route to GDS 126 min, top sign-off run 53.5 min, and the rest), so a whole sign-off cannot be repeated within one working session after a fix.
+     - minor
+     - ``make signoff`` runs independent steps side by side within the machine's threads, the bank's sign-off run beside the top's flow and the project checks beside the top's sign-off run. Open.
+     - one ``make signoff`` from a clean checkout (not yet run)
+   * - T7
+     - Integration times the top against its hand-off views (Liberty and LEF written from the final database), and nothing compares them with the full run. A view written at another corner or from other parasitics would give port arcs that differ from the signed-off timing without any check failing.
+     - minor
+     - A boundary comparison (``make handoff-boundary``) times the top's Liberty view as a black box with the port budgets and compares each port group's worst slack with the full run's. It found output hold up to 206 ps optimistic in the view, since the model keeps one clock-to-output arc per output; the views now carry the measured arrivals and a min view for hold.
+     - top run t9: 36 of 36 port groups within 5 ps (``runs/handoff_boundary.rst``)
+   * - T8
+     - The README shows three layout pictures (bank after placement, bank after routing, top after routing), where the requirements ask for one small layout picture.
+     - minor
+     - The README keeps one small picture of the top's final layout. Open.
+     - README (open)
+   * - T9
+     - ``write_timing_model`` leaves the SDC's derates out of a view's setup and hold checks, so the bank views that the top's flow and sign-off read gave 8 to 12 ps too much setup slack and 22 ps too much hold slack at the bank inputs (bank run r11). The hand-off comparison found it.
+     - serious
+     - The bank views are written by the hand-off script, which measures each input's checks again with the derates on and writes them over the model's.
+     - bank views of bank run r12, read by top run t10
+   * - T10
+     - The tree builder puts the eight banks on a tree of their own and delays the register tree to match the banks' insertion delay. In top run t10 that put 13 delay buffers (330 ps at SS) ahead of the register tree's root, and the register leaves reached 840 to 920 ps at SS after the tree, against about 690 ps in top run t9. The root stands at the die's centre, so the west fences are reached over the centre and back.
+     - serious
+     - The banks' clock pins are taken off the clock before the tree, and each is hung on the register tree by its insertion delay earlier than the leaves, then balanced with the rest. The root and trunk as the specification plans them are open.
+     - tree stage replayed on the t10 placement (``runs/top_t10.rst``); next top run

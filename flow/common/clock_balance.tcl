@@ -84,12 +84,15 @@ proc branch_points {block_delays} {
 }
 
 # PASSES
-# One buffer adds about the delay measured for it in the first pass; the
-# chain is lengthened by whole buffers until no point is short of the target
-# by more than the tolerance.
+# A chain buffer adds about 20 ps, more at the end of a long chain, so the
+# first pass fills 70% of each deficit and later passes lengthen the chains
+# by whole buffers until no point is short of the target by more than the
+# tolerance. Filled at once, the longest chains overshot by up to 70 ps on
+# the t10 placement.
 set unit_delay 20.0
 set inserted 0
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set share [expr {$pass == 1 ? 0.7 : 1.0}]
   estimate_parasitics -placement
   set points [branch_points $block_delays]
   if {$pass == 1} {
@@ -107,7 +110,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       continue
     }
     incr short
-    set count [expr {int(($deficit - $tolerance / 2.0) / $unit_delay)}]
+    set count [expr {int($share * ($deficit - $tolerance / 2.0) / $unit_delay)}]
     if {$count < 1} {
       set count 1
     }

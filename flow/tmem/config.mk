@@ -101,7 +101,10 @@ export COMMON_FLOW_DIR = $(COMMON_FLOW)
 # POST_CTS_TCL after the SDC is read again.
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 export MIN_CLK_ROUTING_LAYER = M5
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# -no_insertion_delay: the builder put the banks on a tree of their own and delayed the register tree
+# by 13 buffers (330 ps at SS) to match their insertion delay (run t10). Without that delay the
+# branch balance brings the banks and the rest to one target, 240 ps lower on the t10 placement.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -no_insertion_delay \
   -distance_between_buffers 60 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
