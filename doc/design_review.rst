@@ -195,5 +195,5 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
    * - T10
      - The tree builder puts the eight banks on a tree of their own and delays the register tree to match the banks' insertion delay. In top run t10 that put 13 delay buffers (330 ps at SS) ahead of the register tree's root, and the register leaves reached 840 to 920 ps at SS after the tree, against about 690 ps in top run t9. The root stands at the die's centre, so the west fences are reached over the centre and back.
      - serious
-     - The banks' clock pins are taken off the clock before the tree, and each is hung on the register tree by its insertion delay earlier than the leaves, then balanced with the rest. The root and trunk as the specification plans them are open.
+     - The tree is built with ``-no_insertion_delay``, and the branch balance brings the banks (at their pin arrival plus insertion delay) and every other branch to one target, filling 70% of each deficit in its first pass. Replayed on the t10 placement: target 670 ps, branch means 655.5 to 680.6 ps. Hanging the banks' pins higher on the register tree was tried in the same replay and gave 1,005 ps, because their long wires loaded the root net. The root and trunk as the specification plans them are open.
      - tree stage replayed on the t10 placement (``runs/top_t10.rst``); next top run
