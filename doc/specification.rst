@@ -246,9 +246,9 @@ Sizes from first synthesis
      - about 32,200 cells, of which the scoreboard is about 20,100
    * - ``tmem`` at ``SB_DEPTH`` 24
      - 18,000
-     - about 26,000 cells expected
+     - 29,176 cells (top run t9)
 
-The top exceeds its planned 18,000 cells. It synthesized to about 32,200 cells at ``SB_DEPTH`` 32, and we expect about 26,000 at 24. The excess is the scoreboard. Each incoming check is compared with every entry (2 x N compares of position, group and a 16-bit modulo sequence), the dependency rows are an N x N matrix with a column clear on every release, and the pick counts the older grantable entries of every entry, again N x N. Unplaced synthesis gives these scoreboard sizes (estimates):
+The top exceeds its planned 18,000 cells. It synthesized to about 32,200 cells at ``SB_DEPTH`` 32, and to 29,176 at 24 in top run t9. The excess is the scoreboard. Each incoming check is compared with every entry (2 x N compares of position, group and a 16-bit modulo sequence), the dependency rows are an N x N matrix with a column clear on every release, and the pick counts the older grantable entries of every entry, again N x N. Unplaced synthesis gives these scoreboard sizes (estimates):
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +267,7 @@ The top exceeds its planned 18,000 cells. It synthesized to about 32,200 cells a
      - 27,913
      - 4,175
 
-We set ``SB_DEPTH`` to 24, the smallest depth accepted, because the top is over its plan. The stated rates hold at that depth. The remaining excess of about 8,000 cells is accepted, and the west region is sized from the real area below.
+We set ``SB_DEPTH`` to 24, the smallest depth accepted, because the top is over its plan. The stated rates hold at that depth. The remaining excess of about 11,000 cells is accepted, and the west region is sized from the real area below.
 
 The bank is under its planned 23,000 cells with its full function. We correct the planned size and the outline here and add no logic to reach the estimate.
 
@@ -396,6 +396,79 @@ The RTL is frozen from the commit that carries this section, after the store ack
 
 The top's flow derives its die from the bank's LEF and the strip and region widths. The west region came out at 90.2 um rather than the planned 48 um because the top is over its planned cell count (see Sizes from first synthesis), and the die grew to 451.98 um to keep 2:1. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and the outlines change only with the RTL.
 
+Top as built
+------------
+
+Top run t9 is the first top run to routed GDS on the frozen outline. Its figures:
+
+- The strips came out at 46.17 um (south) and 46.44 um (north), 10 um over the 36 um minimum, because the west region sets the die height.
+- The top's own logic is 43,208 standard cells without its 6,489 taps, 12,542 LVT, 30,666 RVT and no SLVT, with 5,744 um2 of standard-cell area.
+- Global route ended without overflow at 20.9% of the resources (M2 33.0%, M3 20.5%), with the capacity of M2 cut by 0.5, M3 by 0.4, M4 by 0.25 and the layers above by 0.2. The strips are therefore not the limit at this size.
+- Detailed route was capped at four passes and left 107 violations, mostly M3 shorts and M2 end-of-line keep-outs, so the layout is not yet clean.
+
+16,683 of the 43,208 cells are buffers. ``scripts/buffer_count.tcl`` sorts the buffers and inverters of a database by the name prefix that the tool gave each instance and by the type of net it drives. A repair buffer counts as a strip repeater when its centre lies between a row's pin edge and the die edge, over the array's width. The script fails on a prefix that it does not know. On top run t9, 2 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 10 10 10 10
+
+   * - Kind
+     - Names
+     - Buffers after placement
+     - Buffers after the tree
+     - Buffers, final
+     - Inverters, final
+   * - repeaters in the strips
+     - repair names of the resizer (``place``, ``wire``, ``load_slew``, ``rebuffer``) on signal nets, in a strip
+     - 1,625
+     - 1,625
+     - 1,683
+     - 0
+   * - other repair buffers
+     - the same, outside the strips
+     - 3,436
+     - 3,431
+     - 3,485
+     - 0
+   * - port buffers
+     - ``input``, ``output``
+     - 1,375
+     - 1,375
+     - 1,367
+     - 0
+   * - hold buffers
+     - ``hold``
+     - 0
+     - 7,742
+     - 8,834
+     - 0
+   * - clock tree
+     - ``clkbuf``, ``clkload``, ``delaybuf``, and repair names on clock nets
+     - 0
+     - 805
+     - 805
+     - 195
+   * - clock balance
+     - ``clock_balance``
+     - 0
+     - 509
+     - 509
+     - 0
+   * - synthesis
+     - ``_N_``
+     - 0
+     - 0
+     - 0
+     - 3,637
+   * - total
+     -
+     - 6,436
+     - 15,487
+     - 16,683
+     - 3,832
+
+The final total agrees with the flow's final report (1,314 clock buffers and 15,369 timing repair buffers). Half of the buffers are hold buffers, nearly all added with the tree and mostly on scan inputs, where a chain links registers of different clock branches (Ruian-TMEM design review, finding T3). The resizer's log reports 3,873 hold buffers after the tree and 730 after global route, fewer than the databases hold, so buffer counts are taken from the database. The strips hold a tenth of the buffers. The 2,838 buffers of synthesis are removed before global placement.
+
 Clocking
 ========
 
@@ -464,7 +537,7 @@ Partition boundary
 Each crossing gives 65% of the period to the top and 35% to the bank, on both the request and the response side. That is 0.65 x 1,111 = 722 ps and 0.35 x 1,111 = 389 ps. Each partition input goes straight to a flip-flop and every output comes straight from one, so the bank's share covers one pin path and one register.
 
 - The longest request crossing runs from the west region to bank 3, lanes 2 and 3, and the longest return crossing from bank 0 through the south strip to the east region and up to its selection. They were about 430 and 570 um on the first-cut 476 um die, and on the 410 um die they are about 370 and 430 um (Manhattan, from the plan).
-- Repeated on M6 or M4 at SS, the first-cut lengths take 230 to 420 ps (planning figures), so these are upper bounds. On the return side, 722 - 33 - 420 = 269 ps remain for the 8:1 selection and the register setup. Top placement timing gives the real figures.
+- Repeated on M6 or M4 at SS, the first-cut lengths take 230 to 420 ps (planning figures), so these are upper bounds. On the return side, 722 - 33 - 420 = 269 ps remain for the 8:1 selection and the register setup. After placement repair in top run t6 (ideal clocks, bank views, so estimates), the worst request crossing has +428 ps and the worst return crossing +276 ps. After routing, the worst setup path of top run t9 lies inside the request crossbar and is not a crossing.
 - The crossings in the strips are buffered wires. Retiming flops may go there only as one of the two spare latency stages.
 - The top's timing sees the banks only through their Liberty views, so a project script times both levels flat.
 - The SRAM read path inside the bank (macro read to the read data register) is timed on the typical view with the derate, so its slack is an estimate.
@@ -478,9 +551,140 @@ Power
 - Partitions use M1 to M6, with M5 straps over the macros' M4 supply pins.
 - The top is fed at bumps on a 50 um array per rail. Each bump is modelled as the points where its 16 um pad covers the M9 straps, because one source point per bump concentrates the current and overstates the drop.
 
-The static IR-drop limit of 3% per rail is split into **0.5%** for the partition, fed at its supply pins, and **2.5%** for the top. The shares add because each level is analyzed alone. A cell in a partition sees the top's drop at the partition's pins plus the partition's own drop from those pins. The partition is small and fed over its whole area from M7, so its drop path is short, and the top carries the die's whole current from the bumps and takes the larger share.
+The static IR-drop limit of 3% per rail is split into **0.5%** for the partition, fed at its supply pins, and **2.5%** (17.5 mV at 0.7 V) for the top. The shares add because each level is analyzed alone. A cell in a partition sees the top's drop at the partition's pins plus the partition's own drop from those pins. The partition is small and fed over its whole area from M7, so its drop path is short, and the top carries the die's whole current from the bumps and takes the larger share. Bank run r11 signs off at 0.29% on each rail.
 
-Power is analyzed with 2 mW per SRAM macro at full load, 64 mW for the 32 macros (estimate). The array was planned at about 1.6 W/mm2, about 114 mW over the first-cut array of 0.071 mm2 (estimate). The row floorplan puts the same logic in an array of 0.046 mm2, so at the same power the density is about 2.5 W/mm2. The top's share of 2.5% was checked against the first figure and must be confirmed at the new density by the IR-drop analysis. The standard-cell activity comes from the workload run of the testbench.
+Power is analyzed with 2 mW per SRAM macro at full load, 64 mW for the 32 macros (estimate). The array was planned at about 1.6 W/mm2, about 114 mW over the first-cut array of 0.071 mm2 (estimate). The row floorplan puts the same logic in an array of 0.046 mm2, so at the same power the density is about 2.5 W/mm2. The sign-off of top run t9 counts 278.9 mW, with each partition at bank run r11's 31.57 mW, so the partitions alone put 252.6 mW on the array, about 5.5 W/mm2. At that load the first top grid failed the top's share, and the grid below is sized from that run. The standard-cell activity comes from the workload run of the testbench.
+
+Static drop of top run t9
+-------------------------
+
+The sign-off of top run t9 gives 35.8 mV (5.11%) on VDD at bank 0 and 32.4 mV (4.63%) on VSS at bank 4. The top's analysis sees a partition as a block and draws its current at the centre of each of its M6 pin straps (x = partition origin + 41.445 um). A partition draws 45.1 mA per rail (31.57 mW at 0.7 V), 4.1 mA in each of its eleven pin straps. The partition's own grid is covered by its own sign-off.
+
+To see where the drop builds up, we rebuilt the resistor network of the t9 database with ``write_pg_spice``, with the sheet and via resistances of the sign-off analysis and the sign-off's instance power, and solved it outside the sign-off tool. This is our own estimate, not sign-off. It reads 36.6 mV on VDD and 33.8 mV on VSS, 2.5% and 4% above the sign-off figures.
+
+.. list-table:: Worst paths of the top run t9 grid (own estimate)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part
+     - VDD, bank 0 (mV)
+     - VSS, bank 4 (mV)
+   * - M9, from the bump to the M8 crossing
+     - 17.2
+     - 23.5 (M9 and M8)
+   * - V8 and M8, to the M7 strap
+     - 2.1
+     - with M9
+   * - V7 and M7, to the landing
+     - 2.7
+     - 4.3
+   * - V6 landing on the bank's M6 pin
+     - 4.0
+     - 2.4
+   * - M6 pin, from the landing to its centre
+     - 10.7 (2.3 um)
+     - 3.5 (1.0 um)
+   * - Total
+     - 36.6 (5.23%)
+     - 33.8 (4.82%)
+   * - Top rows, worst node
+     - 20.9 (2.98%), channel
+     - 26.2 (3.74%), west row end
+
+The mesh carries about half of the VDD drop and 70% of the VSS drop. At 10.8 um a 16 um bump pad covers only one or two straps of its rail, so each bump's current leaves through one or two M9 straps. The landing part differs from bank to bank because the bank pitch (86.928 um) is not a multiple of the M7 pitch. The nearest VDD landing lay 0.6 um from the pin centre on bank 3 but 2.3 um on bank 0. The top rows fail as well. In the sign-off their worst nodes are 20.0 mV (2.85%) on VDD in the channel above bank 3 and 25.2 mV (3.61%) on VSS at the west row end beside bank 4, where the last M7 strap of each rail lay 8 to 9.5 um away.
+
+Grid sizes
+----------
+
+.. list-table:: Top grid (``flow/tmem/pdn.tcl``)
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - Straps
+     - Top run t9
+     - New grid
+     - Placement
+   * - M9, vertical
+     - 1.6 um on 10.8 um
+     - 1.6 um on 5.4 um
+     - whole die, 1.1 um between the rails
+   * - M8, horizontal
+     - 1.6 um on 10.8 um
+     - 1.6 um on 5.4 um
+     - whole die, 1.1 um between the rails
+   * - M7 over each partition
+     - top straps on 10.8 um
+     - 0.544 um on 1.8 um
+     - from the partition's origin, one VSS-VDD pair across its centre line
+   * - M7 elsewhere
+     - 0.544 um on 10.8 um, offset 2.0 um
+     - 0.544 um on 10.8 um, offset 9.856 um
+     - one VSS-VDD pair at the west row end
+
+Pitches are per rail. The via cut pitches (V6 0.34 x 0.08 um, V7 0.08 um, V8 0.114 um) are those of top run t9. The sizes follow from the sign-off's resistances (0.38 ohm/sq on M6, 0.401 ohm/sq on M7 to M9, 8.2 ohm per V6 cut) and the 4.1 mA per pin strap:
+
+- Landing. A 0.288 um M6 pin strap is 1.32 ohm/um, and the six V6 cuts under a 0.544 um M7 strap are 1.37 ohm. At 10.8 um the nearest landing was up to 2.3 um from the centre, 1.37 + 2.3 x 1.32 = 4.4 ohm, and landing and pin took 14.7 mV on bank 0. On 1.8 um from the partition's origin the nearest strap of each rail lies 0.36 um from the centre (1.85 ohm), and with the rail's straps every 1.8 um on both sides in parallel the landing comes to about 0.7 ohm, 3 mV, the same on every partition.
+- Width. The kit's M7 width table ends at 0.544 um, and the DRC deck flags M7 wider than 0.64 um (M7.W.2), so the landing grows by strap count.
+- Mesh. Straps of width w on pitch p act as a sheet of R x p / w per rail. At 0.401 ohm/sq, 1.6 um on 5.4 um gives 1.35 ohm/sq, half the 2.71 ohm/sq of 10.8 um, and a 16 um pad covers three straps of its rail. M8 and M9 now cover 59% of their layers.
+- Row ends. M1 and M2 rails together are 28 ohm/um, so a rail end fed from one side drops fast. The M7 offset puts a pair at 86.26 to 88.09 um, inside the west row end (88.24 um) and 2 um short of bank 0. At the east end the first pair is at 442.7 to 444.5 um, with the rows starting at 436.0 um.
+
+Drop estimate for the new grid
+------------------------------
+
+We removed the grid from the top run t9 database, rebuilt it once with the t9 grid script and once with the new one, and solved both with the same model, power and bump feed points (``scripts/bump_sources.py`` on each database). The t9 placement and signal routing are kept, so the signals overlap the new M7 over the partitions, which the supply analysis ignores. The figures are our own estimate until the sign-off of the next routed top run.
+
+.. list-table:: Worst drop, own estimate on the top run t9 database (% of 0.7 V)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Worst node
+     - VDD, t9 grid
+     - VDD, new grid
+     - VSS, t9 grid
+     - VSS, new grid
+   * - Partitions
+     - 5.23 (bank 0)
+     - 1.98 (bank 6)
+     - 4.82 (bank 4)
+     - 1.78 (bank 4)
+   * - Rows, west end
+     - 2.90
+     - 0.91
+     - 3.74
+     - 0.98
+   * - Rows, east end
+     - 1.99
+     - 1.49
+     - 2.35
+     - 1.57
+   * - Rows, strips and channel
+     - 2.98
+     - 1.15
+     - 3.66
+     - 1.59
+
+The VDD margin to 2.5% is about 0.5% in this estimate. Most of what is left (about 9 mV on bank 6) lies in the M8 and M9 mesh between the bumps and the partition's centre line, and M8 and M9 already cover 59% of their layers. The sign-off's feed points follow the M9 straps, so they must be generated again from the next routed database.
+
+M7 use
+------
+
+M8 and M9 stay power only. M7 has 0.064 um tracks. A 0.544 um strap blocks 0.72 um of track centres (its width, the 0.072 um wide-wire spacing and half a 0.032 um wire on each side), 11.25 tracks, so a VSS-VDD pair blocks 22.5 tracks.
+
+.. list-table:: M7 tracks blocked by power
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region
+     - Top run t9
+     - New grid
+   * - Outside the partitions
+     - 13.3% (22.5 of 168.75 per 10.8 um)
+     - 13.3%
+   * - Over the partitions
+     - 13.3%
+     - 80% (22.5 of 28.1 per 1.8 um)
+
+The top's signals hardly use M7 over the partitions. In top run t9, 1,045 um of its 55,390 um of M7 signal wire lay over them (49 nets), and 20% of the tracks stay free there.
 
 Verification
 ============
@@ -589,4 +793,23 @@ The models leave out these points:
 Flow runs
 ---------
 
-The floorplan and budgets are checked by bank placement timing (runs r1 to r6), the bank's routing to GDS (run r6), the bank's floorplan check and early sign-off in CI, and scoreboard synthesis at ``SB_DEPTH`` 24, 32 and 40. Top placement timing, top global route and the IR-drop analysis at sign-off have not been run yet. Each finding of the design review names the run or test that covers it (Ruian-TMEM design review).
+The floorplan and budgets are checked by bank placement timing (runs r1 to r6), the bank's routing to GDS (run r6), the bank's floorplan check and early sign-off in CI, scoreboard synthesis at ``SB_DEPTH`` 24, 32 and 40, and the top runs below. Each finding of the design review names the run or test that covers it (Ruian-TMEM design review).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Result
+   * - top run t6, placement
+     - +1.5 ps of setup slack at SS after placement repair, on ideal clocks with the bank views (estimate). Global route of the placement has no overflow at 16.9% of the resources.
+   * - top run t9, global route
+     - no overflow at 20.9% of the resources. Setup -3.6 ps and hold -20.1 ps at the flow's figures, after hold repair stopped at its cap.
+   * - top run t9, final and sign-off
+     - detailed route left 107 violations at its cap of four passes. After extraction, setup -55.0 ps at SS (189 endpoints) and hold -24.2 ps at SS and -22.5 ps at FF. Register clock arrivals spread 125.1 ps at SS and 108.5 ps at FF, against 55.6 ps. Static IR drop is 5.11% on VDD and 4.63% on VSS against the top's share of 2.5%.
+   * - bank run r11, sign-off
+     - SIGNOFF PASS after the timing ECO, setup +30.6 ps at SS, hold +19.0 ps at FF and IR drop 0.29% against the bank's share of 0.5%. The clean rebuild before it (bank run r10) failed clock slew at TT.
+   * - flat timing, top run t9 with bank run r11
+     - top setup -55.0 ps at SS, hold -26.5 ps at FF in ``func`` and -26.1 ps at SS in ``shift``. Inside the banks, flat timing equals the bank alone.
+
+The top is therefore not signed off. The sign-off run of top run t9 leaves routing, DRC, LVS, slack, clocks, electrical and IR drop open, each on the pending list with its figure. The two constant ``grant_id`` bits that it also reported are now listed as allowed constant outputs (Ruian-TMEM interface specification, section Top ports).
