@@ -50,8 +50,11 @@ bank-from-cts: $(PLATFORM_STAMP)
 # slew at the typical corner exceeds ECO_CLOCK_SLEW_PS (sign-off's 60 ps less a margin), for the
 # clock step of flow/common/eco.tcl. $(call eco_check,LEVEL) fails when the ECO's log lacks its
 # closing line, since the flow's run target does not pass on the session's exit status.
+# ECO_REROUTE = all routes the whole level again. With touched only the nets the ECO changed are
+# routed and every other wire is kept (see eco.tcl for its limit).
 ECO_CLOCK_SLEW_PS ?= 55
 ECO_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_L
+ECO_REROUTE ?= all
 BANK_ECO_HOLD_MARGIN ?= 20
 typical_libs = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_TT_nldm_*.lib*)
 
@@ -66,7 +69,7 @@ eco_check = grep -q 'FLW-0978' build/$(1)/logs/asap7/$(1)/base/6_0_eco.log
 bank-eco: $(PLATFORM_STAMP)
 	$(call eco_clock_pins,tmem_bank,constraints/tmem_bank.sdc,)
 	$(call orfs,tmem_bank,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) ECO_REROUTE=all ECO_CLOCK_PINS=$(CURDIR)/build/tmem_bank/eco/clock_pins.txt \
+	  ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) ECO_REROUTE=$(ECO_REROUTE) ECO_CLOCK_PINS=$(CURDIR)/build/tmem_bank/eco/clock_pins.txt \
 	  ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER))
 	$(call eco_check,tmem_bank)
 	$(call orfs,tmem_bank,do-6_final.sdc do-6_report do-gds)

@@ -92,15 +92,14 @@ signoff-early-top:
 # The last misses after extraction, repaired on the filled database (flow/common/eco.tcl), then the
 # flow's report and GDS steps again from the new 6_1_fill.odb. Clock leaves over the slew limit at
 # the typical corner, where sign-off holds clock slew, get a buffer first (eco_clock_pins in the
-# Makefile). The router takes up every net that has a guide, so the ECO routes every wire again
-# (ECO_REROUTE = all, see eco.tcl), which at the top costs a whole detailed route; make signoff
-# leaves it out.
+# Makefile). Every wire is routed again (ECO_REROUTE, in the Makefile), which at the top costs a
+# whole detailed route, so make signoff leaves the ECO out.
 TOP_ECO_HOLD_MARGIN ?= 5
 
 top-eco: $(PLATFORM_STAMP)
 	$(call eco_clock_pins,tmem,constraints/tmem.sdc,$(BANK_VIEW_DIR)/tmem_bank_typical.lib)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REROUTE=all ECO_CLOCK_PINS=$(CURDIR)/build/tmem/eco/clock_pins.txt \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REROUTE=$(ECO_REROUTE) ECO_CLOCK_PINS=$(CURDIR)/build/tmem/eco/clock_pins.txt \
 	  ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER))
 	$(call eco_check,tmem)
 	$(call top_orfs,do-6_final.sdc do-6_report do-gds)

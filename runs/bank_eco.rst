@@ -60,7 +60,9 @@ Fix: the timing ECO stage
    stopped. A check on the untouched r10 database (no edit, no global
    route, ``detailed_route -droute_end_iter 1``) also took up every net
    but stood at 65 violations at the same point, so the fault lies in old
-   wires that no longer match the new guides. The stage therefore removes
+   wires that no longer match the new guides. (A later test found another
+   cause, the extraction at the start of the ECO; see the record Timing ECO:
+   routing only the touched nets.) The stage therefore removes
    every signal and clock wire (``ECO_REROUTE = all``) and routes the
    whole block again from the new guides:
 

@@ -8,12 +8,26 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 # PARASITICS
-# Extracted per corner, as sign-off reads them.
+# Extracted per corner, as sign-off reads them, in a session of its own. Extraction puts every wire
+# of the database it works on in path order, and the detailed router reads such wires back broken
+# (bank ECO test e1: 342,696 violations in its first pass, then a crash), so this session keeps the
+# router's own wires.
 set_thread_count $::env(NUM_CORES)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_before.spef
+set spef $::env(RESULTS_DIR)/eco_before.spef
+set extract_script $::env(OBJECTS_DIR)/eco_extract.tcl
+set file [open $extract_script w]
+puts $file "read_db $::env(RESULTS_DIR)/6_1_fill.odb"
+puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $file "write_spef $spef"
+close $file
+file delete $spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $extract_script \
+  >@ stdout 2>@ stderr
+if {![file exists $spef]} {
+  error "eco.tcl: extraction wrote no $spef"
+}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
+  read_spef -corner $corner $spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -102,11 +116,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The router takes up every net that has a guide, and the incremental global route rewrites the
-# guides of all nets, so with ECO_REROUTE = all every signal and clock wire is routed again from the
-# new guides; a bank's first ECO left 131,757 violations in a third of its first pass with only the
-# touched nets' wires removed.
-if {[env_var_exists_and_non_empty ECO_REROUTE] && $::env(ECO_REROUTE) eq "all"} {
+# The router keeps the wires of every routed net through its first three passes and routes only
+# the nets without wires, so ECO_REROUTE = touched removes only the touched nets' wires. Its third
+# pass can still stop with DRT-1231 on a pin of an untouched net (bank ECO test e2), so the default
+# is all: every signal and clock wire is removed and the whole level is routed again.
+set reroute all
+if {[env_var_exists_and_non_empty ECO_REROUTE]} {
+  set reroute $::env(ECO_REROUTE)
+}
+if {$reroute ni {touched all}} {
+  error "eco.tcl: ECO_REROUTE must be touched or all, not $reroute"
+}
+if {$reroute eq "all"} {
   set touched {}
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
@@ -119,8 +140,18 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 970 "timing ECO: [llength $touched] nets routed again"
+utl::info FLW 970 "timing ECO: [llength $touched] nets routed again ($reroute)"
 global_route -end_incremental
+
+# The incremental global route also removes the wires of the other nets it routes again.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+      && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+utl::info FLW 971 "timing ECO: $unrouted nets without wires before the detailed route"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 
 # FILL

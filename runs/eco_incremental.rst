@@ -1,0 +1,182 @@
+Timing ECO: routing only the touched nets
+=========================================
+
+The timing ECO stage (``flow/common/eco.tcl``, ``make bank-eco``,
+``make top-eco``) repairs the last setup and hold misses on the routed,
+filled database and routes again. Until now it removed every signal and
+clock wire and routed the whole level again (``ECO_REROUTE=all``): 47 min of
+detailed route for the bank (bank run r11, 4 threads), about 2 h for the top.
+With only the touched nets' wires removed the router stood at 131,757
+violations a third into its first pass. This record finds the cause, fixes it
+and tests the incremental mode (``ECO_REROUTE=touched``) on a copy of bank run
+r12. The touched mode did not finish: its third pass stopped on DRT-1231, so
+the flow stays on ``ECO_REROUTE=all``.
+
+Test set-up
+-----------
+
+Run r12's ``6_final.odb`` and ``6_final.sdc`` were copied to
+``6_1_fill.odb`` and ``6_1_fill.sdc`` in a work folder of their own, and the
+stage ran through the flow's ``run`` target with ``NUM_CORES=2``,
+``ECO_HOLD_MARGIN=25`` and no clock pin list. r12 holds +13.5 ps at FF, so the
+25 ps margin forces a real repair:
+
+.. code-block:: text
+
+   worst slack max 94.71
+   worst slack min 13.49
+   [INFO RSZ-0046] Found 486 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 15 hold buffers.
+
+RSZ-0032 undercounts: the database afterwards holds 421 new cells (420
+``HB4xp67_ASAP7_75t_R``, one ``BUFx2_ASAP7_75t_R``), and their 830 nets are
+the touched nets. Two ECO runs were made on this set-up, both with only the
+touched nets' wires removed: e1 with the extraction in the ECO's own session,
+as before (31 min until it failed), and e2 with the fix below (67 min until
+it failed).
+
+Cause
+-----
+
+The earlier diagnosis blamed the guides: ``global_route -end_incremental``
+was thought to rewrite the guides of every net so that the old wires no
+longer matched. That is not so. In e1 the guides of every untouched net were
+saved before the repair and compared after the global route, and not one of
+the 13,353 untouched nets with a wire had a different guide. The global
+route did take the wires of 4 untouched nets (``_0060_``, ``_0117_``,
+``_0229_``, ``_1688_``), which it routed again itself.
+
+The wires are what changed, and by the extraction at the start of the stage.
+``extract_parasitics`` puts every wire of the database in path order, so one
+path runs through several vias and branches off in junctions, where the
+router writes one segment or via a path. A database written right after
+extraction differs from r12 in the encoding of all 13,766 wires, and in the
+path shapes of 2,485 nets, whose segments are split at other points. The
+metal is the same: the union of every net's shapes is unchanged (compared
+layer by layer). Between the extraction and the detailed route nothing else
+touched the untouched nets' wires.
+
+The router reads these wires back broken. It keeps the wires of routed nets
+through its first three passes (it routes only nets without wires there),
+and so it checks every one of them in pass 0. The e1 log:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 128896 violations.
+       Completing 60% with 205192 violations.
+       Completing 100% with 342696 violations.
+   Error2: bp.y() >= ep.y()( 66789 19863 ) ( 66789 19863 )      (21 lines)
+   Error: _0000_ 4 pin not visited #guides = 116                 (2,139 lines)
+   Error: checkConnectivity break, net _0000_                    (564 nets)
+
+The session then ended on a segmentation fault (make's exit code 139) after
+24:44 of detailed route. The check on the untouched r10 database in the
+record of bank runs r10 and r11 (section Fix, 65 violations at the same
+point) had no extraction before it, which is why it was clean.
+
+Fix
+---
+
+The stage extracts in a session of its own: ``eco.tcl`` writes a three-line
+script (``read_db``, ``extract_parasitics``, ``write_spef``) to the objects
+folder and runs it with ``OPENROAD_EXE``, then reads the SPEF per corner as
+before. Its own database keeps the router's wires. The SPEF is the same as
+the one the in-session extraction wrote in e1 (``diff`` clean apart from the
+header). The guide save and restore that was tried first was removed again,
+since the guides never differed.
+
+The choice of wires to remove is ``ECO_REROUTE`` (``touched`` or ``all``,
+anything else stops the stage). The Makefile passes ``ECO_REROUTE ?= all`` to
+``bank-eco`` and ``top-eco``, and the script defaults to ``all`` as well,
+because the touched mode has not yet finished a route (below). A new line
+counts the nets left without wires before the detailed route:
+
+.. code-block:: text
+
+   [INFO FLW-0970] timing ECO: 830 nets routed again (touched)
+   [INFO FLW-0971] timing ECO: 834 nets without wires before the detailed route
+
+Results
+-------
+
+With the fix the router kept the 13,353 untouched wires and routed the 834
+nets without wires (830 touched, 4 taken by the global route). Its first two
+passes ran clean of the read-back errors, but the third stopped on a pin of
+an untouched scan-enable net (``net1320``, 25 pins):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 739.                    (pass 0)
+   [INFO DRT-0267] cpu time = 00:47:57, elapsed time = 00:25:43
+   [INFO DRT-0199]   Number of violations = 212.                    (pass 1)
+   [INFO DRT-0267] cpu time = 00:50:24, elapsed time = 00:27:35
+       Completing 40% with 209 violations.                           (pass 2)
+   [ERROR DRT-1231] Pin g_lane\[3\].write_data\[21\]$_DFF_P_/SE does not have access point
+
+No database was written, so the wires changed, the final violations and the
+timing after the ECO were not measured. The comparison with the full
+reroute of bank run r11 is of passes, not of results. r11 repaired a
+different ECO on r10 (one clock leaf buffer and 50 hold buffers) and ran on
+4 threads, so CPU time is the fairer figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r11, ``ECO_REROUTE=all``
+     - e1, touched, in-session extraction
+     - e2, touched, extraction apart
+   * - nets without wires before the route
+     - 13,815
+     - 834
+     - 834
+   * - pass 0: violations, elapsed, CPU
+     - 4,575, 11:57, 46:13
+     - 342,696, 24:44, not logged
+     - 739, 25:43, 47:57
+   * - pass 1: violations, elapsed, CPU
+     - 624, 15:20, 59:37
+     - crash after pass 0
+     - 212, 27:35, 50:24
+   * - pass 2: violations, elapsed, CPU
+     - 484, 12:31, 47:39
+     -
+     - DRT-1231 at 40%
+   * - passes 3 and 4
+     - 3, then 0 (7:16)
+     -
+     -
+   * - detailed route in all
+     - 47:06 elapsed, 2:59:38 CPU, 0 violations
+     - failed
+     - stopped after more than 59 min
+   * - threads
+     - 4
+     - 2
+     - 2
+
+The untouched wires cut the violations the router has to repair (739
+against 4,575 after pass 0) but not the time of a pass. In its first three
+passes the router visits every worker of the level whether or not it holds
+a net to route, and a pass costs about the same CPU time as a pass of a full
+route (47:57 against 46:13). What the touched mode can save is the wires it
+keeps, and with them the timing of the untouched paths (r11 lost 35 ps of
+setup at sign-off by rerouting everything), not routing time. That was not
+measured here.
+
+Open
+----
+
+- DRT-1231 stops the touched mode. The next step to try is to remove the
+  wires of the net named in the error as well (here ``net1320``) and run the
+  stage again, which costs a full run (about 70 min on 2 threads) and may
+  meet another such pin. That was not done. Until a touched run finishes
+  with 0 violations, the Makefile keeps ``ECO_REROUTE=all``.
+- The router has a single-step mode (``-single_step_dr`` with ``step_dr``)
+  that could run one pass over the level and then repair only around
+  violations. It is meant for algorithm development and was not tried.
+- The top level (``make top-eco``) was not run in the touched mode.
+- The extraction fix also applies to ``ECO_REROUTE=all``, where it changes
+  nothing but the session that extracts. A full ``all`` run with the new
+  script was not made.
