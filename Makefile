@@ -19,6 +19,13 @@ $(PLATFORM_STAMP): FORCE
 
 platform: $(PLATFORM_STAMP)
 
+# The platform check on the built platform and on scratch copies under
+# build/platform_selftest, with an SLVT cell, an SLVT file and a config.mk
+# without the SLVT refusal. The built platform is only read.
+.PHONY: platform-selftest
+platform-selftest: $(PLATFORM_STAMP)
+	scripts/platform_selftest.sh $(PLATFORM_DIR)
+
 # ORFS STAGES
 # $(call orfs,DESIGN,TARGETS) runs the flow of flow/DESIGN/config.mk with its
 # results under build/DESIGN.

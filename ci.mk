@@ -10,7 +10,7 @@ ci-function:
 	signoff run signoff/tmem.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tmem_function
 	signoff run signoff/tmem_bank.toml --only lock,design,bench -j $(CI_CORES) --out build/ci/bank_function
 
-ci-own:
+ci-own: platform-selftest
 	scripts/reset_x.sh
 	scripts/reset_x_selftest.sh
 

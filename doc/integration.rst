@@ -254,18 +254,27 @@ The specification's 3% static IR-drop limit per rail is split into 0.5% for the 
 .. table::
 
    ===================================  =====================================  ==============================================
-   Figure (TT, ``workload`` run)        bank r11                               top t9
+   Figure (TT, ``func``, ``workload``)  bank r12                               top t9
    ===================================  =====================================  ==============================================
-   power                                31.57 mW                               278.9 mW
-   of which                             27.9 mW in the four SRAM macros        252.5 mW in the eight banks at 31.57 mW each,
-                                                                               26.4 mW in the top's cells (clock 5.7 mW)
+   power                                31.56 mW                               278.9 mW
+   clock network                        0.72 mW                                5.74 mW
+   sequential                           0.79 mW                                6.14 mW
+   combinational                        2.15 mW                                14.47 mW
+   macros                               27.90 mW, the four SRAM macros         252.54 mW, the eight banks at 31.567 mW each
+                                                                               (bank r11)
+   leakage, within the groups           0.52 mW (0.516 mW in the macros)       0.03 mW, the top's own cells
+   pins annotated                       100% of 46,616                         100% of 146,358
    static IR drop, VDD                  0.29% (2.04 mV), limit 0.5%            5.11% (35.8 mV at ``u_bank_0``), limit 2.5%,
                                                                                **open**
    static IR drop, VSS                  0.29% (2.02 mV), limit 0.5%            4.63% (32.4 mV at ``u_bank_4``), limit 2.5%,
                                                                                **open**
    ===================================  =====================================  ==============================================
 
-Power comes from the testbench's ``workload`` run (four accesses and two checks every cycle) without cell delays, so glitch power is left out. The top's worst drop lies in banks 0 and 4. The top's M8 and M9 mesh and its connections to the banks are being resized for it, and the figure stays open until that run.
+Power comes from the testbench's ``workload`` run (four accesses and two checks every cycle) without cell delays, so glitch power is left out. The sign-off simulates that run on each level's final netlist (2,163 cycles at 1.112 ns) and annotates every pin with the activity it saw, where at least 95% of pins must be annotated. At the top each bank is a single macro at the total of its own sign-off run, so the bank's leakage and SRAMs sit in the macro group. Top t9 was signed off before bank r12 and counts r11's 31.567 mW per bank, 9 uW more than r12.
+
+The SRAM macros are counted at the specification's 2 mW each at full load on top of what their typical Liberty view gives. In bank r12 that is 8.00 mW of the macros' 27.90 mW (19.90 mW from Liberty), and over the 32 macros of the block it adds 64 mW to top t9's 278.9 mW. Both are estimates.
+
+The top's worst drop lies in banks 0 and 4. The top's M8 and M9 mesh and its connections to the banks are being resized for it, and the figure stays open until that run.
 
 Layers, fill, DRC and LVS
 =========================

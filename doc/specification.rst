@@ -217,7 +217,13 @@ Clocks, reset and test
 Library
 =======
 
-A set-up script builds a run-time ASAP7 platform under the build directory from the installed kit, with every SLVT cell removed from the Liberty, LEF and GDS files and from the cell lists. Synthesis, the clock tree, hold fixing and repair then cannot pick an SLVT cell. LVT is the first flavour (flip-flops and clock buffers) and RVT the second, with no limit on either. A script counts RVT, LVT and SLVT instances in each level's final netlist and GDS, and fails on any SLVT instance.
+A set-up script (``make platform``) builds a run-time ASAP7 platform from the installed kit's platform folder. It reads the kit's Liberty, LEF and GDS views, its Yosys maps and its config.mk with the cell lists in it (dont-use, fill and decap, ties, taps and clock buffers). It writes ``build/platform/asap7``, which holds the kit's files without the SLVT and SRAM-Vt views, the multi-bit flip-flop LEFs without their SLVT macros, and a config.mk that refuses SLVT and keeps fill, decap and clock buffer cells in the primary flavour. A list of the files left out and a digest of the kit and the script are written beside them, and the platform is rebuilt only when the digest changes. Synthesis, the clock tree, hold fixing and repair then cannot pick an SLVT cell. LVT is the first flavour (flip-flops and clock buffers) and RVT the second, with no limit on either.
+
+The absence of SLVT is shown at three points:
+
+- Before the set-up script replaces the platform, it searches every file it wrote for an SLVT cell name and stops if it finds one. A platform check runs the same search on a given platform folder and also fails on a file of the SLVT or SRAM-Vt views and on a config.mk without the refusal. Its selftest shows it failing on each of these bad inputs.
+- The platform's config.mk stops every flow step that asks for SLVT in ``ASAP7_USE_VT`` before the step runs.
+- A script counts RVT, LVT and SLVT instances in each level's final netlist and GDS, and fails on any SLVT instance.
 
 The slowest logic without SLVT is the atomic loop and the float conversions at SS. The atomic loop, the store conversion (a3 to a4) and the load conversion (a4 to a5) have one stage each, and bank placement timing checks them.
 
@@ -553,7 +559,60 @@ Power
 
 The static IR-drop limit of 3% per rail is split into **0.5%** for the partition, fed at its supply pins, and **2.5%** (17.5 mV at 0.7 V) for the top. The shares add because each level is analyzed alone. A cell in a partition sees the top's drop at the partition's pins plus the partition's own drop from those pins. The partition is small and fed over its whole area from M7, so its drop path is short, and the top carries the die's whole current from the bumps and takes the larger share. Bank run r11 signs off at 0.29% on each rail.
 
-Power is analyzed with 2 mW per SRAM macro at full load, 64 mW for the 32 macros (estimate). The array was planned at about 1.6 W/mm2, about 114 mW over the first-cut array of 0.071 mm2 (estimate). The row floorplan puts the same logic in an array of 0.046 mm2, so at the same power the density is about 2.5 W/mm2. The sign-off of top run t9 counts 278.9 mW, with each partition at bank run r11's 31.57 mW, so the partitions alone put 252.6 mW on the array, about 5.5 W/mm2. At that load the first top grid failed the top's share, and the grid below is sized from that run. The standard-cell activity comes from the workload run of the testbench.
+Power is analyzed with 2 mW per SRAM macro at full load, added to the power of the macro's typical Liberty view, so the 32 macros of the eight partitions carry 64 mW more than their views give (estimate). The array was planned at about 1.6 W/mm2, about 114 mW over the first-cut array of 0.071 mm2 (estimate). The row floorplan puts the same logic in an array of 0.046 mm2, so at the same power the density is about 2.5 W/mm2. The sign-off of top run t9 counts 278.9 mW, with each partition at bank run r11's 31.57 mW, so the partitions alone put 252.5 mW on the array, about 5.5 W/mm2. At that load the first top grid failed the top's share, and the grid below is sized from that run. The standard-cell activity comes from the workload run of the testbench.
+
+Sign-off power
+--------------
+
+Both levels are analyzed at TT (0.7 V, 25 C) in mode ``func``, with the parasitics of the final layout. The sign-off simulates the testbench's ``workload`` run on the final netlist without cell delays, 2,163 cycles at 1.112 ns, and annotates every pin with the toggle rate and duty it saw there, so glitch power is left out. Leakage is part of each group and is also listed on its own.
+
+.. list-table:: Power of bank run r12 (sign-off)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Bank run r12
+   * - Total
+     - 31.56 mW
+   * - Clock network
+     - 0.72 mW
+   * - Sequential
+     - 0.79 mW
+   * - Combinational
+     - 2.15 mW
+   * - Macro
+     - 27.90 mW, the four SRAM macros (19.90 mW from their Liberty view, 8.00 mW at 2 mW each)
+   * - Leakage
+     - 0.52 mW, of which 0.516 mW in the macros
+   * - Annotated pins
+     - 100% of 46,616 (at least 95%)
+   * - Corner
+     - TT, ``func``
+
+.. list-table:: Power of top run t9 (sign-off)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Top run t9
+   * - Total
+     - 278.9 mW
+   * - Clock network
+     - 5.74 mW
+   * - Sequential
+     - 6.14 mW
+   * - Combinational
+     - 14.47 mW
+   * - Macro
+     - 252.54 mW, the eight partitions at 31.567 mW each (bank run r11)
+   * - Leakage
+     - 0.03 mW, the top's own cells only
+   * - Annotated pins
+     - 100% of 146,358 (at least 95%)
+   * - Corner
+     - TT, ``func``
+
+At the top a partition is one macro with the total of its own sign-off run, so its leakage and its SRAM macros are in the macro group, and the other groups hold only the top's own 26.35 mW. Top run t9 was signed off before bank run r12 and counts the partitions at bank run r11's total. Bank run r12 gives 9 uW less per partition, 0.07 mW on the top. The 2 mW per macro makes up 8 mW of the 31.56 mW of bank run r12 (25%) and 64 mW of the 278.9 mW of top run t9 (23%).
 
 Static drop of top run t9
 -------------------------
