@@ -135,3 +135,7 @@ Open
 - Thread count: r9 was built on 4 threads, r10 on 8, and the layouts
   differ. The bank's stages are to be run on 4 threads (the Makefile's
   default), as r11's ECO was.
+
+.. figure:: tmem_bank_final.png
+
+   Bank run r11 after routing.

@@ -160,3 +160,7 @@ Before and after
 
 Timing and the routed figures are in the bank's timing and routing records.
 The north edge carries the same 301 pins on 82.9 um instead of 65.8 um.
+
+.. figure:: tmem_bank_place.png
+
+   The bank after detailed placement at the outline above.

@@ -46,3 +46,8 @@ tmem,t9,final,-0.055,-2.885,-0.024,,104,,43208,"sign-off figures after extractio
 tmem_bank,r12,grt,0.058,,,0,,,,"clean build on 4 threads, same placement as r10; 4 leaf clock buffers moved to their registers (clock_leaves.tcl)"
 tmem_bank,r12,route,,,,,0,,,"5 passes: 4474 / 562 / 474 / 10 / 0 violations, 54 min on 4 threads"
 tmem_bank,r12,final,0.084,0.000,0.013,,0,,13423,"sign-off figures; SIGNOFF PASS without the ECO; clock slew 31.7 ps, skew 19.3 ps, spread 19.0 ps SS"
+tmem,t10,place,0.009,,,,,45919,,"clean build on bank r12's views, flow of e55825e; global placement without routability mode, 10.0 min; 20 clock gates split into 90; chains in 286 clock groups"
+tmem,t10,cts,,,0.010,,,46089,,"balance target 909.8 ps (builder's 13 delay buffers ahead of the register tree), 908 balance buffers; 4295 hold buffers; flow's figures"
+tmem,t10,grt,-0.003,,0.010,0,,46505,,"21.5% of resources, M2 37.3%, M3 18.5%; own repair step: 410 hold buffers, cap not reached; hold +9.5 ps against the 10 ps margin"
+tmem,t10,route,,,,,0,,,"14 threads, no cap: 14052 / 1548 / 1107 / 47 / 6 / 5 / 5 / 0 violations in 161 min, peak 35.8 GB"
+tmem,t10,final,-0.039,-1.741,-0.014,,0,,,"sign-off figures after extraction; IR 1.93% VDD, 1.74% VSS; clock slew 91.7 ps on 3 pins; 111 pins over slew at SS; clock spread 96.3 ps SS"

@@ -149,3 +149,7 @@ Not done or not checked
 - Global route was run on the placement only, to look at congestion. No
   detailed routing.
 - 35 slew violations remain at placement, for repair_design after the tree.
+
+.. figure:: tmem_place.png
+
+   The top after detailed placement, run t8.

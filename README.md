@@ -2,69 +2,79 @@
 
 Ruian-TMEM is the tile memory and raster-order scoreboard of a mobile GPU shader core. It holds the current tile's per-pixel multisample data as programmable image-block fields (fp32, fp16x2, unorm8x4) and serves the same 32 KB as workgroup memory for compute. Four quad accesses and two ordering checks are accepted every cycle. The block is built as eight identical bank partitions (`tmem_bank`, four 128x64 SRAM macros each) under a top level (`tmem`) that holds the request and return crossbars, the configuration registers and the ordering scoreboard. It targets ASAP7 at 900 MHz without SLVT cells.
 
-![Bank partition after detailed placement](runs/tmem_bank_place.png)
-
-![Bank partition after routing, run r11](runs/tmem_bank_final.png)
-
-![Top level after routing, run t9: banks, pins, routing and the congestion map](runs/tmem_final.png)
+![Top level after routing, run t10: banks, pins, routing and the congestion map](runs/tmem_final.png)
 
 ## Status
 
-This is the first full pass: both levels at full size from the frozen RTL to routed GDS, with a whole sign-off run of each. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die. The figures below come from the runs named in the table, recorded in `runs/` (run table `runs/table.csv`): bank run r11 (`runs/bank_eco.rst`) and top run t9 (`runs/top_t9.rst`), both built from an empty build folder with the flow of commit 17a4019, which differs from this README's commit only in records. The bank is signed off; the top is not.
+This is the second pass towards sign-off. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die. The figures below come from bank run r12 (`runs/bank_r12.rst`, flow of commit 2a589b8) and top run t10 (`runs/top_t10.rst`, flow of commit e55825e on r12's views), each built from an empty build folder; the run table is `runs/table.csv`. The bank is signed off. The top is not: its whole sign-off run fails on the items in `signoff/pending`.
 
 Closed:
-- Function at the ports: the testbench passes all twelve runs on the RTL, with 100% line and branch coverage, and the mutant draw passes its bars (`make ci`). Every store is acknowledged on its port, so that a sender can release a quad after its stores (design review, section Second review).
-- The bank partition routes to GDS with no router violation, and its whole sign-off run on r11 gives SIGNOFF PASS (27 checks passed, 7 not applicable; recorded in `runs/signoff.csv`). A clean rebuild (r10) had failed the clock slew at the typical corner on one clock leaf; the bank's timing ECO stage (`make bank-eco`) repaired it.
-- The top routes to GDS (t9) on M2 to M7 with the M8 and M9 mesh, and its scan chains shift all 13,206 flops of both levels in the final netlists; reset leaves no control output unknown on the RTL and on both final netlists; no SLVT cell in any final netlist or GDS; outline, rows and channels pass `scripts/check_outline.py`.
+- Function at the ports: the testbench passes all its runs on the RTL with 100% line and branch coverage, and the mutant draw passes its bars (`make ci`); the load latency is 7 cycles in every run on the RTL (sign-off `bench`) and on the final netlists of both levels (sign-off `gatesim`, bank r12 and top t10).
+- The bank from a clean build: router clean, whole sign-off run SIGNOFF PASS (28 passed, 6 not applicable; `runs/signoff.csv`) without the timing ECO, since leaf clock buffers now stand at their registers.
+- The top routes to GDS with no router violation (t10, eight passes, no cap). Its sign-off run passes structure (the grant ids' constant top bits are allowed, interface specification, section Top ports), equivalence, gate-level simulation, crossings, placement, grid, power and static IR drop (1.93% on VDD, 1.74% on VSS against its 2.5% share, with the resized M8/M9 mesh and bank landings).
+- Scan chains shift all 13,206 flops of both levels in the final netlists; reset leaves no control output unknown on the RTL and both final netlists; no SLVT cell in any final netlist or GDS; outline, rows and channels pass `scripts/check_outline.py`.
+- Hand-off views (`make handoff`) with a manifest, and the top's Liberty view agrees with the full run within 5 ps at every port group (`runs/handoff_boundary.rst`, on t9).
 
 Open (each in `signoff/pending` with its figure):
-- The top's detailed route stopped at its cap of four passes with 107 violations (M3 shorts 47, M2 end-of-line 21), converging fast (1,821 before the last pass); the next run routes without the cap.
-- Top timing after extraction (flow's final report, t9): setup -55.0 ps at SS (a request-crossbar register launched late through a clock wire of 202 ps slew) and hold -12.1 ps at FF; the top's timing ECO routes every wire again and was not run.
-- The top's clock spread after routing is 125.1 ps at SS and 108.5 ps at FF against our 55.6 ps limit; the bank's is 61.3 ps at SS after its ECO's leaf buffer (`scripts/clock_report.tcl`).
-- The top's whole sign-off run (t9) fails only on items listed in `signoff/pending`: constant `grant_id[5]` and `grant_id[11]` (by construction: 24 entries in 6-bit ids), the router's 104 leftovers (with 4 DRC markers and 5 LVS shorts at them), static IR drop 5.11% on VDD against 2.5%, setup -55.0 ps and hold -24.2 ps, clock slew 216.9 ps at TT on 187 pins, and slew on 420 pins at SS. Gate-level simulation, equivalence, crossings, placement, macros, grid, power, corners, parasitics and levels pass (`runs/top_t9.rst`).
-- `make signoff` has not been run as one command; the stages it runs add up to about 6.9 hours of wall time in this pass, run one by one (`runs/top_t9.rst`).
+- Top timing after extraction (sign-off, t10): setup -39.5 ps at SS, on request-crossbar paths from a read-slot register into the bank request data; hold -13.7 ps at FF. The top's timing ECO was not run.
+- The top's clock: register arrivals spread 96.3 ps at SS and 77.2 ps at FF against our 55.6 ps (t9: 125.1 and 108.5), and the insertion delay is about 900 ps at SS. A replay of the tree stage on the t10 placement without the builder's insertion-delay chain brings the balance target from 910 to 670 ps (`runs/top_t10.rst`); that flow is committed and not yet routed.
+- The top's DRC: run t9's GDS had four markers at the router's leftovers; t10 routed clean, and its DRC result is in `signoff/pending`.
+- Slew on 111 pins over 0.32 ns at SS after extraction (worst 0.437 ns in the request crossbar; t9: 420 pins), and clock slew 91.7 ps at TT on 3 of 5,566 clock pins (t9: 187 pins, 216.9 ps).
+- Flat timing of t10 with r12 (`scripts/flat_timing.sh`): setup -39.5 ps at SS, hold -12.5 ps at FF.
+- `make signoff` has not been run as one command. Its steps now run side by side; from r12 and t10 they add up to about six hours of wall time, over the five asked for.
 - Every timing figure that involves the SRAM macros rests on their typical-only Liberty view with a 10% derate, so it is an estimate.
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured | run (commit) |
 |---|---|---|---|
 | access rate, conflict-free | 4 per cycle | 4.000 | bench `test=workload` |
 | ordering check rate | 2 per cycle | 2.000 | bench `test=workload` |
-| load latency, conflict-free | at most 9 cycles, fixed | 7 in every run (min 7, max 7) | bench, all runs |
-| core clock, bank | 1.111 ns at SS | WNS +30.6 ps, TNS 0; sign-off slack passes | bank r11, whole sign-off run |
-| hold, bank | met at FF | +19.0 ps; clock skew 58.6 ps, port registers 7.0 ps | bank r11, whole sign-off run |
-| core clock, top | 1.111 ns at SS | -55.0 ps after extraction (flow's final report); -3.6 ps at global route | top t9 |
-| hold, top | met at FF | -12.1 ps after extraction (flow's final report); -20.1 ps on one scan input at global route | top t9 |
-| SLVT instances | none | bank netlist and GDS: 0 (9,649 RVT, 3,823 LVT in the netlist); top netlist and GDS: 0 (30,666 RVT, 12,542 LVT in the netlist) | bank r11, top t9, `make vt-count` |
-| partition utilization | 54% | 54.0% at placement, cells and macros over the core | bank r11 placement, `make floorplan-check` |
-| top outline | 2:1, long west to east | 451.98 x 225.99 um | top t9 final, `scripts/check_outline.py` |
-| channels between partitions | at most 12 um | 4.04 to 4.09 um (columns), 10.26 um (rows) | top t9 final, `scripts/check_outline.py` |
-| routing layers | bank M1 to M6; top M1 to M7, M8 and M9 power | bank routed on M1 to M6 with no router violation; top routed on M2 to M7 with 107 router violations left, M8 and M9 supply only | bank r11, top t9 |
-| static IR drop | 0.5% bank, 2.5% top, 3% in all | bank 0.29% on VDD and VSS; top 5.11% on VDD and 4.63% on VSS with the feed points of 50 um bumps (fails) | bank r11 and top t9, whole sign-off runs |
-| cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, 13,472 placed; top 29,176 synthesized, 43,208 placed without taps | bank r11 and top t9, whole sign-off runs |
-| scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops, all 955 shifted; top: eight chains of 694 to 696 flops and the 32 bank chains at its ports, all 13,206 flops shifted | `scripts/scan_shift.sh` on the final netlists of bank r11 and top t9 |
-| reset | no control output unknown after reset | passes on the RTL and on the final netlists of the top (t9) and the bank (r11) | `scripts/reset_x.sh` |
+| load latency, conflict-free | at most 9 cycles, fixed | 7 in every run (min 7, max 7), RTL and both final netlists | bench; sign-off `bench` and `gatesim` of r12 and t10 |
+| core clock, bank | 1.111 ns at SS | WNS +83.7 ps, TNS 0; sign-off slack passes | bank r12 (2a589b8), whole sign-off run |
+| hold, bank | met at FF | +13.5 ps; clock skew 19.3 ps, clock slew 31.7 ps at TT | bank r12 (2a589b8), whole sign-off run |
+| core clock, top | 1.111 ns at SS | -39.5 ps after extraction (t9: -55.0 ps); -3.4 ps at global route | top t10 (e55825e), whole sign-off run |
+| hold, top | met at FF | -13.7 ps after extraction (t9: -24.2 ps); +9.5 ps against the 10 ps margin at global route | top t10 (e55825e), whole sign-off run |
+| clock spread, top | 55.6 ps (5% of the period) | 96.3 ps at SS, 77.2 ps at FF | top t10, `scripts/clock_report.tcl` |
+| SLVT instances | none | bank netlist and GDS: 0 (9,601 RVT, 3,822 LVT in the netlist); top netlist and GDS: 0 (26,844 RVT, 13,179 LVT in the netlist) | bank r12, top t10, `make vt-count` |
+| partition utilization | 54% | 54.0% at placement, cells and macros over the core | bank r12 placement, `make floorplan-check` |
+| top outline | 2:1, long west to east | 451.98 x 225.99 um | top t10 final, `scripts/check_outline.py` |
+| channels between partitions | at most 12 um | 4.04 to 4.09 um (columns), 10.26 um (rows) | top t10 final, `scripts/check_outline.py` |
+| routing layers | bank M1 to M6; top M1 to M7, M8 and M9 power | bank and top routed with no router violation, top M8 and M9 supply only | bank r12, top t10 |
+| static IR drop | 0.5% bank, 2.5% top, 3% in all | bank 0.29%; top 1.93% on VDD and 1.74% on VSS with the feed points of 50 um bumps and 16 um pads | bank r12 and top t10, whole sign-off runs |
+| power | (no limit) | bank 31.56 mW, top 278.9 mW with each bank at its sign-off figure | bank r12, top t9, sign-off `power` at TT |
+| cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, 13,423 placed; top 29,176 synthesized, 13,370 buffers among its final cells (t9: 16,683) | bank r12, top t10 |
+| scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops; top: eight chains of 694 to 696 flops, ordered by clock group, and the 32 bank chains at its ports; all 13,206 flops shifted | `scripts/scan_shift.sh` on the final netlists of r12 and t10 |
+| reset | no control output unknown after reset | passes on the RTL and on the final netlists of t10 and r12 | `scripts/reset_x.sh` |
 
 ## Building
 
-The project needs these tools on the PATH: the `signoff` sign-off command, OpenROAD-flow-scripts (in `$FLOW_HOME`, default /opt/orfs/flow) with OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, Python 3, GNU make, and rumur (Debian package) for the protocol models. The ASAP7 kit is read from the flow's platform folder; `make platform` builds a run-time copy without SLVT views under `build/`.
+The project needs these tools on the PATH: the `signoff` sign-off command, OpenROAD-flow-scripts (in `$FLOW_HOME`, default /opt/orfs/flow) with OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, Python 3, GNU make, and rumur (Debian package) for the protocol models. The ASAP7 kit is read from the flow's platform folder.
+
+`make platform` builds the run-time ASAP7 platform in `build/platform/asap7` from the flow's platform folder. It copies the kit's Liberty, LEF and GDS views, Yosys maps and config.mk, leaving out the SLVT and SRAM-Vt views and the SLVT macros of the multi-bit flip-flop LEFs, and the copied config.mk refuses SLVT in `ASAP7_USE_VT`. A digest of the kit and the script keeps it from being rebuilt when nothing has changed. Before it replaces the platform, the script searches every file it wrote for an SLVT cell and stops if it finds one. `scripts/platform_check.py DIR` runs the same search on any platform folder and also fails on a leftover SLVT or SRAM-Vt file and on a config.mk without the refusal; `make platform-selftest` shows it failing on each of these bad inputs (`runs/bank_platform.rst`). `make vt-count` then confirms that no SLVT cell reached a final netlist or GDS.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of design, bench, coverage and mutants, the four-state reset check, the bank flow through global placement with the floorplan check and early sign-off, and the top synthesis with early sign-off |
+| `make ci` | the test command: sign-off checks of design, bench, coverage and mutants, the four-state reset check, the platform check, the bank flow through global placement with the floorplan check and early sign-off, and the top synthesis with early sign-off |
 | `make model` | the Murphi models of the ordering protocol and the bank pipeline (outside CI, about two minutes) |
 | `make platform` | the SLVT-free ASAP7 platform |
-| `make bank BANK_STAGE=finish` | the bank partition to GDS |
-| `make bank-eco` | the bank's timing ECO on its routed database: a buffer for each clock leaf over the typical-corner slew limit, hold and setup repair, every wire routed again, then the final report and GDS |
-| `make bank-views` | the bank's LEF and Liberty views for the top, one corner per session |
-| `make top TOP_STAGE=finish` | the top level to GDS on the bank's views (`make top-eco` then repairs the last timing misses on the routed database; it routes every wire again, a whole detailed route at the top, and has not been run) |
-| `make signoff` | every level rebuilt from a clean build to GDS, both sign-off runs and the project's own checks, with a summary in `build/signoff/summary.txt` |
+| `make bank BANK_STAGE=finish NUM_CORES=4` | the bank partition to GDS; the layout repeats only on the same thread count |
+| `make bank-eco` | the bank's timing ECO on its routed database (clock leaves over the typical-corner slew limit, hold and setup repair, every wire routed again by default, `ECO_REROUTE=touched` to keep untouched wires, see `runs/eco_incremental.rst`); a clean bank build no longer needs it |
+| `make bank-views` | the bank's LEF and Liberty views for the top, one corner per session, input checks with OCV |
+| `make top TOP_STAGE=finish` | the top level to GDS on the bank's views (`make top-eco` repairs the last timing misses on the routed database; not run) |
+| `make signoff` | every level rebuilt from a clean build to GDS, both sign-off runs and the project's own checks, side by side where they can be, with a summary in `build/signoff/summary.txt` |
+| `make handoff` | the views for chip integration of both levels, with a manifest (see below) |
+| `make handoff-boundary` | the top's Liberty view as a black box against the full run at SS and FF |
 | `make vt-count` | RVT, LVT and SLVT instance counts of each level's final netlist and GDS |
 | `make floorplan-check` | the placed bank held to its floorplan and scan targets |
 | `scripts/flat_timing.sh CORNER MODE` | flat timing of the top with its eight banks from both levels' final netlists and SPEFs, with the bank alone beside it |
 | `scripts/check_outline.py` | the top's outline, bank rows, channels and layers, and the bank's utilization |
 | `scripts/clock_report.tcl` | clock arrivals by branch, insertion delay and skew of a level |
+| `scripts/buffer_count.tcl` | a level's buffers and inverters by kind (strip repeaters, hold, clock tree, balance, repair, ports, synthesis) |
+
+`make signoff` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores. After the clean step it builds the platform and the bank to GDS on 4 threads, and then the bank's views (`BANK_ECO=1` runs the bank's timing ECO between the two). The top then runs to global route on 10 threads beside the bank's sign-off run (`-j 4`), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended. After the top's GDS, the top's sign-off run (`-j 8`), which reads the bank's sign-off report, runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step. `build/signoff/summary.txt` lists every step with PASS, FAIL or OPEN, its figure and its start, end and wall seconds, and ends with the total wall time; the command fails unless every step passed. A release run adds `SIGNOFF_RECORD=1`, which writes both sign-off runs to `runs/signoff.csv`. `make signoff` has not yet been run as one command. From the stage times of bank run r12 (73 min on 4 threads) and top run t10 (about 1.5 h to global route, see `runs/top_t10.rst` for the route) it takes about six hours, over the five hours it should.
+
+`make handoff` writes the views that chip integration receives, for the bank and the top, from each level's final database, whose database, SPEF and GDS are copied first. Under `build/handoff/LEVEL/` it writes the GDS (the top's holds the eight banks), an abstract LEF, Liberty views at SS, TT and FF with a `_min` view of each for hold (read with `read_liberty -max` and `-min`), the netlist with and without fill, tap and decap cells, the SPEF (one extraction rule set serves all three corners), and the SDC of each mode at each corner. `build/handoff/manifest.tsv` lists every file with its level, kind, run, commit and sha256; `HANDOFF_RUN` and `HANDOFF_BANK_RUN` name the runs. The target fails on a missing or empty input or view (`make handoff-selftest`). `make handoff-boundary` times the top's view as a black box with the func-mode port budgets and fails when a port group differs from the full layout by more than 5 ps (`make handoff-boundary-selftest`, `runs/handoff_boundary.rst`).
 
 `.ci/run` runs `make ci` on a clean checkout; it took 15 minutes on 8 cores. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
 
