@@ -6,19 +6,18 @@ Ruian-TMEM is the tile memory and raster-order scoreboard of a mobile GPU shader
 
 ## Status
 
-This is the second pass towards sign-off. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die. The figures below come from bank run r12 (`runs/bank_r12.rst`, flow of commit 2a589b8) and top run t10 (`runs/top_t10.rst`, flow of commit e55825e on r12's views), each built from an empty build folder; the run table is `runs/table.csv`. The bank is signed off. The top is not: its whole sign-off run fails on the items in `signoff/pending`.
+This is the second pass towards sign-off. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die. The figures below come from bank run r12 (`runs/bank_r12.rst`, flow of commit 2a589b8) and top run t10 (`runs/top_t10.rst`, flow of commit e55825e on r12's views), each built from an empty build folder; the run table is `runs/table.csv`. The bank is signed off. The top is not: its whole sign-off run (t10) ends SIGNOFF FAIL, open on slack, clock slew and signal slew, and failed otherwise only on pending rows that nothing failed under any more, which are now removed.
 
 Closed:
 - Function at the ports: the testbench passes all its runs on the RTL with 100% line and branch coverage, and the mutant draw passes its bars (`make ci`); the load latency is 7 cycles in every run on the RTL (sign-off `bench`) and on the final netlists of both levels (sign-off `gatesim`, bank r12 and top t10).
 - The bank from a clean build: router clean, whole sign-off run SIGNOFF PASS (28 passed, 6 not applicable; `runs/signoff.csv`) without the timing ECO, since leaf clock buffers now stand at their registers.
-- The top routes to GDS with no router violation (t10, eight passes, no cap). Its sign-off run passes structure (the grant ids' constant top bits are allowed, interface specification, section Top ports), equivalence, gate-level simulation, crossings, placement, grid, power and static IR drop (1.93% on VDD, 1.74% on VSS against its 2.5% share, with the resized M8/M9 mesh and bank landings).
+- The top routes to GDS with no router violation (t10, eight passes, no cap). Its sign-off run passes structure (the grant ids' constant top bits are allowed, interface specification, section Top ports), routing, DRC (212 windows), LVS, equivalence, gate-level simulation, crossings, placement, grid, power and static IR drop (1.93% on VDD, 1.74% on VSS against its 2.5% share, with the resized M8/M9 mesh and bank landings).
 - Scan chains shift all 13,206 flops of both levels in the final netlists; reset leaves no control output unknown on the RTL and both final netlists; no SLVT cell in any final netlist or GDS; outline, rows and channels pass `scripts/check_outline.py`.
 - Hand-off views (`make handoff`) with a manifest, and the top's Liberty view agrees with the full run within 5 ps at every port group (`runs/handoff_boundary.rst`, on t9).
 
 Open (each in `signoff/pending` with its figure):
 - Top timing after extraction (sign-off, t10): setup -39.5 ps at SS, on request-crossbar paths from a read-slot register into the bank request data; hold -13.7 ps at FF. The top's timing ECO was not run.
 - The top's clock: register arrivals spread 96.3 ps at SS and 77.2 ps at FF against our 55.6 ps (t9: 125.1 and 108.5), and the insertion delay is about 900 ps at SS. A replay of the tree stage on the t10 placement without the builder's insertion-delay chain brings the balance target from 910 to 670 ps (`runs/top_t10.rst`); that flow is committed and not yet routed.
-- The top's DRC: run t9's GDS had four markers at the router's leftovers; t10 routed clean, and its DRC result is in `signoff/pending`.
 - Slew on 111 pins over 0.32 ns at SS after extraction (worst 0.437 ns in the request crossbar; t9: 420 pins), and clock slew 91.7 ps at TT on 3 of 5,566 clock pins (t9: 187 pins, 216.9 ps).
 - Flat timing of t10 with r12 (`scripts/flat_timing.sh`): setup -39.5 ps at SS, hold -12.5 ps at FF.
 - `make signoff` has not been run as one command. Its steps now run side by side; from r12 and t10 they add up to about six hours of wall time, over the five asked for.
