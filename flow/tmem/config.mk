@@ -118,10 +118,15 @@ export CLOCK_BALANCE_BLOCK_DELAYS = tmem_bank $(BANK_INSERTION_PS)
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired with a margin: in run t10 the worst path (read slot to bank request data) lost
+# 36 ps from global route (-3.4 ps) to sign-off's extraction (-39.5 ps), mostly on long wires of
+# the request crossbar's select nets.
+export SETUP_SLACK_MARGIN = 20
 # Slew and load are repaired with a margin, so that long wires in the strips stay under the limit
-# after extraction (run t9: 420 pins over 0.32 ns at SS).
-export SLEW_MARGIN = 20
+# after extraction (run t9: 420 pins over 0.32 ns at SS with no margin; run t10: 111 pins, worst
+# 0.437 ns, with 20%, all on the request crossbar's high-fanout select nets and the return
+# crossbar's inputs).
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
