@@ -152,7 +152,54 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 971 "timing ECO: $unrouted nets without wires before the detailed route"
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+# With only the touched nets rerouted, the router can stop with DRT-1231 on a pin of an untouched net
+# whose access a new or moved cell has taken (bank ECO test e2, pass 2). The router's output is
+# copied to a file, the net of each pin that the error names loses its wires as well, and the
+# detailed route runs again, at most ECO_ACCESS_RETRIES times (default 3). Any other error, or a
+# DRT-1231 whose pin can't be found, ends the stage.
+set access_retries 3
+if {[env_var_exists_and_non_empty ECO_ACCESS_RETRIES]} {
+  set access_retries $::env(ECO_ACCESS_RETRIES)
+}
+set route_log $::env(OBJECTS_DIR)/eco_detailed_route.log
+for {set attempt 1} {1} {incr attempt} {
+  file delete $route_log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  if {$message ne "DRT-1231" || $attempt > $access_retries} {
+    error "eco.tcl: detailed route failed on attempt $attempt: $message"
+  }
+  set file [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+  close $file
+  set freed 0
+  foreach {match pin} $pins {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
+      error "eco.tcl: unreadable pin in DRT-1231: $pin"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco.tcl: DRT-1231 names $pin, whose instance is not in the database"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+    utl::info FLW 972 "timing ECO: DRT-1231 on $pin, net [expr {$net eq "NULL" ? "none" : [$net getName]}] routed again"
+  }
+  if {$freed == 0} {
+    error "eco.tcl: DRT-1231 on attempt $attempt freed no wire"
+  }
+  utl::info FLW 973 "timing ECO: detailed route again, attempt [expr {$attempt + 1}], $freed more nets without wires"
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
