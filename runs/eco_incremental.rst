@@ -165,14 +165,55 @@ keeps, and with them the timing of the untouched paths (r11 lost 35 ps of
 setup at sign-off by rerouting everything), not routing time. That was not
 measured here.
 
+Test e3: retry after DRT-1231
+-----------------------------
+
+``eco.tcl`` now copies the router's output to a file
+(``utl::teeFileBegin``), and when ``detailed_route`` stops with DRT-1231 it
+removes the wires of the net of each pin the error names and runs the
+detailed route again in the same session, at most ``ECO_ACCESS_RETRIES``
+times (3). Test e3 repeated e2 (copy of bank run r12, ``ECO_HOLD_MARGIN=25``,
+``ECO_REROUTE=touched``) on 3 threads, beside the top's run t11:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 739.                    (pass 0, 18:39)
+   [INFO DRT-0199]   Number of violations = 212.                    (pass 1, 18:29)
+   [ERROR DRT-1231] Pin g_lane\[3\].write_data\[21\]$_DFF_P_/SE does not have access point
+   [INFO FLW-0972] timing ECO: DRT-1231 on g_lane\[3\].write_data\[21\]$_DFF_P_/SE, net net1320 routed again
+   [INFO FLW-0973] timing ECO: detailed route again, attempt 2, 1 more nets without wires
+   [INFO DRT-0199]   Number of violations = 964.                    (pass 0, 19:17)
+   [INFO DRT-0199]   Number of violations = 421.                    (pass 1, 15:50)
+   [INFO DRT-0199]   Number of violations = 413.                    (pass 2)
+   [INFO DRT-0199]   Number of violations = 209.                    (pass 3, 8:53)
+   [INFO DRT-0199]   Number of violations = 209.                    (passes 4 to 64, 0 s each)
+   [INFO DRT-0198] Complete detail routing.
+
+The second detailed route in the same session ran (no crash), so the retry
+itself works. But the route did not converge: from pass 4 on the router
+changed nothing and ended with 209 violations (196 metal spacing on M1 and
+M2, 6 end-of-line keep-out, 4 shorts, 2 end-of-line, 1 cut spacing). The
+report (``eco_drc.rpt``) puts them at the output pins of the bank's clock
+gates (``ICGx1`` ``GCLK``) against the VDD and VSS rails, on gated clock nets
+such as ``g_lane[1].output_clk`` that the ECO did not touch and whose wires the
+router had read back. The stage then wrote ``6_1_fill.odb`` with the
+violations in it, since the router ends without an error.
+
+Two changes follow. ``eco.tcl`` now fails when the router's last count is
+above zero (on e3's log it reads 209 of 67 counts and stops), so a database
+with violations is never written. And the touched mode stays an option: the
+next step would be to remove the wires of every net the report names and
+route again, which costs another three passes over every worker (about 50
+minutes on 3 threads for the bank). That was not done. e3 took 112 minutes
+of detailed route on 3 threads, against 47 for r11's full reroute on 4, so
+the touched mode saves no time on this router.
+
 Open
 ----
 
-- DRT-1231 stops the touched mode. The next step to try is to remove the
-  wires of the net named in the error as well (here ``net1320``) and run the
-  stage again, which costs a full run (about 70 min on 2 threads) and may
-  meet another such pin. That was not done. Until a touched run finishes
-  with 0 violations, the Makefile keeps ``ECO_REROUTE=all``.
+- DRT-1231 no longer stops the touched mode (test e3), but its route left
+  209 violations on kept clock wires. Until a touched run finishes with 0
+  violations, the Makefile keeps ``ECO_REROUTE=all``.
 - The router has a single-step mode (``-single_step_dr`` with ``step_dr``)
   that could run one pass over the level and then repair only around
   violations. It is meant for algorithm development and was not tried.

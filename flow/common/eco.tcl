@@ -200,6 +200,18 @@ for {set attempt 1} {1} {incr attempt} {
   }
   utl::info FLW 973 "timing ECO: detailed route again, attempt [expr {$attempt + 1}], $freed more nets without wires"
 }
+# The router ends without an error when violations are left (bank ECO test e3: 209 after its last
+# pass, on gated clock nets it had kept), so the last count in its output decides.
+set file [open $route_log]
+set counts [regexp -all -inline {Number of violations = (\d+)} [read $file]]
+close $file
+if {[llength $counts] == 0} {
+  error "eco.tcl: the detailed route reported no violation count"
+}
+set violations [lindex $counts end]
+if {$violations > 0} {
+  error "eco.tcl: the detailed route left $violations violations ($::env(REPORTS_DIR)/eco_drc.rpt)"
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
