@@ -204,8 +204,8 @@ above zero (on e3's log it reads 209 of 67 counts and stops), so a database
 with violations is never written. And the touched mode stays an option: the
 next step would be to remove the wires of every net the report names and
 route again, which costs another three passes over every worker (about 50
-minutes on 3 threads for the bank). That was not done. The whole e3 stage took 110
-minutes on 3 threads (00:39 to 02:28), about 100 of them in the two
+minutes on 3 threads for the bank). That was not done. The whole e3 stage took 107
+minutes on 3 threads (00:39 to 02:27), about 100 of them in the two
 detailed routes, against 47 for r11's full reroute on 4, so
 the touched mode saves no time on this router.
 
