@@ -89,11 +89,27 @@ proc branch_points {block_delays} {
 # by whole buffers until no point is short of the target by more than the
 # tolerance. Filled at once, the longest chains overshot by up to 70 ps on
 # the t10 placement.
+#
+# CLOCK_BALANCE_PARASITICS = global_routing balances once more after global route, with the layers
+# the router gave each net: the router keeps only the non-leaf clock nets on the clock layers (M5
+# and up) and routes the leaf nets with the signals, mostly on M2 to M4, while the placement
+# estimate prices every clock wire as M5. On run t10 the branches moved by -41 to +10 ps between
+# the tree stage and extraction, and the spread grew from 59.7 to 96.3 ps. Nets added by a pass
+# have no global route until the next incremental route, so that mode makes one pass, filling each
+# deficit by whole buffers without going over.
+set parasitics placement
+if {[info exists ::env(CLOCK_BALANCE_PARASITICS)] && $::env(CLOCK_BALANCE_PARASITICS) ne ""} {
+  set parasitics $::env(CLOCK_BALANCE_PARASITICS)
+}
+if {$parasitics ni {placement global_routing}} {
+  utl::error FLW 941 "clock balance: CLOCK_BALANCE_PARASITICS must be placement or global_routing"
+}
+set passes [expr {$parasitics eq "placement" ? 6 : 1}]
 set unit_delay 20.0
 set inserted 0
-for {set pass 1} {$pass <= 6} {incr pass} {
-  set share [expr {$pass == 1 ? 0.7 : 1.0}]
-  estimate_parasitics -placement
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set share [expr {$pass == 1 && $parasitics eq "placement" ? 0.7 : 1.0}]
+  estimate_parasitics -$parasitics
   set points [branch_points $block_delays]
   if {$pass == 1} {
     set target -1.0e9
@@ -111,8 +127,11 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     }
     incr short
     set count [expr {int($share * ($deficit - $tolerance / 2.0) / $unit_delay)}]
-    if {$count < 1} {
+    if {$count < 1 && $parasitics eq "placement"} {
       set count 1
+    }
+    if {$count < 1} {
+      continue
     }
     set pins [lmap term $iterms {get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"}]
     lassign [[lindex $iterms 0] getAvgXY] found x y
