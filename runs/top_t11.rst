@@ -93,3 +93,59 @@ layers, not the per-layer values.
 On t11's database after global route, the same sinks read 46.7 ps with the
 placement estimate and 65.2 ps (min 751.5, mean 777.2, max 816.7) with the
 global router's parasitics, which follow each net's layers.
+
+Where the 45 ps come from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per leaf net on t11's database after global route, the global router's
+parasitics put the request gates of banks 1 to 3 latest (811 to 814 ps),
+44 to 46 ps later than the placement estimate, with their registers within
+3 ps of each other; the earliest leaves moved by -4 to +3 ps. Tracing one
+register of bank 2's request gate with both estimates:
+
+.. code-block:: text
+
+   cell               location        placement   global route
+   clkbuf_0_clk       (242.0, 114.1)  215.2       212.5
+   clkbuf_2_2_0_clk   (360.2, 114.6)  307.2       307.8
+   wire19244          (329.5, 110.3)  370.8       375.0
+   wire19243          (307.9,  43.9)  417.2       436.4   across bank 2
+   wire19226          (225.0,  43.9)  492.2       517.7   south strip
+   wire19234          (130.0,  43.9)  564.0       601.2
+   clkbuf_leaf_55_clk ( 76.5,  22.5)  617.9       657.6
+   register clock pin ( 82.1,  28.2)  767.2       812.6
+
+The builder reaches this gate, 82 um from the west edge, from the root at
+the die's centre by way of x = 360 um, across bank 2 and back west along the
+south strip: about 560 um of clock wire for a gate that is 100 um from the
+clock port. The crossing of bank 2 alone adds 15 ps at global route, where
+only M7 may cross a bank, and each 45 um of the strip adds 5 to 7 ps more.
+Balancing after global route cannot repair a route of this shape.
+
+A single balance pass with the global router's parasitics on t11's database
+(``CLOCK_BALANCE_PARASITICS=global_routing``, replay on one thread) added
+176 buffers to 161 of 178 branch points and left the spread at 64.0 ps
+(772.7 to 836.8 ps): the pass made the latest points later by the load it
+added, so it is not used.
+
+Replays for the next run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both replays run the tree stage on t11's placement with the flow's scripts
+(placement estimate, SS, two threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - replay
+     - latest register before the balance
+     - balance target, buffers
+     - spread after (clock report)
+   * - as in t11
+     - (run) 
+     - 764.0 ps, 1,568
+     - 46.7 ps
+   * - banks' clock pins on a tree net one insertion delay early (``BANK_CLOCK_TAPS``)
+     - 624.4 ps after the taps, 712.1 ps after the 80 um repeaters
+     - 710.0 ps, 1,251
+     - 37.2 ps

@@ -72,7 +72,7 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
 set aim [expr {$latest - $bank_insertion - $tap_margin}]
 
 # TAP NETS
-# Clock nets ahead of any clock gate: driven by the clock port or by a buffer of the tree.
+# Clock nets ahead of every clock gate: reached from the clock port through buffers only.
 proc ungated_clock_nets {block} {
   set nets {}
   foreach net [$block getNets] {
@@ -86,8 +86,28 @@ proc ungated_clock_nets {block} {
       }
       continue
     }
-    set cell [lindex [get_lib_cells -quiet */[[[$driver getInst] getMaster] getName]] 0]
-    if {$cell ne "" && [get_property $cell is_buffer]} {
+    set upstream $driver
+    set ungated 1
+    while {$upstream ne "NULL"} {
+      set inst [$upstream getInst]
+      set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$cell eq "" || ![get_property $cell is_buffer]} {
+        set ungated 0
+        break
+      }
+      set input NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input $iterm
+        }
+      }
+      if {$input eq "NULL"} {
+        set ungated 0
+        break
+      }
+      set upstream [[$input getNet] getFirstOutput]
+    }
+    if {$ungated} {
       lappend nets [list $net $driver]
     }
   }

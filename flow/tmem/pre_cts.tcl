@@ -10,3 +10,8 @@ if {[info exists ::env(BANK_CLOCK_TAPS)] && $::env(BANK_CLOCK_TAPS)} {
   set ::env(BANK_CLOCK_TAP_PHASE) detach
   source $::env(TMEM_FLOW)/bank_clock_tap.tcl
 }
+
+# CLOCK TRUNK
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
+  source $::env(TMEM_FLOW)/clock_trunk.tcl
+}
