@@ -197,3 +197,23 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - serious
      - The tree is built with ``-no_insertion_delay``, and the branch balance brings the banks (at their pin arrival plus insertion delay) and every other branch to one target, filling 70% of each deficit in its first pass. Replayed on the t10 placement: target 670 ps, branch means 655.5 to 680.6 ps. Hanging the banks' pins higher on the register tree was tried in the same replay and gave 1,005 ps, because their long wires loaded the root net. The root and trunk as the specification plans them are open.
      - tree stage replayed on the t10 placement (``runs/top_t10.rst``); next top run
+   * - T11
+     - The global router keeps only non-leaf clock nets on the clock layers (M5 to M7) and routes leaf clock nets, which drive registers and clock gates, with the signals on M2 to M4, while the placement estimate prices every clock wire as M5. Long horizontal trunk nets go on M6, which has less resistance than the estimate. In top run t10 the branches moved by -41 to +10 ps between the tree stage and extraction, and the spread grew from 59.7 to 96.3 ps.
+     - serious
+     - Judge the tree with the global router's parasitics before detailed routing. A single balance pass with them did not help on t11 (64.0 ps against 65.2), because the error comes from the tree's shape (T12). Open.
+     - t10 and t11 clock reports, t11 route guides (``runs/top_t11.rst``)
+   * - T12
+     - The tree builder roots the top's tree at the die's centre and routes its levels across the banks, where only M7 may cross at the top. In top run t11 the clock of bank 2's request gate at x = 82 um went east to x = 360 um, across bank 2 and back west along the south strip, about 560 um of wire, and arrived 45 ps later at global route than estimated.
+     - serious
+     - The trunk as the specification's clocking section plans it (``CLOCK_TRUNK``, ``flow/tmem/clock_trunk.tcl``): from the west-edge port along the channel between the rows to the centre, split in a balanced binary tree to eight taps in the channel, each sink on the tap of its slice, the builder making trees below the taps and clock gates only. Replayed on the t11 placement: target 726.6 ps with 790 balance buffers and 35.3 ps of spread at the estimate (t11: 764.0 ps, 1,568, 46.7 ps). Not yet routed.
+     - tree stage replayed on the t11 placement; next top run
+   * - T13
+     - The banks' clock pins sit on the register tree, where they arrive with the registers, so every register branch is delayed by the bank's insertion delay (194 ps at SS) to meet the banks' registers. In t11 that cost 1,568 balance buffers and a target of 764 ps.
+     - moderate
+     - Each bank's clock pin is taken off before the tree and hung on a tree net ahead of every clock gate that arrives one insertion delay early (``BANK_CLOCK_TAPS``, ``flow/tmem/bank_clock_tap.tcl``). The first replay could pick a net behind a clock gate, which would gate a bank's clock, so only nets reached from the port through buffers qualify now. Replayed on t11's placement: target 710 ps, 1,250 balance buffers, 37.2 ps at the estimate.
+     - tree stage replayed on the t11 placement; next top run
+   * - T14
+     - The timing ECO with only the touched nets rerouted stopped with DRT-1231 on an untouched pin, and once that net was rerouted as well (bank test e3), the router left 209 violations on kept clock wires at the bank's clock gates and wrote the database without an error.
+     - serious
+     - ``eco.tcl`` reroutes a net that DRT-1231 names and runs the detailed route again (at most three times), and fails when the router's last count is above zero. Full reroute stays the default.
+     - bank ECO tests e2 and e3 (``runs/eco_incremental.rst``)

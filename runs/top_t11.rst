@@ -142,10 +142,14 @@ Both replays run the tree stage on t11's placement with the flow's scripts
      - balance target, buffers
      - spread after (clock report)
    * - as in t11
-     - (run) 
+     - (the run itself)
      - 764.0 ps, 1,568
-     - 46.7 ps
+     - 46.7 ps, mean 765.8 ps
    * - banks' clock pins on a tree net one insertion delay early (``BANK_CLOCK_TAPS``)
      - 624.4 ps after the taps, 712.1 ps after the 80 um repeaters
-     - 710.0 ps, 1,251
-     - 37.2 ps
+     - 710.0 ps, 1,250
+     - 37.2 ps, mean 708.7 ps
+   * - the same, with the trunk along the row channel (``CLOCK_TRUNK``)
+     - 686.0 ps after the taps
+     - 726.6 ps, 790
+     - 35.3 ps, mean 723.8 ps
