@@ -131,8 +131,11 @@ added, so it is not used.
 Replays for the next run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both replays run the tree stage on t11's placement with the flow's scripts
-(placement estimate, SS, two threads).
+The replays run the tree stage on t11's placement with the flow's scripts
+(placement estimate, SS, two threads), and each result was then globally
+routed with the flow's layer settings (``-allow_congestion``, since the
+replays leave out the timing repair) and timed with the router's
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -141,15 +144,30 @@ Both replays run the tree stage on t11's placement with the flow's scripts
      - latest register before the balance
      - balance target, buffers
      - spread after (clock report)
+     - spread at global route
    * - as in t11
      - (the run itself)
      - 764.0 ps, 1,568
      - 46.7 ps, mean 765.8 ps
+     - 65.2 ps, mean 777.2 ps
    * - banks' clock pins on a tree net one insertion delay early (``BANK_CLOCK_TAPS``)
      - 624.4 ps after the taps, 712.1 ps after the 80 um repeaters
      - 710.0 ps, 1,250
      - 37.2 ps, mean 708.7 ps
+     - 73.6 ps, mean 717.8 ps
    * - the same, with the trunk along the row channel (``CLOCK_TRUNK``)
      - 686.0 ps after the taps
      - 726.6 ps, 790
      - 35.3 ps, mean 723.8 ps
+     - 62.8 ps, mean 730.4 ps
+
+At global route the banks' own taps are late by 40 to 50 ps where they hang
+on the builder's tree, so the taps alone are worse than t11. With the trunk
+the spread at global route is 2.4 ps below t11's, with half the balance
+buffers and a mean arrival 47 ps earlier; the latest leaves are then the
+request entry gates of port 1 in the west fences (39 to 50 ps later than
+estimated), whose leaf nets the router takes through the fences on M2 to
+M4. The trunk with the taps is the flow for the next run
+(``CLOCK_TRUNK=1``, ``BANK_CLOCK_TAPS=1``). None of the three meets the
+55.6 ps limit at global route, so the leaf nets in the fences are the next
+cause to work on.

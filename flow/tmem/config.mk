@@ -108,9 +108,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -no
   -distance_between_buffers 60 -sink_clustering_max_diameter 40 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
-# The banks' clock pins hang on a tree net about one bank insertion delay ahead of the registers
-# (bank_clock_tap.tcl). Replay of the tree stage on run t11's placement: balance target 710 ps
-# instead of 764, 1,251 balance buffers instead of 1,568, spread 37.2 ps at the estimate.
+# The trunk runs from the west-edge port along the channel between the rows to eight taps
+# (clock_trunk.tcl), and the banks' clock pins hang on a trunk net about one bank insertion delay
+# ahead of the registers (bank_clock_tap.tcl). Replayed on run t11's placement: balance target
+# 726.6 ps with 790 buffers (t11: 764.0 ps, 1,568), spread 36.2 ps at the placement estimate and
+# 62.8 ps with the global router's parasitics (t11: 46.7 and 65.2 ps).
+export CLOCK_TRUNK = 1
 export BANK_CLOCK_TAPS = 1
 export CLOCK_LEAF_REACH_UM = 25
 export CLOCK_MAX_WIRE_UM = 80
