@@ -51,3 +51,8 @@ tmem,t10,cts,,,0.010,,,46089,,"balance target 909.8 ps (builder's 13 delay buffe
 tmem,t10,grt,-0.003,,0.010,0,,46505,,"21.5% of resources, M2 37.3%, M3 18.5%; own repair step: 410 hold buffers, cap not reached; hold +9.5 ps against the 10 ps margin"
 tmem,t10,route,,,,,0,,,"14 threads, no cap: 14052 / 1548 / 1107 / 47 / 6 / 5 / 5 / 0 violations in 161 min, peak 35.8 GB"
 tmem,t10,final,-0.039,-1.741,-0.014,,0,,,"sign-off figures after extraction; IR 1.93% VDD, 1.74% VSS; clock slew 91.7 ps on 3 pins; 111 pins over slew at SS; clock spread 96.3 ps SS"
+tmem,t11,place,,,,,,45978,,"clean build on bank r12's views written again by the hand-off script, flow of aae70bc; global placement 12.7 min"
+tmem,t11,cts,,,,,,46144,,"-no_insertion_delay; balance target 764.0 ps, 1568 balance buffers; 3679 hold buffers; spread 46.7 ps at the estimate"
+tmem,t11,grt,0.022,,0.010,0,,46590,,"setup margin 20 ps, slew margin 30%; 546 repair buffers; 88 hold buffers; spread 65.2 ps with the router's parasitics"
+tmem,t11,route,,,,,0,,,"14 threads, no cap: 13616 / 1415 / 1200 / 42 / 12 / 10 / 10 / 1 / 1 / 0 violations in 177.5 min, peak 35.3 GB"
+tmem,t11,final,-0.022,,-0.020,,0,,,"sign-off layout and timing groups after extraction; 8 setup endpoints at SS; 432 hold endpoints at FF; 21 pins over slew at SS; IR 1.93% VDD, 1.74% VSS; clock spread 82.2 ps SS, 70.2 ps FF"

@@ -45,11 +45,57 @@ Stages
        the 20 ps margin met), hold +10.0 ps against the 10 ps margin with 88
        buffers
    * - detailed route
-     - (161)
-     - 14 threads, no iteration cap
+     - 177.5 (161)
+     - 14 threads, no iteration cap, peak 35.3 GB; ten passes to 0
+       violations (table below)
    * - fill, final report, GDS
      - (16.5)
      -
+
+Detailed route
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - minutes
+     - violations after (t11)
+     - violations after (t10)
+   * - 0
+     - 40.7
+     - 13,616
+     - 14,052
+   * - 1
+     - 53.0
+     - 1,415
+     - 1,548
+   * - 2
+     - 31.7
+     - 1,200
+     - 1,107
+   * - 3
+     - 20.6
+     - 42
+     - 47
+   * - 4 to 6
+     - 4.9
+     - 12, 10, 10
+     - 6, 5, 5
+   * - 7 (stubborn tiles)
+     - 19.0
+     - 1
+     - 0
+   * - 8 and 9
+     - 2.8
+     - 1, 0
+     -
+
+The route shared the machine with the tree-stage replays below, on one or
+two threads, as t10's had, and took 16 minutes longer than t10's, mostly
+in pass 1 and in the stubborn-tiles pass. The runtime goal is not met, and its
+cause is not found: pass 0 reaches the same count as t10's in the same
+time, so the cost lies in the rip-up passes over the whole die.
 
 Clock tree
 ----------
@@ -171,3 +217,52 @@ M4. The trunk with the taps is the flow for the next run
 (``CLOCK_TRUNK=1``, ``BANK_CLOCK_TAPS=1``). None of the three meets the
 55.6 ps limit at global route, so the leaf nets in the fences are the next
 cause to work on.
+
+Sign-off and project checks
+---------------------------
+
+The layout and timing groups of the sign-off were run on the final
+database (``signoff run signoff/tmem.toml --only layout,timing --out
+build/signoff/top_t11 -j 10``, so no verdict), beside ``make
+signoff-checks`` on two threads. The decks (DRC, LVS) and the function and
+logic groups were not run on t11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - t11
+     - t10
+   * - placement, grid, macros, parasitics, corners, power
+     - pass
+     - pass
+   * - static IR drop
+     - pass (1.93% VDD, 1.74% VSS)
+     - pass (1.93% VDD, 1.74% VSS)
+   * - setup at SS
+     - -21.8 ps on 8 endpoints (``u_order_sb/valid_q[5]`` to ``grant_id_q[0][1]``)
+     - -39.5 ps on 151 endpoints
+   * - hold
+     - -20.3 ps at FF on 432 endpoints, -4.2 ps at TT on 15 (``req_mask[35]`` to a request entry); SS passes
+     - -13.7 ps at FF on 126, -12.3 ps at SS on 4
+   * - slew over 0.32 ns
+     - 21 pins at SS, worst 0.369 ns; 1 pin at TT and FF
+     - 111 pins at SS, worst 0.437 ns
+   * - clock spread (``scripts/clock_report.tcl``)
+     - 82.2 ps at SS (mean 729.5 ps), 70.2 ps at FF
+     - 96.3 ps at SS (mean 897.3 ps), 77.2 ps at FF
+   * - buffers (``scripts/buffer_count.tcl``)
+     - 14,049: hold 4,259, balance 1,568, clock tree 717 and 275 inverters, strip repeaters 2,296, other repair 3,763, ports 1,446
+     - 13,370: hold 4,706, balance 908, clock tree 833 and 253, strips 2,021, other 3,456, ports 1,446
+   * - SLVT cells (``make vt-count``)
+     - 0 (26,952 RVT, 13,772 LVT in the netlist)
+     - 0
+
+The setup margin and the tree without the builder's insertion chain took
+setup from -39.5 to -21.8 ps, and the 30% slew margin took the slew misses
+from 111 to 21 pins. Hold at FF is worse: the worst misses are on request inputs,
+whose hold requirement is the capture register's clock arrival against the
+port budget's reference, so they follow the clock spread at the entry gates,
+which the route moved by up to 50 ps from the estimate the hold repair used.
+The spread itself fell from 96.3 to 82.2 ps and misses the 55.6 ps limit;
+the global route had predicted 65.2 ps.

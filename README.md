@@ -6,21 +6,22 @@ Ruian-TMEM is the tile memory and raster-order scoreboard of a mobile GPU shader
 
 ## Status
 
-This is the second pass towards sign-off. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die. The figures below come from bank run r12 (`runs/bank_r12.rst`, flow of commit 2a589b8) and top run t10 (`runs/top_t10.rst`, flow of commit e55825e on r12's views), each built from an empty build folder; the run table is `runs/table.csv`. The bank is signed off. The top is not: its whole sign-off run (t10) ends SIGNOFF FAIL, open on slack, clock slew and signal slew, and failed otherwise only on pending rows that nothing failed under any more, which are now removed.
+This is the second pass towards sign-off. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die. The bank figures come from bank run r12 (`runs/bank_r12.rst`, flow of commit 2a589b8). The top's last whole sign-off run is of top run t10 (`runs/top_t10.rst`, flow of commit e55825e); its latest run is t11 (`runs/top_t11.rst`, flow of commit aae70bc), built from an empty build folder on r12's views and judged by the sign-off's layout and timing groups only. The run table is `runs/table.csv`. The bank is signed off. The top is not.
 
 Closed:
 - Function at the ports: the testbench passes all its runs on the RTL with 100% line and branch coverage, and the mutant draw passes its bars (`make ci`); the load latency is 7 cycles in every run on the RTL (sign-off `bench`) and on the final netlists of both levels (sign-off `gatesim`, bank r12 and top t10).
 - The bank from a clean build: router clean, whole sign-off run SIGNOFF PASS (28 passed, 6 not applicable; `runs/signoff.csv`) without the timing ECO, since leaf clock buffers now stand at their registers.
-- The top routes to GDS with no router violation (t10, eight passes, no cap). Its sign-off run passes structure (the grant ids' constant top bits are allowed, interface specification, section Top ports), routing, DRC (212 windows), LVS, equivalence, gate-level simulation, crossings, placement, grid, power and static IR drop (1.93% on VDD, 1.74% on VSS against its 2.5% share, with the resized M8/M9 mesh and bank landings).
+- The top routes to GDS with no router violation (t10 in eight passes, t11 in ten, no cap). t10's whole sign-off run passes structure (the grant ids' constant top bits are allowed, interface specification, section Top ports), routing, DRC (212 windows), LVS, equivalence, gate-level simulation, crossings, placement, grid, power and static IR drop; t11 passes placement, grid, macros, parasitics, corners, power and static IR drop (1.93% on VDD, 1.74% on VSS against its 2.5% share).
 - Scan chains shift all 13,206 flops of both levels in the final netlists; reset leaves no control output unknown on the RTL and both final netlists; no SLVT cell in any final netlist or GDS; outline, rows and channels pass `scripts/check_outline.py`.
 - Hand-off views (`make handoff`) with a manifest, and the top's Liberty view agrees with the full run within 5 ps at every port group (`runs/handoff_boundary.rst`, on t9).
 
 Open (each in `signoff/pending` with its figure):
-- Top timing after extraction (sign-off, t10): setup -39.5 ps at SS, on request-crossbar paths from a read-slot register into the bank request data; hold -13.7 ps at FF. The top's timing ECO was not run.
-- The top's clock: register arrivals spread 96.3 ps at SS and 77.2 ps at FF against our 55.6 ps (t9: 125.1 and 108.5), and the insertion delay is about 900 ps at SS. A replay of the tree stage on the t10 placement without the builder's insertion-delay chain brings the balance target from 910 to 670 ps (`runs/top_t10.rst`); that flow is committed and not yet routed.
-- Slew on 111 pins over 0.32 ns at SS after extraction (worst 0.437 ns in the request crossbar; t9: 420 pins), and clock slew 91.7 ps at TT on 3 of 5,566 clock pins (t9: 187 pins, 216.9 ps).
+- Top timing after extraction (t11): setup -21.8 ps at SS on 8 endpoints (t10: -39.5 ps on 151), hold -20.3 ps at FF on 432 endpoints (t10: -13.7 ps on 126), mostly request inputs whose hold follows the clock spread. The top's timing ECO was not run.
+- The top's clock: register arrivals spread 82.2 ps at SS and 70.2 ps at FF in t11 (t10: 96.3 and 77.2) against our 55.6 ps, with the insertion delay down from about 900 to 730 ps. The route moves the branches away from the estimate the tree was balanced with, because the global router keeps leaf clock nets off the clock layers and the tree builder's levels cross the banks (design review T11 and T12). A trunk along the channel between the rows, with the banks' clock pins tapped one insertion delay early, reads 62.8 ps at global route in a replay on t11's placement (t11: 65.2 ps) with half the balance buffers; it is the flow for the next top run and has not been routed.
+- Slew on 21 pins over 0.32 ns at SS after extraction in t11 (worst 0.369 ns; t10: 111 pins, 0.437 ns), and clock slew at TT (t10: 91.7 ps on 3 of 5,566 clock pins).
 - Flat timing of t10 with r12 (`scripts/flat_timing.sh`): setup -39.5 ps at SS, hold -12.5 ps at FF.
-- `make signoff` has not been run as one command. Its steps now run side by side; from r12 and t10 they add up to about six hours of wall time, over the five asked for.
+- The timing ECO with only the changed nets rerouted (`ECO_REROUTE=touched`) does not finish clean (`runs/eco_incremental.rst`, test e3), so the ECO routes every wire again.
+- `make signoff` has not been run as one command. From r12 and t11 its critical path is about seven hours of wall time, over the five asked for; the top's detailed route (about three hours on 14 threads) is the largest step.
 - Every timing figure that involves the SRAM macros rests on their typical-only Liberty view with a 10% derate, so it is an estimate.
 
 ## Targets and results
@@ -32,17 +33,17 @@ Open (each in `signoff/pending` with its figure):
 | load latency, conflict-free | at most 9 cycles, fixed | 7 in every run (min 7, max 7), RTL and both final netlists | bench; sign-off `bench` and `gatesim` of r12 and t10 |
 | core clock, bank | 1.111 ns at SS | WNS +83.7 ps, TNS 0; sign-off slack passes | bank r12 (2a589b8), whole sign-off run |
 | hold, bank | met at FF | +13.5 ps; clock skew 19.3 ps, clock slew 31.7 ps at TT | bank r12 (2a589b8), whole sign-off run |
-| core clock, top | 1.111 ns at SS | -39.5 ps after extraction (t9: -55.0 ps); -3.4 ps at global route | top t10 (e55825e), whole sign-off run |
-| hold, top | met at FF | -13.7 ps after extraction (t9: -24.2 ps); +9.5 ps against the 10 ps margin at global route | top t10 (e55825e), whole sign-off run |
-| clock spread, top | 55.6 ps (5% of the period) | 96.3 ps at SS, 77.2 ps at FF | top t10, `scripts/clock_report.tcl` |
-| SLVT instances | none | bank netlist and GDS: 0 (9,601 RVT, 3,822 LVT in the netlist); top netlist and GDS: 0 (26,844 RVT, 13,179 LVT in the netlist) | bank r12, top t10, `make vt-count` |
+| core clock, top | 1.111 ns at SS | -21.8 ps after extraction (t10: -39.5 ps); +21.6 ps at global route against a 20 ps repair margin | top t11 (aae70bc), sign-off timing group |
+| hold, top | met at FF | -20.3 ps after extraction (t10: -13.7 ps); +10.0 ps against the 10 ps margin at global route | top t11 (aae70bc), sign-off timing group |
+| clock spread, top | 55.6 ps (5% of the period) | 82.2 ps at SS, 70.2 ps at FF (t10: 96.3 and 77.2 ps) | top t11, `scripts/clock_report.tcl` |
+| SLVT instances | none | bank netlist and GDS: 0 (9,601 RVT, 3,822 LVT in the netlist); top netlist and GDS: 0 (26,952 RVT, 13,772 LVT in the netlist) | bank r12, top t11, `make vt-count` |
 | partition utilization | 54% | 54.0% at placement, cells and macros over the core | bank r12 placement, `make floorplan-check` |
 | top outline | 2:1, long west to east | 451.98 x 225.99 um | top t10 final, `scripts/check_outline.py` |
 | channels between partitions | at most 12 um | 4.04 to 4.09 um (columns), 10.26 um (rows) | top t10 final, `scripts/check_outline.py` |
-| routing layers | bank M1 to M6; top M1 to M7, M8 and M9 power | bank and top routed with no router violation, top M8 and M9 supply only | bank r12, top t10 |
-| static IR drop | 0.5% bank, 2.5% top, 3% in all | bank 0.29%; top 1.93% on VDD and 1.74% on VSS with the feed points of 50 um bumps and 16 um pads | bank r12 and top t10, whole sign-off runs |
+| routing layers | bank M1 to M6; top M1 to M7, M8 and M9 power | bank and top routed with no router violation, top M8 and M9 supply only | bank r12, top t10 and t11 |
+| static IR drop | 0.5% bank, 2.5% top, 3% in all | bank 0.29%; top 1.93% on VDD and 1.74% on VSS with the feed points of 50 um bumps and 16 um pads | bank r12 and top t10, whole sign-off runs; the same on t11 |
 | power | (no limit) | bank 31.56 mW, top 278.9 mW with each bank at its sign-off figure | bank r12, top t9, sign-off `power` at TT |
-| cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, 13,423 placed; top 29,176 synthesized, 13,370 buffers among its final cells (t9: 16,683) | bank r12, top t10 |
+| cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, 13,423 placed; top 29,176 synthesized, 14,049 buffers among its final cells in t11 (t10: 13,370) | bank r12, top t10 |
 | scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops; top: eight chains of 694 to 696 flops, ordered by clock group, and the 32 bank chains at its ports; all 13,206 flops shifted | `scripts/scan_shift.sh` on the final netlists of r12 and t10 |
 | reset | no control output unknown after reset | passes on the RTL and on the final netlists of t10 and r12 | `scripts/reset_x.sh` |
 
