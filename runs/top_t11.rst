@@ -266,3 +266,8 @@ port budget's reference, so they follow the clock spread at the entry gates,
 which the route moved by up to 50 ps from the estimate the hold repair used.
 The spread itself fell from 96.3 to 82.2 ps and misses the 55.6 ps limit;
 the global route had predicted 65.2 ps.
+
+.. figure:: tmem_t11.png
+
+   Run t11 after routing (``flow/tmem/image.tcl``): banks, pins, routing and
+   the global router's congestion map.

@@ -2,7 +2,7 @@
 
 Ruian-TMEM is the tile memory and raster-order scoreboard of a mobile GPU shader core. It holds the current tile's per-pixel multisample data as programmable image-block fields (fp32, fp16x2, unorm8x4) and serves the same 32 KB as workgroup memory for compute. Four quad accesses and two ordering checks are accepted every cycle. The block is built as eight identical bank partitions (`tmem_bank`, four 128x64 SRAM macros each) under a top level (`tmem`) that holds the request and return crossbars, the configuration registers and the ordering scoreboard. It targets ASAP7 at 900 MHz without SLVT cells.
 
-![Top level after routing, run t10: banks, pins, routing and the congestion map](runs/tmem_final.png)
+![Top level after routing, run t11: banks, pins, routing and the congestion map](runs/tmem_t11.png)
 
 ## Status
 
