@@ -248,6 +248,12 @@ logic groups were not run on t11.
    * - slew over 0.32 ns
      - 21 pins at SS, worst 0.369 ns; 1 pin at TT and FF
      - 111 pins at SS, worst 0.437 ns
+   * - clock slew at TT (limit 60 ps)
+     - 63.7 ps on 1 of 5,566 pins (a register of ``gen_port[1].gen_slot[0]``'s entry group)
+     - 91.7 ps on 3 pins of the same group
+   * - sdc, constrained, exceptions
+     - pass
+     - pass
    * - clock spread (``scripts/clock_report.tcl``)
      - 82.2 ps at SS (mean 729.5 ps), 70.2 ps at FF
      - 96.3 ps at SS (mean 897.3 ps), 77.2 ps at FF
