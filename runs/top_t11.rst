@@ -221,9 +221,10 @@ cause to work on.
 Sign-off and project checks
 ---------------------------
 
-The layout and timing groups of the sign-off were run on the final
+The sign-off's layout and timing groups ended SIGNOFF PARTIAL, 11 passed,
+open on slack, clocks and electrical. They were run on the final
 database (``signoff run signoff/tmem.toml --only layout,timing --out
-build/signoff/top_t11 -j 10``, so no verdict), beside ``make
+build/signoff/top_t11 -j 10``, 22.9 min), beside ``make
 signoff-checks`` on two threads. The decks (DRC, LVS) and the function and
 logic groups were not run on t11.
 
@@ -254,6 +255,12 @@ logic groups were not run on t11.
    * - sdc, constrained, exceptions
      - pass
      - pass
+   * - sign-off routing check
+     - pass
+     - pass
+   * - flat timing, func at SS (``scripts/flat_timing.sh``)
+     - setup -21.8 ps, hold +20.5 ps; banks as alone
+     - setup -39.5 ps, hold -1.4 ps
    * - clock spread (``scripts/clock_report.tcl``)
      - 82.2 ps at SS (mean 729.5 ps), 70.2 ps at FF
      - 96.3 ps at SS (mean 897.3 ps), 77.2 ps at FF
