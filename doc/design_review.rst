@@ -185,8 +185,8 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
    * - T8
      - The README shows three layout pictures (bank after placement, bank after routing, top after routing), where the requirements ask for one small layout picture.
      - minor
-     - The README keeps one small picture of the top's final layout. Open.
-     - README (open)
+     - The README keeps one small picture, the top after routing; the other pictures stand in the run records.
+     - README at top run t11
    * - T9
      - ``write_timing_model`` leaves the SDC's derates out of a view's setup and hold checks, so the bank views that the top's flow and sign-off read gave 8 to 12 ps too much setup slack and 22 ps too much hold slack at the bank inputs (bank run r11). The hand-off comparison found it.
      - serious
@@ -215,5 +215,5 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
    * - T14
      - The timing ECO with only the touched nets rerouted stopped with DRT-1231 on an untouched pin, and once that net was rerouted as well (bank test e3), the router left 209 violations on kept clock wires at the bank's clock gates and wrote the database without an error.
      - serious
-     - ``eco.tcl`` reroutes a net that DRT-1231 names and runs the detailed route again (at most three times), and fails when the router's last count is above zero. Full reroute stays the default.
-     - bank ECO tests e2 and e3 (``runs/eco_incremental.rst``)
+     - ``eco.tcl`` reroutes a net that DRT-1231 names and runs the detailed route again (at most three times), and fails when the router's last count is above zero. In the touched mode, nets with a non-default rule lose their wires too, and the router runs one pass for the nets without wires and then its DRC-mode passes only. Bank test e4 then routed clean in four passes.
+     - bank ECO tests e2, e3 and e4 (``runs/eco_incremental.rst``)

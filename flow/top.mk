@@ -95,11 +95,15 @@ signoff-early-top:
 # Makefile). Every wire is routed again (ECO_REROUTE, in the Makefile), which at the top costs a
 # whole detailed route, so make signoff leaves the ECO out.
 TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_SLEW_MARGIN ?= 20
+TOP_ECO_REROUTE ?= $(ECO_REROUTE)
 
 top-eco: $(PLATFORM_STAMP)
 	$(call eco_clock_pins,tmem,constraints/tmem.sdc,$(BANK_VIEW_DIR)/tmem_bank_typical.lib)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_REROUTE=$(ECO_REROUTE) ECO_CLOCK_PINS=$(CURDIR)/build/tmem/eco/clock_pins.txt \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	  ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_CLOCK_PINS=$(CURDIR)/build/tmem/eco/clock_pins.txt \
 	  ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER))
 	$(call eco_check,tmem)
 	$(call top_orfs,do-6_final.sdc do-6_report do-gds)

@@ -209,16 +209,70 @@ minutes on 3 threads (00:39 to 02:27), about 100 of them in the two
 detailed routes, against 47 for r11's full reroute on 4, so
 the touched mode saves no time on this router.
 
+Test e4: one pass for the missing wires, then repair passes
+------------------------------------------------------------
+
+Two changes went into ``eco.tcl`` for e4. First, in the touched mode every
+net with a non-default rule loses its wires as well, since e3's stuck
+violations all sat on read-back wires of such nets at the clock gates'
+outputs (77 nets in the bank). Second, the touched mode runs the router in
+single-step mode (``detailed_route -single_step_dr``, then ``drt::step_dr``
+once per pass and ``drt::step_end``). The first pass is the router's pass 0
+in rip-up mode 3, which routes only the nets without wires and keeps the
+others. The passes after it are the DRC-mode rows among rows 3 to 32 of
+the router's own schedule (26 passes at most), so the two whole-level
+passes 1 and 2 of the default schedule are left out. The stage
+stops at the first pass with no violation, and still fails on any count left.
+
+e4 repeated e3's set-up (copy of bank run r12, ``ECO_HOLD_MARGIN=25``,
+``ECO_REROUTE=touched``, 3 threads):
+
+.. code-block:: text
+
+   [INFO FLW-0969] timing ECO: 77 nets with a non-default rule added to the touched nets
+   [INFO FLW-0970] timing ECO: 907 nets routed again (touched)
+   [INFO FLW-0974] timing ECO: route pass 0 (7 0 3 8 0 8 0.95 3 1), 590 violations
+   [INFO FLW-0974] timing ECO: route pass 1 (7 0 8 8 32 16 0.95 0 0), 303 violations
+   [INFO FLW-0974] timing ECO: route pass 2 (7 -1 8 8 32 16 0.95 0 0), 5 violations
+   [INFO FLW-0974] timing ECO: route pass 3 (7 -2 8 8 32 16 0.95 0 0), 0 violations
+   [INFO FLW-0978] timing ECO: 6_1_fill.odb written
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r11, ``ECO_REROUTE=all``
+     - e3, touched, default schedule
+     - e4, touched, single-step
+   * - pass 0: violations, elapsed, CPU
+     - 4,575, 11:57, 46:13
+     - 739, 18:39
+     - 590, 15:10, 39:34
+   * - later passes
+     - 624, 484, 3, 0
+     - 212, DRT-1231, then 964 to 209 (stuck)
+     - 303 (28:00, 1:06:48 CPU), 5 (9:21), 0 (0:12)
+   * - detailed route in all
+     - 47:06 elapsed, 2:59:38 CPU, 0 violations
+     - failed at 209
+     - 52:43 elapsed, 2:12:31 CPU, 0 violations
+   * - threads
+     - 4
+     - 3
+     - 3
+
+The touched mode now finishes clean. It saves about a quarter of the
+router's CPU time against a full reroute, not more: a DRC-mode pass with
+more than 100 violations still visits every worker of the level (the
+router's own threshold), and pass 1 cost more than pass 0. The timing of
+e4's database after extraction was not measured, since it is a test copy.
+
 Open
 ----
 
-- DRT-1231 no longer stops the touched mode (test e3), but its route left
-  209 violations on kept clock wires. Until a touched run finishes with 0
-  violations, the Makefile keeps ``ECO_REROUTE=all``.
-- The router has a single-step mode (``-single_step_dr`` with ``step_dr``)
-  that could run one pass over the level and then repair only around
-  violations. It is meant for algorithm development and was not tried.
-- The top level (``make top-eco``) was not run in the touched mode.
+- The bank's touched mode finished clean in test e4, but only on a test
+  copy, so ``make bank-eco`` keeps ``ECO_REROUTE=all``.
+- The top's first touched ECO is recorded in ``runs/top_eco.rst``.
 - The extraction fix also applies to ``ECO_REROUTE=all``, where it changes
   nothing but the session that extracts. A full ``all`` run with the new
   script was not made.

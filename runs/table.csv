@@ -56,3 +56,5 @@ tmem,t11,cts,,,,,,46144,,"-no_insertion_delay; balance target 764.0 ps, 1568 bal
 tmem,t11,grt,0.022,,0.010,0,,46590,,"setup margin 20 ps, slew margin 30%; 546 repair buffers; 88 hold buffers; spread 65.2 ps with the router's parasitics"
 tmem,t11,route,,,,,0,,,"14 threads, no cap: 13616 / 1415 / 1200 / 42 / 12 / 10 / 10 / 1 / 1 / 0 violations in 177.5 min, peak 35.3 GB"
 tmem,t11,final,-0.022,,-0.020,,0,,,"sign-off layout and timing groups after extraction; 8 setup endpoints at SS; 432 hold endpoints at FF; 21 pins over slew at SS; IR 1.93% VDD, 1.74% VSS; clock spread 82.2 ps SS, 70.2 ps FF"
+tmem,t12,cts,,,,,,46138,,"t11's placement; trunk along the row channel (15 buffers, 8 taps) and bank clock taps; balance target 721.1 ps, 807 balance buffers; 2818 hold buffers; spread 42.2 ps at the estimate; 3 threads, 29.2 min"
+tmem,t12,grt,-0.016,,0.010,0,,46447,,"worst setup on one scan input; 565 repair buffers; 208 hold buffers; spread 49.8 ps with the router's parasitics; 3 threads, 50.9 min; not routed"

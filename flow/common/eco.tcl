@@ -6,6 +6,9 @@
 # which the flow's report and GDS steps run again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+# The flow's stages set the platform's dont-use list themselves and load_design does not. Without it
+# the top's first ECO (t11e) repaired slew with HB1xp67 delay cells, one of them 217 ps on rst_n.
+set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
 # Extracted per corner, as sign-off reads them, in a session of its own. Extraction puts every wire
@@ -26,6 +29,8 @@ exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $
 if {![file exists $spef]} {
   error "eco.tcl: extraction wrote no $spef"
 }
+# Nets that the repair makes have no parasitics (EST-0027), so a new buffer's wire counts as none.
+# A placement estimate ahead of the SPEF stops the repair with EST-0104 (inconsistent parasitics).
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -83,7 +88,18 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_PINS]} {
   }
 }
 utl::info FLW 977 "timing ECO: $clock_buffers clock leaf buffers"
-repair_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+
+# SLEW AND TIMING
+if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+}
+set setup_margin 0
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+repair_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin
+report_worst_slack -max
+report_worst_slack -min
 
 # Cells that were there keep their place; new and resized ones are legalized.
 set moved {}
@@ -134,6 +150,17 @@ if {$reroute eq "all"} {
       lappend touched $net
     }
   }
+} else {
+  # Wires of nets with a non-default rule, read back by the router, kept spacing violations at the
+  # clock gates' outputs that no pass repaired (bank ECO test e3), so those nets are routed again too.
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+      incr ndr_nets
+    }
+  }
+  utl::info FLW 969 "timing ECO: $ndr_nets nets with a non-default rule added to the touched nets"
 }
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
@@ -162,10 +189,49 @@ if {[env_var_exists_and_non_empty ECO_ACCESS_RETRIES]} {
   set access_retries $::env(ECO_ACCESS_RETRIES)
 }
 set route_log $::env(OBJECTS_DIR)/eco_detailed_route.log
+
+# The router's own schedule runs its first three passes over every worker of the level, which
+# costs as much as a full route even when only the touched nets lack wires (bank ECO test e2).
+# With touched nets only, one such pass routes the nets without wires (rip-up mode 3, nets with
+# wires kept), and the DRC-mode rows among rows 3 to 32 of the router's schedule repair the rest.
+proc eco_detailed_route {reroute} {
+  set report $::env(REPORTS_DIR)/eco_drc.rpt
+  if {$reroute eq "all"} {
+    detailed_route -output_drc $report -verbose 1
+    return
+  }
+  set shape 8
+  set marker 32
+  set passes [list [list 7 0 3 $shape 0 $shape 0.95 3 1]]
+  foreach offset {0 -1 -2 -3 -4 -5 -6} fixed {2 2 2 2 2 2 2} {
+    lappend passes [list 7 $offset 8 $shape $marker [expr {$fixed * $shape}] 0.95 0 0]
+  }
+  foreach offset {0 -1 -2 -3 -4 -5 -6} fixed {3 3 3 3 3 4 4} {
+    lappend passes [list 7 $offset 8 [expr {2 * $shape}] $marker [expr {$fixed * $shape}] 0.95 0 0]
+  }
+  foreach offset {0 -1 -2 -3 -4 -6} fixed {4 4 10 10 10 10} {
+    lappend passes [list 7 $offset 8 [expr {4 * $shape}] $marker [expr {$fixed * $shape}] 0.95 0 0]
+  }
+  foreach offset {0 -1 -2 -3 -5 -6} fixed {10 10 10 10 50 50} {
+    lappend passes [list 7 $offset 8 [expr {8 * $shape}] [expr {2 * $marker}] [expr {$fixed * $shape}] 0.95 0 0]
+  }
+  detailed_route -output_drc $report -verbose 1 -single_step_dr
+  set pass 0
+  foreach arguments $passes {
+    drt::step_dr {*}$arguments
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 974 "timing ECO: route pass $pass ($arguments), $violations violations"
+    incr pass
+    if {$violations == 0} {
+      break
+    }
+  }
+  drt::step_end
+}
 for {set attempt 1} {1} {incr attempt} {
   file delete $route_log
   utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1} message]
+  set failed [catch {eco_detailed_route $reroute} message]
   utl::teeFileEnd
   if {!$failed} {
     break
