@@ -58,3 +58,7 @@ tmem,t11,route,,,,,0,,,"14 threads, no cap: 13616 / 1415 / 1200 / 42 / 12 / 10 /
 tmem,t11,final,-0.022,,-0.020,,0,,,"sign-off layout and timing groups after extraction; 8 setup endpoints at SS; 432 hold endpoints at FF; 21 pins over slew at SS; IR 1.93% VDD, 1.74% VSS; clock spread 82.2 ps SS, 70.2 ps FF"
 tmem,t12,cts,,,,,,46138,,"t11's placement; trunk along the row channel (15 buffers, 8 taps) and bank clock taps; balance target 721.1 ps, 807 balance buffers; 2818 hold buffers; spread 42.2 ps at the estimate; 3 threads, 29.2 min"
 tmem,t12,grt,-0.016,,0.010,0,,46447,,"worst setup on one scan input; 565 repair buffers; 208 hold buffers; spread 49.8 ps with the router's parasitics; 3 threads, 50.9 min; not routed"
+tmem,t11e,route,,,,,0,,,"timing ECO on t11, touched nets only (1165 with 246 non-default-rule nets), 12 threads: 4010 / 1884 / 13 / 3 / 0 violations in 2 h 23 min, peak 37.1 GB"
+tmem,t11e,final,-0.190,,-0.008,,0,,,"flow's final report; slew repair with an HB1xp67 delay cell on rst_n (the ECO session had no dont-use list)"
+tmem,t11f,route,,,,,0,,,"timing ECO on t11e, touched nets only (596), 11 threads: 2042 / 706 / 1 / 0 violations in 2 h 2 min, peak 36.7 GB"
+tmem,t11f,final,-0.068,-0.104,-0.009,,0,,,"flow's final report; the ECO's new repair buffers priced with no wire (rst_n path)"

@@ -6,7 +6,7 @@ Ruian-TMEM is the tile memory and raster-order scoreboard of a mobile GPU shader
 
 ## Status
 
-This is the second pass towards sign-off. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die. The bank figures come from bank run r12 (`runs/bank_r12.rst`, flow of commit 2a589b8). The top's last whole sign-off run is of top run t10 (`runs/top_t10.rst`, flow of commit e55825e); its latest run is t11 (`runs/top_t11.rst`, flow of commit aae70bc), built from an empty build folder on r12's views and judged by the sign-off's layout and timing groups only. The run table is `runs/table.csv`. The bank is signed off. The top is not.
+This is the second pass towards sign-off. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die. The bank figures come from bank run r12 (`runs/bank_r12.rst`, flow of commit 2a589b8). The top's last whole sign-off run is of top run t10 (`runs/top_t10.rst`, flow of commit e55825e); its latest routed run is t11 (`runs/top_t11.rst`, flow of commit aae70bc), built from an empty build folder on r12's views and judged by the sign-off's layout and timing groups only. Two rounds of the timing ECO on t11's routed database (t11e and t11f, `runs/top_t11e.rst`; t11f ran the stage of commit 6a1c9c9, t11e the same stage before its dont-use fix) routed only the changed nets. Run t12 (`runs/top_t12.rst`) builds the clock as the specification plans it and has reached global route. The run table is `runs/table.csv`. The bank is signed off. The top is not.
 
 Closed:
 - Function at the ports: the testbench passes all its runs on the RTL with 100% line and branch coverage, and the mutant draw passes its bars (`make ci`); the load latency is 7 cycles in every run on the RTL (sign-off `bench`) and on the final netlists of both levels (sign-off `gatesim`, bank r12 and top t10).
@@ -16,12 +16,12 @@ Closed:
 - Hand-off views (`make handoff`) with a manifest, and the top's Liberty view agrees with the full run within 5 ps at every port group (`runs/handoff_boundary.rst`, on t9).
 
 Open (each in `signoff/pending` with its figure):
-- Top timing after extraction (t11): setup -21.8 ps at SS on 8 endpoints (t10: -39.5 ps on 151), hold -20.3 ps at FF on 432 endpoints (t10: -13.7 ps on 126), mostly request inputs whose hold follows the clock spread. The top's timing ECO was not run.
-- The top's clock: register arrivals spread 82.2 ps at SS and 70.2 ps at FF in t11 (t10: 96.3 and 77.2) against our 55.6 ps, with the insertion delay down from about 900 to 730 ps. The route moves the branches away from the estimate the tree was balanced with, because the global router keeps leaf clock nets off the clock layers and the tree builder's levels cross the banks (design review T11 and T12). A trunk along the channel between the rows, with the banks' clock pins tapped one insertion delay early, reads 62.8 ps at global route in a replay on t11's placement (t11: 65.2 ps) with half the balance buffers; it is the flow for the next top run and has not been routed.
+- Top timing after extraction (t11): setup -21.8 ps at SS on 8 endpoints (t10: -39.5 ps on 151), hold -20.3 ps at FF on 432 endpoints (t10: -13.7 ps on 126), mostly request inputs whose hold follows the clock spread. The timing ECO's second round (t11f) read -67.8 ps of setup at SS and -9.2 ps of hold at FF in the flow's final report, since the ECO prices the wires of the buffers it adds as none and the route then adds up to 54 ps on one of them (`runs/top_t11e.rst`).
+- The top's clock: register arrivals spread 82.2 ps at SS and 70.2 ps at FF in t11 (t10: 96.3 and 77.2) against our 55.6 ps, with the insertion delay down from about 900 to 730 ps. The route moves the branches away from the estimate the tree was balanced with, because the global router keeps leaf clock nets off the clock layers and the tree builder's levels cross the banks (design review T11 and T12). A trunk along the channel between the rows, with the banks' clock pins tapped one insertion delay early, reads 62.8 ps at global route in a replay on t11's placement (t11: 65.2 ps) with half the balance buffers; run t12 with it reads 42.2 ps at the placement estimate and 49.8 ps with the global router's parasitics, the first tree under the limit at global route; it has not been routed.
 - Slew on 21 pins over 0.32 ns at SS after extraction in t11 (worst 0.369 ns; t10: 111 pins, 0.437 ns), and clock slew 63.7 ps at TT on 1 of 5,566 clock pins in t11 (t10: 91.7 ps on 3).
 - Flat timing (`scripts/flat_timing.sh`) of t11 with r12 in func mode at SS: setup -21.8 ps, hold +20.5 ps; t10 with r12 missed hold by 12.5 ps at FF.
-- The timing ECO with only the changed nets rerouted (`ECO_REROUTE=touched`) does not finish clean (`runs/eco_incremental.rst`, test e3), so the ECO routes every wire again.
-- `make signoff` has not been run as one command. From r12 and t11 its critical path is about seven hours of wall time, over the five asked for; the top's detailed route (about three hours on 14 threads) is the largest step.
+- The timing ECO with only the changed nets rerouted (`ECO_REROUTE=touched`) now finishes clean (bank test e4, top rounds t11e and t11f), but a top round still takes about two hours of routing, since every pass of the router sets up every worker of the level whatever it routes (`runs/top_t11e.rst`). The bank's ECO keeps `ECO_REROUTE=all`.
+- `make signoff` has not been run as one command. From r12 and t11 its critical path is about seven hours of wall time, over the five asked for; the top's detailed route (about three hours on 14 threads) is the largest step. Its time per pass hardly depends on the nets a pass routes, and the supply grid's V1 cuts cost only 6% of it; the cause is open.
 - Every timing figure that involves the SRAM macros rests on their typical-only Liberty view with a 10% derate, so it is an estimate.
 
 ## Targets and results
@@ -61,7 +61,7 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 | `make bank BANK_STAGE=finish NUM_CORES=4` | the bank partition to GDS; the layout repeats only on the same thread count |
 | `make bank-eco` | the bank's timing ECO on its routed database (clock leaves over the typical-corner slew limit, hold and setup repair, every wire routed again by default, `ECO_REROUTE=touched` to keep untouched wires, see `runs/eco_incremental.rst`); a clean bank build no longer needs it |
 | `make bank-views` | the bank's LEF and Liberty views for the top, one corner per session, input checks with OCV |
-| `make top TOP_STAGE=finish` | the top level to GDS on the bank's views (`make top-eco` repairs the last timing misses on the routed database; not run) |
+| `make top TOP_STAGE=finish` | the top level to GDS on the bank's views (`make top-eco` repairs the last timing misses on the routed database, `TOP_ECO_REROUTE=touched` to keep untouched wires, see `runs/top_t11e.rst`) |
 | `make signoff` | every level rebuilt from a clean build to GDS, both sign-off runs and the project's own checks, side by side where they can be, with a summary in `build/signoff/summary.txt` |
 | `make handoff` | the views for chip integration of both levels, with a manifest (see below) |
 | `make handoff-boundary` | the top's Liberty view as a black box against the full run at SS and FF |
