@@ -162,7 +162,8 @@ wire looks fast, and the route adds the wire afterwards (54 ps on one wire
 here). Setup and hold therefore move after each ECO route, and each round
 costs two hours of routing.
 
-SIGNOFF_T11F
+A whole sign-off run of t11f was started after its GDS; its verdict is
+not part of this record yet.
 
 Conclusions
 -----------
