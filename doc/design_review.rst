@@ -205,8 +205,8 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
    * - T12
      - The tree builder roots the top's tree at the die's centre and routes its levels across the banks, where only M7 may cross at the top. In top run t11 the clock of bank 2's request gate at x = 82 um went east to x = 360 um, across bank 2 and back west along the south strip, about 560 um of wire, and arrived 45 ps later at global route than estimated.
      - serious
-     - The trunk as the specification's clocking section plans it (``CLOCK_TRUNK``, ``flow/tmem/clock_trunk.tcl``): from the west-edge port along the channel between the rows to the centre, split in a balanced binary tree to eight taps in the channel, each sink on the tap of its slice, the builder making trees below the taps and clock gates only. Replayed on the t11 placement: target 726.6 ps with 790 balance buffers and 35.3 ps of spread at the estimate (t11: 764.0 ps, 1,568, 46.7 ps). Not yet routed.
-     - tree stage replayed on the t11 placement; next top run
+     - The trunk as the specification's clocking section plans it (``CLOCK_TRUNK``, ``flow/tmem/clock_trunk.tcl``): from the west-edge port along the channel between the rows to the centre, split in a balanced binary tree to eight taps in the channel, each sink on the tap of its slice, the builder making trees below the taps and clock gates only. Replayed on the t11 placement: target 726.6 ps with 790 balance buffers and 35.3 ps of spread at the estimate (t11: 764.0 ps, 1,568, 46.7 ps). In the flow (top run t12): target 721.1 ps, 807 balance buffers, 42.2 ps at the estimate and 49.8 ps with the global router's parasitics. Not yet routed.
+     - tree stage replayed on the t11 placement; top run t12 to global route (``runs/top_t12.rst``)
    * - T13
      - The banks' clock pins sit on the register tree, where they arrive with the registers, so every register branch is delayed by the bank's insertion delay (194 ps at SS) to meet the banks' registers. In t11 that cost 1,568 balance buffers and a target of 764 ps.
      - moderate
@@ -217,3 +217,13 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - serious
      - ``eco.tcl`` reroutes a net that DRT-1231 names and runs the detailed route again (at most three times), and fails when the router's last count is above zero. In the touched mode, nets with a non-default rule lose their wires too, and the router runs one pass for the nets without wires and then its DRC-mode passes only. Bank test e4 then routed clean in four passes.
      - bank ECO tests e2, e3 and e4 (``runs/eco_incremental.rst``)
+   * - T15
+     - The timing ECO's session loaded the design without the platform's dont-use list, which the flow's own stages set each time, so the repair could use every cell of the library. In top round t11e it repaired slew on ``rst_n`` with an ``HB1xp67`` delay cell (217 ps, 590 ps of slew on 30 fF), and setup fell to -190.4 ps.
+     - serious
+     - ``eco.tcl`` sets ``DONT_USE_CELLS`` after loading the design.
+     - top ECO rounds t11e and t11f (``runs/top_t11e.rst``)
+   * - T16
+     - The nets that the ECO's repair makes have no parasitics once the SPEF is read (EST-0027), so each new buffer's wire counts as none, and a placement estimate ahead of the SPEF stops the repair (EST-0104). In top round t11f the repair estimated +7.0 ps of setup and the route gave -67.8 ps, 54 ps of it on one new wire on ``rst_n``.
+     - serious
+     - Open. Until the new nets are priced in the session, slew and setup are to be repaired with margin before routing, and the ECO kept to sizing and hold buffers beside their sinks.
+     - top ECO round t11f (``runs/top_t11e.rst``)
