@@ -61,4 +61,4 @@ tmem,t12,grt,-0.016,,0.010,0,,46447,,"worst setup on one scan input; 565 repair 
 tmem,t11e,route,,,,,0,,,"timing ECO on t11, touched nets only (1165 with 246 non-default-rule nets), 12 threads: 4010 / 1884 / 13 / 3 / 0 violations in 2 h 23 min, peak 37.1 GB"
 tmem,t11e,final,-0.190,,-0.008,,0,,,"flow's final report; slew repair with an HB1xp67 delay cell on rst_n (the ECO session had no dont-use list)"
 tmem,t11f,route,,,,,0,,,"timing ECO on t11e, touched nets only (596), 11 threads: 2042 / 706 / 1 / 0 violations in 2 h 2 min, peak 36.7 GB"
-tmem,t11f,final,-0.068,-0.104,-0.009,,0,,,"flow's final report; the ECO's new repair buffers priced with no wire (rst_n path)"
+tmem,t11f,final,-0.076,,-0.009,,0,,,"whole sign-off run: 10 setup endpoints at SS (rst_n path, the ECO's new repair buffers priced with no wire), 3 hold endpoints at FF; slew and clock slew pass; port skew 69.7 ps on 1 register; DRC (212 windows) and LVS pass; IR 1.93% VDD, 1.74% VSS; clock spread 105.5 ps SS, 69.7 ps FF; flow's final report -67.8 ps"

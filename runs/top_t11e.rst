@@ -162,8 +162,62 @@ wire looks fast, and the route adds the wire afterwards (54 ps on one wire
 here). Setup and hold therefore move after each ECO route, and each round
 costs two hours of routing.
 
-A whole sign-off run of t11f was started after its GDS; its verdict is
-not part of this record yet.
+The whole sign-off run of t11f (``signoff run signoff/tmem.toml -j 11``)
+ran beside ``make signoff-checks`` and ``make signoff-flat`` on 2 threads
+each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - t11 (before the ECO)
+     - t11f
+   * - routing, LVS
+     - routing passes (LVS not run)
+     - pass, pass
+   * - DRC
+     - not run
+     - pass (the deck on 212 of the die's 1,058 windows)
+   * - setup at SS
+     - -21.8 ps, 8 endpoints
+     - -75.9 ps, 10 endpoints (``rst_n`` to ``u_ret_xbar/output_enable``)
+   * - hold at FF, TT
+     - -20.3 ps on 432, -4.2 ps on 15
+     - -9.2 ps on 3, -2.4 ps on 1 (``u_order_sb/age_q[252]`` to the reset pipe's ready-enable scan input)
+   * - slew at SS (0.32 ns)
+     - 21 pins over, worst 0.369 ns
+     - pass
+   * - clock slew at TT (60 ps)
+     - 63.7 ps on 1 pin
+     - pass
+   * - port skew at SS (55.55 ps)
+     - pass, 45.3 ps
+     - 69.7 ps on 1 of 2,173 port registers (``gen_port[1].gen_slot[0].entry[60]``)
+   * - gate-level simulation, equivalence, IR, power
+     - not run, not run, pass, pass
+     - pass
+   * - clock spread (``scripts/clock_report.tcl``), SS and FF
+     - 82.2 and 70.2 ps
+     - 105.5 and 69.7 ps
+   * - flat timing, func at SS, setup
+     - -21.8 ps
+     - -82.7 ps (hold at FF -9.2 ps in both modes)
+   * - SLVT, RVT, LVT instances
+     - 0, 26,952, 13,772
+     - 0, 27,452, 13,818
+
+The run took 44 min and ended in SIGNOFF FAIL: 26 checks passed, slack
+and clocks open, electrical failed only on its pending row (nothing fails
+under it any more, so the row is removed), and record failed because the
+cell area (5,793.4 um2) and setup slack differ from t10's recorded row
+(5,604.6 um2, -39.5 ps); t11f was not recorded.
+
+The ECO closed slew and clock slew and took hold from 432 endpoints to 3,
+but setup got worse, and the clock leaf buffers that fixed clock slew made
+their registers late: the latest register of the entry group of port 1,
+slot 0, moved from 775.0 to 802.8 ps, and one of the return crossbar's
+port 3 group from 735.8 to 781.4 ps. That broke the port skew check and
+raised the spread.
 
 Conclusions
 -----------
@@ -177,6 +231,11 @@ Conclusions
   session, slew and setup are better repaired in the flow before routing,
   with margin, and the ECO kept to sizing and hold buffers next to their
   sinks.
+- A clock leaf buffer in front of a few far registers fixes their clock
+  slew but delays them by 28 to 46 ps. The clock slew belongs to the tree
+  (run t12), not to the ECO.
+- t11f is the top's latest routed database. It misses setup by 75.9 ps,
+  hold by 9.2 ps on 3 endpoints and port skew on one register.
 
 Router time
 -----------
