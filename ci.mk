@@ -10,9 +10,18 @@ ci-function:
 	signoff run signoff/tmem.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tmem_function
 	signoff run signoff/tmem_bank.toml --only lock,design,bench -j $(CI_CORES) --out build/ci/bank_function
 
-ci-own: platform-selftest
+ci-own: platform-selftest route-times-selftest
 	scripts/reset_x.sh
 	scripts/reset_x_selftest.sh
+
+# The router-time summary on a good log, and failing on a line it can't parse and on a log without
+# worker lines
+.PHONY: route-times-selftest
+route-times-selftest:
+	python3 scripts/route_worker_times.py tests/cases/route_worker_times/good.log >/dev/null
+	! python3 scripts/route_worker_times.py tests/cases/route_worker_times/bad_line.log >/dev/null 2>&1
+	! python3 scripts/route_worker_times.py tests/cases/route_worker_times/no_workers.log >/dev/null 2>&1
+	@echo "route_worker_times selftest: PASS (good log read, bad line and missing workers fail)"
 
 ci-top-early: $(PLATFORM_STAMP) $(BANK_PLACEHOLDER_DIR)/tmem_bank.lef
 	rm -rf build/ci/tmem

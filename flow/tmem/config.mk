@@ -147,6 +147,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 # hold buffers it may add to a share of the instances.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
+# The router logs the time of each of its workers, for the time per region (scripts/route_worker_times.py)
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_FLOW)/route_worker_times.tcl
 export GRT_HOLD_BUFFER_PERCENT = 1.5
 
 # FINISH
