@@ -82,6 +82,7 @@ set kinds {
   repair  "other repair buffers"
   port    "port buffers"
   hold    "hold buffers"
+  trunk   "clock trunk"
   tree    "clock tree"
   balance "clock balance"
   synth   "synthesis"
@@ -140,6 +141,10 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^(clkbuf|clkload|delaybuf)} $leaf]} {
     if {$net_type eq "CLOCK"} {
       set kind tree
+    }
+  } elseif {[string match clktrunk* $leaf]} {
+    if {$net_type eq "CLOCK"} {
+      set kind trunk
     }
   } elseif {[string match clock_balance* $leaf]} {
     if {$net_type eq "CLOCK"} {

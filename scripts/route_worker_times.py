@@ -16,7 +16,7 @@ import argparse
 import re
 import sys
 
-PASS_RE = re.compile(r"\[INFO DRT-0195\] Start (\d+)(?:st|nd|rd|th) optimization iteration")
+PASS_RE = re.compile(r"\[INFO DRT-0195\] Start (\d+)(?:st|nd|rd|th) [a-z ]*iteration")
 WORKER_RE = re.compile(
     r"\[DEBUG DRT-autotuner\] worker \(([-\d.]+) ([-\d.]+)\) \(([-\d.]+) ([-\d.]+)\) "
     r"time ([\d.eE+-]+) prev_#DRVs (\d+) curr_#DRVs (\d+)\s*$")
@@ -50,6 +50,7 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--database")
     parser.add_argument("--top", type=int, default=5, help="slowest workers listed per pass")
+    parser.add_argument("--west", type=float, help="also sum the workers whose box ends west of this x (um)")
     args = parser.parse_args()
 
     boxes = block_boxes(args.database) if args.database else []
@@ -87,7 +88,7 @@ def main():
 
     print(f"route_worker_times: {args.log}, {len(boxes)} macro blocks")
     print("pass  workers  busy  worker-s  over-blocks-s (workers)  outside-s (workers)  "
-          "with-DRVs-s (workers)  cpu-s  elapsed-s")
+          "with-DRVs-s (workers)  cpu-s  elapsed-s" + ("  west-s (workers)" if args.west is not None else ""))
     failed = False
     for p in order:
         workers = passes[p]["workers"]
@@ -102,11 +103,13 @@ def main():
         busy = [w for w in workers if w[2] > 0 or p == 0]
         repaired = [w for w in workers if w[2] > 0]
         total = sum(w[1] for w in workers)
+        west = [w for w in workers if args.west is not None and w[0][2] <= args.west]
         print(f"{p:4d} {len(workers):8d} {len(busy):5d} {total:9.0f} "
               f"{sum(w[1] for w in over):14.0f} ({len(over)}) {sum(w[1] for w in outside):12.0f} ({len(outside)}) "
               f"{sum(w[1] for w in repaired):14.0f} ({len(repaired)}) "
               f"{passes[p]['cpu'] if passes[p]['cpu'] is not None else '-':>6} "
-              f"{passes[p]['elapsed'] if passes[p]['elapsed'] is not None else '-':>9}")
+              f"{passes[p]['elapsed'] if passes[p]['elapsed'] is not None else '-':>9}"
+              + (f" {sum(w[1] for w in west):9.0f} ({len(west)})" if args.west is not None else ""))
         for box, seconds, before, after in sorted(workers, key=lambda w: -w[1])[:args.top]:
             print(f"      slow worker ({box[0]:.1f} {box[1]:.1f}) ({box[2]:.1f} {box[3]:.1f}) "
                   f"{seconds:.1f} s, violations {before} -> {after}")
