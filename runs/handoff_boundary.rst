@@ -272,8 +272,65 @@ With the fast views the hold miss on ``req_data[454]`` at SS reads as
 194.8 ps of slack, and without the min view ``req_ready[2]`` reads 193.6 ps
 too much hold slack at SS.
 
-Not checked
------------
+Release set of t13 and r13
+--------------------------
+
+The release set was written from the final databases that ``make signoff``
+left (top run t13, bank run r13), then compared:
+
+.. code-block:: text
+
+   make handoff HANDOFF_RUN=t13 HANDOFF_BANK_RUN=r13 HANDOFF_THREADS=2
+   make handoff-boundary HANDOFF_THREADS=2
+
+``make handoff`` took 22.0 min and listed 36 files, 18 a level (GDS, LEF,
+Liberty at SS, TT and FF with a min view each, the netlist with and without
+physical cells, one SPEF, the SDC of both modes at three corners, and the
+source database):
+
+.. code-block:: text
+
+   handoff: build/handoff/tmem/tmem.gds: 8 tmem_bank references, a cell of 169440 instances and 4 macros
+   HANDOFF PASS: 36 files of runs tmem=t13, tmem_bank=r13 at 46ce68d513201b2786211190bd2addd67fb94a3f-dirty in build/handoff/manifest.tsv
+
+The tree was dirty with documents only when the set was written. The
+boundary comparison took 2 min. At FF every port group of the top's view
+is within 3.4 ps of the full layout. At SS 14 of 18 groups miss the 5 ps
+bar:
+
+.. code-block:: text
+
+   corner check group  dir        full       view      gap  worst port (full)
+   slow   setup grant  out        75.2       87.0    +11.8  grant_valid[0]  FAIL: view optimistic
+   slow   hold  grant  out       120.3      110.2    -10.1  grant_id[6]  FAIL: view pessimistic
+   slow   hold  ord    in         58.2       65.4     +7.2  ord_valid[0]  FAIL: view optimistic
+   slow   setup req    in          6.6        4.0     -2.6  req_addr[39]
+   slow   hold  req    in        -14.7       -7.1     +7.6  req_data[136]  FAIL: view optimistic
+   slow   setup rsp    out       321.9      333.7    +11.8  rsp_valid[3]  FAIL: view optimistic
+   slow   hold  rsp    out        95.9       85.9    -10.0  rsp_data[307]  FAIL: view pessimistic
+   BOUNDARY FAIL: 14 of 36 port groups outside +5/-5 ps
+
+Every output group at SS is off by the same amount (+11.7 to +11.8 ps for
+setup, -10.0 to -10.1 ps for hold), and the input hold groups by +7.2 to
++7.8 ps in the other direction, so the view's clock arrives about 10 to
+12 ps early at SS rather than any arc being wrong. The view is written
+without the clock port's driving cell, as the integration needs, and its
+clock pin has no term for the slew that a driver gives it (see the first
+set above, where the same cause gave 4.2 ps in t9). With the trunk, ``clk``
+now drives the trunk's first ``BUFx12`` through the wire from the west-edge
+pin, 11.4 fF at SS, and the SDC's ``BUFx4`` driver gives it 54 ps of slew in
+the full run, so the first trunk buffer is slower there than in the view. The
+gap was not measured with other drivers, so this cause is inferred from the
+pattern of the gaps and the port's slew. Until it is fixed the top's view
+reads output setup about 12 ps and input hold about 8 ps optimistic at SS;
+an integration that drives ``clk`` with a strong buffer sees less of it.
+It stands in ``signoff/pending`` under ``handoff-boundary``.
+
+In this set ``make handoff`` ran in full, min views included. As before,
+shift mode and TT were not compared, and neither were the LEF abstracts.
+
+Not checked in the t9 sets
+--------------------------
 
 - ``make handoff`` was not run again in full. ``scripts/handoff_manifest.py``
   does not yet accept the ``_min.lib`` names and refuses the second set

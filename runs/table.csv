@@ -62,3 +62,9 @@ tmem,t11e,route,,,,,0,,,"timing ECO on t11, touched nets only (1165 with 246 non
 tmem,t11e,final,-0.190,,-0.008,,0,,,"flow's final report; slew repair with an HB1xp67 delay cell on rst_n (the ECO session had no dont-use list)"
 tmem,t11f,route,,,,,0,,,"timing ECO on t11e, touched nets only (596), 11 threads: 2042 / 706 / 1 / 0 violations in 2 h 2 min, peak 36.7 GB"
 tmem,t11f,final,-0.076,,-0.009,,0,,,"whole sign-off run: 10 setup endpoints at SS (rst_n path, the ECO's new repair buffers priced with no wire), 3 hold endpoints at FF; slew and clock slew pass; port skew 69.7 ps on 1 register; DRC (212 windows) and LVS pass; IR 1.93% VDD, 1.74% VSS; clock spread 105.5 ps SS, 69.7 ps FF; flow's final report -67.8 ps"
+tmem_bank,r13,final,0.084,0.000,0.013,,0,,13423,"make signoff of 46ce68d from an empty build folder, 4 threads, 38.1 min to GDS; repeats r12 in every sign-off figure; whole sign-off run SIGNOFF PASS (29 passed), --release run SIGNOFF PASS"
+tmem,t13,place,,,,,,45978,,"make signoff of 46ce68d, 10 threads, 10.9 min; placement repeats t11"
+tmem,t13,cts,,,,,,46138,,"trunk and bank clock taps as in t12; balance target 721.1 ps, 806 balance buffers; 2835 hold buffers; 9.7 min"
+tmem,t13,grt,0.020,,0.006,0,,46447,,"no overflow (21.62%); 672 buffers in 660 nets for slew, 313 hold buffers; setup against a 20 ps margin, hold against 10 ps; 29.2 min"
+tmem,t13,route,,,,,0,,,"14 threads, no cap: 13152 / 1501 / 1034 / 38 / 8 / 4 / 4 / 0 violations in 69.6 min, peak 33.5 GB; the west region took 59% to 84% of the router's worker time in passes 0 to 3"
+tmem,t13,final,0.007,,-0.015,,0,46616,38970,"whole sign-off run: setup passes in both modes at every corner; hold -14.7 ps SS on 2 endpoints, -12.3 ps FF on 31; 10 pins over slew at SS; clock slew 73.1 ps at TT on 15 pins; port skew 36.7 ps passes; clock spread 63.5 ps SS, 42.0 ps FF; IR 1.93% VDD, 1.73% VSS; 279.1 mW; make signoff 3 h 27 min"
