@@ -151,17 +151,17 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - The top's clock tree is built and timed with clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), but the router takes clock nets from M4 up, the platform's default lowest clock layer, and pin access drops to M2 and M3. In top run t9 the net ``clknet_2_1_0_clk_regs`` (BUFx12, 16 loads) was routed over about 200 um on M4 and M5 and reached ``clkbuf_leaf_31_clk_regs`` with 202 ps of slew and 66 ps of wire delay. That late launch clock makes the worst setup path (-55.0 ps at SS), and routed clock nets give the clock-slew miss (216.9 ps at TT against 60 ps).
      - serious
      - Clock nets are routed from M5 up, so that the routed clock matches its estimate. Clock wires longer than 80 um get repeaters before the branches are balanced, and a leaf buffer that stands more than 25 um from its registers is moved to them.
-     - next top run, clock report and the sign-off clocks and slack checks (not yet run)
+     - top run t13: port skew passes (36.7 ps at SS) and setup passes; clock slew at TT still 73.1 ps on 15 pins (open, ``signoff/pending``)
    * - T2
      - Each bank's request clock gate in the request crossbar drives 160 registers. In top run t9 (global route, SS) they arrive between 696 and 765 ps, while the rest of the top lies between 680 and 725 ps, so they are up to 60 ps late. The branch balance moves whole branches only and cannot reach the spread inside one gate's subtree. After routing, the register arrivals spread 125.1 ps at SS against 55.6 ps.
      - serious
      - Before the tree is built, a clock gate whose registers span more than the clustering diameter (40 um) is split, and each part gets a gate of its own at the centre of its registers.
-     - next top run, clock report at SS and FF (not yet run)
+     - top run t13, clock report: spread 63.5 ps at SS (open) and 42.0 ps at FF
    * - T3
      - The top's chains are stitched by location, so a chain links registers of different clock branches, and a shift path from an early register into a late one needs more delay than the hold repair places. In top run t9 the repair after global route stalled at -20.1 ps (its 10 ps margin included) on ``u_req_xbar/bank_req_data[845]/SI``, and its last 300 buffers changed no slack until its cap stopped it. Flat timing in ``shift`` fails hold by 26.1 ps at SS.
      - serious
      - Chains are ordered by clock-gate group and within 40 um tiles, so that neighbours on a chain share a branch.
-     - next top run, hold after global route, flat timing in ``shift`` and the scan shift simulation (not yet run)
+     - top run t13: scan shift of all 13,206 flops passes; no chain path among the hold misses of the sign-off run or of flat timing in ``shift`` (the misses are ``req_data`` inputs, T18)
    * - T4
      - A clean rebuild of the bank (bank run r10) fails sign-off on clock slew, 86.8 ps at TT against 60 ps, on the 16 registers of one leaf net whose BUFx8 driver stands about 40 um away. The flow does not see it, because Liberty's slew limits are far above sign-off's limit for clock pins and the flow loads no typical corner. Bank run r11 passed only after the timing ECO added a leaf buffer and routed every net again.
      - serious
@@ -171,12 +171,12 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - Static IR drop at sign-off of top run t9 is 5.11% on VDD and 4.63% on VSS, worst at banks 0 and 4, against the top's share of 2.5%. The M8 and M9 mesh and its connections to the banks' supply pins were planned at 1.6 W/mm2 and have not been sized for the row floorplan's density of about 2.5 W/mm2.
      - serious
      - M8 and M9 straps at 5.4 um pitch, M7 over each bank at 1.8 um from the bank's origin, and a pair at the west row end, derived in the specification, section Power (our estimate on the t9 database: 1.98% VDD, 1.78% VSS).
-     - sign-off IR-drop check of the next top run (not yet run)
+     - sign-off IR-drop check of top runs t10, t11 and t13: 1.93% on VDD, 1.73% on VSS in t13
    * - T6
      - ``make signoff`` has never run as one command. Its steps, run one by one beside other runs in top run t9's pass, add up to about 6.9 hours (bank to GDS 41 min, bank ECO 53 min, top to global route 88 min, top detailed route to GDS 126 min, top sign-off run 53.5 min, and the rest), so a whole sign-off cannot be repeated within one working session after a fix.
      - minor
-     - ``make signoff`` runs independent steps side by side within the machine's threads, the bank's sign-off run beside the top's flow and the project checks beside the top's sign-off run. Open.
-     - one ``make signoff`` from a clean checkout (not yet run)
+     - ``make signoff`` runs independent steps side by side within the machine's threads, the bank's sign-off run beside the top's flow and the project checks beside the top's sign-off run.
+     - run t13: one ``make signoff`` from an empty build folder in 3 h 27 min (``runs/top_t13.rst``)
    * - T7
      - Integration times the top against its hand-off views (Liberty and LEF written from the final database), and nothing compares them with the full run. A view written at another corner or from other parasitics would give port arcs that differ from the signed-off timing without any check failing.
      - minor
@@ -227,3 +227,13 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - serious
      - Open. Until the new nets are priced in the session, slew and setup are to be repaired with margin before routing, and the ECO kept to sizing and hold buffers beside their sinks.
      - top ECO round t11f (``runs/top_t11e.rst``)
+   * - T17
+     - The top's detailed route took about three hours on 14 threads in runs t10 and t11, the largest step of ``make signoff``, and its cause was not found.
+     - moderate
+     - Each router worker logs its box, time and violations (``flow/common/route_worker_times.tcl``) and ``scripts/route_worker_times.py`` sums them by region. In t13 the west region, 20% of the die, takes 59% to 84% of the router's time in passes 0 to 3, and a worker over the banks costs 0.4 s against 3.0 s for the others, so the banks' obstructions are not the cause. On the current machine the route took 69.6 min and ``make signoff`` 3 h 27 min. Why the violations gather in the west region is open.
+     - top run t13 (``runs/top_t13.rst``)
+   * - T18
+     - Inputs into the request-entry registers miss hold after the route (t13: -14.7 ps at SS on 2 endpoints, -12.3 ps at FF on 31, worst ``req_data[136]`` into ``u_req_xbar/gen_port[1].gen_slot[0].entry[35]``). They are timed with a zero minimum input delay from the port reference register. The global route's parasitics price the 70 um input wire of ``req_data[136]`` at 29.0 fF against 13.8 fF after extraction, so the hold repair saw +20.9 ps where the extracted path has -22.7 ps. The same estimate prices strip nets to the banks 40% under their extracted capacitance, which left 10 slew pins.
+     - serious
+     - Open. Repair on the extracted database (the timing ECO, with hold buffers beside these sinks and sizing, T16), or a global-route estimate calibrated against extraction.
+     - top run t13, sign-off slack and flat timing

@@ -252,7 +252,7 @@ Sizes from first synthesis
      - about 32,200 cells, of which the scoreboard is about 20,100
    * - ``tmem`` at ``SB_DEPTH`` 24
      - 18,000
-     - 29,176 cells (top run t9)
+     - 29,176 cells (top runs t9 and t13)
 
 The top exceeds its planned 18,000 cells. It synthesized to about 32,200 cells at ``SB_DEPTH`` 32, and to 29,176 at 24 in top run t9. The excess is the scoreboard. Each incoming check is compared with every entry (2 x N compares of position, group and a 16-bit modulo sequence), the dependency rows are an N x N matrix with a column clear on every release, and the pick counts the older grantable entries of every entry, again N x N. Unplaced synthesis gives these scoreboard sizes (estimates):
 
@@ -328,7 +328,7 @@ The bank is an **80.73 x 57.24 um** core in an **82.89 x 61.56 um** die. The cha
 
 All signal pins are on the north edge on M5, lanes 0 and 1 in the west half and lanes 2 and 3 in the east half, with requests ahead of responses in each lane group. The edge carries 161 request, 129 response and 11 clock, reset and scan pins on 82.9 um, 0.275 um a pin against a 0.048 um M5 track pitch.
 
-Placed, the bank is at 54.0% utilization, and after routing it has +68 ps of setup slack at SS (Bank outline and Bank routing and final layout records).
+In bank run r13 the floorplan check reads 54.0% utilization at placement, and sign-off counts 13,423 cells at 57.9%. After routing the bank has +83.7 ps of setup slack at SS (sign-off of bank run r13, which repeats bank run r12 in every sign-off figure).
 
 Top
 ---
@@ -364,7 +364,7 @@ Die and end regions
      - Margin
    * - partition
      - 82.89 x 61.56 um die, 80.73 x 57.24 um core
-     - 54.0% utilization at placement
+     - 54.0% utilization at placement (bank run r13)
    * - channels
      - 4 um between columns, 10 um between rows
      - 2 um below the 12 um limit
@@ -405,12 +405,39 @@ The top's flow derives its die from the bank's LEF and the strip and region widt
 Top as built
 ------------
 
-Top run t9 is the first top run to routed GDS on the frozen outline. Its figures:
+Top run t9 was the first top run to routed GDS on the frozen outline. Top run t13, built by one ``make signoff`` from an empty build folder, is the top of release 1.0.
 
-- The strips came out at 46.17 um (south) and 46.44 um (north), 10 um over the 36 um minimum, because the west region sets the die height.
-- The top's own logic is 43,208 standard cells without its 6,489 taps, 12,542 LVT, 30,666 RVT and no SLVT, with 5,744 um2 of standard-cell area.
-- Global route ended without overflow at 20.9% of the resources (M2 33.0%, M3 20.5%), with the capacity of M2 cut by 0.5, M3 by 0.4, M4 by 0.25 and the layers above by 0.2. The strips are therefore not the limit at this size.
-- Detailed route was capped at four passes and left 107 violations, mostly M3 shorts and M2 end-of-line keep-outs, so the layout is not yet clean.
+- The strips came out at 46.17 um (south) and 46.44 um (north) in t9, 10 um over the 36 um minimum, because the west region sets the die height. The outline has not changed since, and the outline check passes on t13.
+- Global route runs with the capacity of M2 cut by 0.5, M3 by 0.4, M4 by 0.25 and the layers above by 0.2. It ends without overflow in both runs, so the strips are not the limit at this size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - Top run t9
+     - Top run t13
+   * - Standard cells
+     - 43,208 in the final layout, without its 6,489 taps
+     - 29,176 synthesized, 38,970 at the end of global route
+   * - Vt
+     - 12,542 LVT, 30,666 RVT, no SLVT
+     - 13,020 LVT, 25,950 RVT in the final netlist, no SLVT in netlist or GDS
+   * - Standard-cell area
+     - 5,744 um2
+     - 5,605 um2, 46.3% utilization
+   * - Global route
+     - no overflow at 20.9% of the resources (M2 33.0%, M3 20.5%)
+     - no overflow at 21.62% of the resources
+   * - Detailed route
+     - capped at four passes, 107 violations left, mostly M3 shorts and M2 end-of-line keep-outs
+     - no cap, 0 violations after eight passes (69.6 min on 14 threads, peak 33.5 GB)
+   * - Wire
+     - 55,390 um of signal wire on M7
+     - 1,000,045 um, 69,616 um of it on M7, and 517,299 vias
+   * - DRC and LVS
+     - both open at sign-off, with markers at the router's leftovers
+     - DRC passes on 212 of 1,058 windows, LVS passes
 
 16,683 of the 43,208 cells are buffers. ``scripts/buffer_count.tcl`` sorts the buffers and inverters of a database by the name prefix that the tool gave each instance and by the type of net it drives. A repair buffer counts as a strip repeater when its centre lies between a row's pin edge and the die edge, over the array's width. The script fails on a prefix that it does not know. On top run t9, 2 threads:
 
@@ -473,7 +500,42 @@ Top run t9 is the first top run to routed GDS on the frozen outline. Its figures
      - 16,683
      - 3,832
 
-The final total agrees with the flow's final report (1,314 clock buffers and 15,369 timing repair buffers). Half of the buffers are hold buffers, nearly all added with the tree and mostly on scan inputs, where a chain links registers of different clock branches (Ruian-TMEM design review, finding T3). The resizer's log reports 3,873 hold buffers after the tree and 730 after global route, fewer than the databases hold, so buffer counts are taken from the database. The strips hold a tenth of the buffers. The 2,838 buffers of synthesis are removed before global placement.
+The final total agrees with t9's final report (1,314 clock buffers and 15,369 timing repair buffers). Half of the buffers are hold buffers, nearly all added with the tree and mostly on scan inputs, where a chain links registers of different clock branches (Ruian-TMEM design review, finding T3). The resizer's log reports 3,873 hold buffers after the tree and 730 after global route, fewer than the databases hold, so buffer counts are taken from the database. The strips hold a tenth of the buffers. The 2,838 buffers of synthesis are removed before global placement.
+
+In top run t13 ``scripts/buffer_count.tcl`` on the final database counts 12,304 buffers and 3,903 inverters among its 38,970 cells:
+
+.. list-table:: Buffers and inverters of top run t13 by kind
+   :header-rows: 1
+
+   * - Kind
+     - Buffers
+     - Inverters
+   * - repeaters in the strips
+     - 2,342
+     - 0
+   * - other repair buffers
+     - 3,839
+     - 0
+   * - port buffers
+     - 1,446
+     - 0
+   * - hold buffers
+     - 3,148
+     - 0
+   * - clock trunk
+     - 20
+     - 0
+   * - clock tree
+     - 703
+     - 266
+   * - clock balance
+     - 806
+     - 0
+   * - synthesis
+     - 0
+     - 3,637
+
+The trunk halves the balance buffers of top run t11 (1,568), and the hold buffers fall from the 4,600 of top run t9 to 3,148.
 
 Clocking
 ========
@@ -543,7 +605,7 @@ Partition boundary
 Each crossing gives 65% of the period to the top and 35% to the bank, on both the request and the response side. That is 0.65 x 1,111 = 722 ps and 0.35 x 1,111 = 389 ps. Each partition input goes straight to a flip-flop and every output comes straight from one, so the bank's share covers one pin path and one register.
 
 - The longest request crossing runs from the west region to bank 3, lanes 2 and 3, and the longest return crossing from bank 0 through the south strip to the east region and up to its selection. They were about 430 and 570 um on the first-cut 476 um die, and on the 410 um die they are about 370 and 430 um (Manhattan, from the plan).
-- Repeated on M6 or M4 at SS, the first-cut lengths take 230 to 420 ps (planning figures), so these are upper bounds. On the return side, 722 - 33 - 420 = 269 ps remain for the 8:1 selection and the register setup. After placement repair in top run t6 (ideal clocks, bank views, so estimates), the worst request crossing has +428 ps and the worst return crossing +276 ps. After routing, the worst setup path of top run t9 lies inside the request crossbar and is not a crossing.
+- Repeated on M6 or M4 at SS, the first-cut lengths take 230 to 420 ps (planning figures), so these are upper bounds. On the return side, 722 - 33 - 420 = 269 ps remain for the 8:1 selection and the register setup. After placement repair in top run t6 (ideal clocks, bank views, so estimates), the worst request crossing has +428 ps and the worst return crossing +276 ps. After routing, the worst setup path of top run t9 lies inside the request crossbar and is not a crossing. In top run t13 setup passes at every corner after extraction, +6.6 ps at SS.
 - The crossings in the strips are buffered wires. Retiming flops may go there only as one of the two spare latency stages.
 - The top's timing sees the banks only through their Liberty views, so a project script times both levels flat.
 - The SRAM read path inside the bank (macro read to the read data register) is timed on the typical view with the derate, so its slack is an estimate.
@@ -557,21 +619,21 @@ Power
 - Partitions use M1 to M6, with M5 straps over the macros' M4 supply pins.
 - The top is fed at bumps on a 50 um array per rail. Each bump is modelled as the points where its 16 um pad covers the M9 straps, because one source point per bump concentrates the current and overstates the drop.
 
-The static IR-drop limit of 3% per rail is split into **0.5%** for the partition, fed at its supply pins, and **2.5%** (17.5 mV at 0.7 V) for the top. The shares add because each level is analyzed alone. A cell in a partition sees the top's drop at the partition's pins plus the partition's own drop from those pins. The partition is small and fed over its whole area from M7, so its drop path is short, and the top carries the die's whole current from the bumps and takes the larger share. Bank run r11 signs off at 0.29% on each rail.
+The static IR-drop limit of 3% per rail is split into **0.5%** for the partition, fed at its supply pins, and **2.5%** (17.5 mV at 0.7 V) for the top. The shares add because each level is analyzed alone. A cell in a partition sees the top's drop at the partition's pins plus the partition's own drop from those pins. The partition is small and fed over its whole area from M7, so its drop path is short, and the top carries the die's whole current from the bumps and takes the larger share. Bank run r13 signs off at 0.29% on each rail (2.04 mV on VDD at ``u_sram_1_1``, 2.02 mV on VSS). Top run t13 signs off at 1.93% on VDD (13.5 mV at ``u_bank_6``) and 1.73% on VSS (12.1 mV at ``u_bank_4``), fed at 104 points on each rail. Together the two levels stay within the 3% limit.
 
-Power is analyzed with 2 mW per SRAM macro at full load, added to the power of the macro's typical Liberty view, so the 32 macros of the eight partitions carry 64 mW more than their views give (estimate). The array was planned at about 1.6 W/mm2, about 114 mW over the first-cut array of 0.071 mm2 (estimate). The row floorplan puts the same logic in an array of 0.046 mm2, so at the same power the density is about 2.5 W/mm2. The sign-off of top run t9 counts 278.9 mW, with each partition at bank run r11's 31.57 mW, so the partitions alone put 252.5 mW on the array, about 5.5 W/mm2. At that load the first top grid failed the top's share, and the grid below is sized from that run. The standard-cell activity comes from the workload run of the testbench.
+Power is analyzed with 2 mW per SRAM macro at full load, added to the power of the macro's typical Liberty view, so the 32 macros of the eight partitions carry 64 mW more than their views give (estimate). The array was planned at about 1.6 W/mm2, about 114 mW over the first-cut array of 0.071 mm2 (estimate). The row floorplan puts the same logic in an array of 0.046 mm2, so at the same power the density is about 2.5 W/mm2. The sign-off of top run t9 counts 278.9 mW, with each partition at bank run r11's 31.57 mW, so the partitions alone put 252.5 mW on the array, about 5.5 W/mm2. At that load the first top grid failed the top's share, and the grid below is sized from that run. The sign-off of top run t13 counts 279.1 mW, 252.47 mW of it in the partitions at bank run r13's 31.56 mW. The standard-cell activity comes from the workload run of the testbench.
 
 Sign-off power
 --------------
 
 Both levels are analyzed at TT (0.7 V, 25 C) in mode ``func``, with the parasitics of the final layout. The sign-off simulates the testbench's ``workload`` run on the final netlist without cell delays, 2,163 cycles at 1.112 ns, and annotates every pin with the toggle rate and duty it saw there, so glitch power is left out. Leakage is part of each group and is also listed on its own.
 
-.. list-table:: Power of bank run r12 (sign-off)
+.. list-table:: Power of bank run r13 (sign-off)
    :header-rows: 1
    :widths: 30 70
 
    * - Figure
-     - Bank run r12
+     - Bank run r13
    * - Total
      - 31.56 mW
    * - Clock network
@@ -581,38 +643,42 @@ Both levels are analyzed at TT (0.7 V, 25 C) in mode ``func``, with the parasiti
    * - Combinational
      - 2.15 mW
    * - Macro
-     - 27.90 mW, the four SRAM macros (19.90 mW from their Liberty view, 8.00 mW at 2 mW each)
+     - 27.90 mW, the four SRAM macros
+   * - 2 mW per macro
+     - 8.00 mW of the macro group (19.90 mW from the macros' Liberty view)
    * - Leakage
-     - 0.52 mW, of which 0.516 mW in the macros
+     - 0.52 mW
    * - Annotated pins
      - 100% of 46,616 (at least 95%)
    * - Corner
      - TT, ``func``
 
-.. list-table:: Power of top run t9 (sign-off)
+.. list-table:: Power of top run t13 (sign-off)
    :header-rows: 1
    :widths: 30 70
 
    * - Figure
-     - Top run t9
+     - Top run t13
    * - Total
-     - 278.9 mW
+     - 279.1 mW
    * - Clock network
-     - 5.74 mW
+     - 5.95 mW
    * - Sequential
-     - 6.14 mW
+     - 6.07 mW
    * - Combinational
-     - 14.47 mW
+     - 14.60 mW
    * - Macro
-     - 252.54 mW, the eight partitions at 31.567 mW each (bank run r11)
+     - 252.47 mW, the eight partitions at 31.56 mW each (bank run r13)
+   * - 2 mW per macro
+     - 64 mW over the 32 SRAM macros, inside the partitions' figures
    * - Leakage
      - 0.03 mW, the top's own cells only
    * - Annotated pins
-     - 100% of 146,358 (at least 95%)
+     - 100% of 137,949 (at least 95%)
    * - Corner
      - TT, ``func``
 
-At the top a partition is one macro with the total of its own sign-off run, so its leakage and its SRAM macros are in the macro group, and the other groups hold only the top's own 26.35 mW. Top run t9 was signed off before bank run r12 and counts the partitions at bank run r11's total. Bank run r12 gives 9 uW less per partition, 0.07 mW on the top. The 2 mW per macro makes up 8 mW of the 31.56 mW of bank run r12 (25%) and 64 mW of the 278.9 mW of top run t9 (23%).
+At the top a partition is one macro with the total of its own sign-off run, so its leakage and its SRAM macros are in the macro group, and the other groups hold only the top's own 26.62 mW. Top run t13 counts the partitions at the total of bank run r13, built in the same ``make signoff``. The 2 mW per macro makes up 8 mW of the 31.56 mW of bank run r13 (25%) and 64 mW of the 279.1 mW of top run t13 (23%). Both figures are estimates, because the macros have only a typical Liberty view.
 
 Static drop of top run t9
 -------------------------
@@ -690,7 +756,7 @@ Pitches are per rail. The via cut pitches (V6 0.34 x 0.08 um, V7 0.08 um, V8 0.1
 Drop estimate for the new grid
 ------------------------------
 
-We removed the grid from the top run t9 database, rebuilt it once with the t9 grid script and once with the new one, and solved both with the same model, power and bump feed points (``scripts/bump_sources.py`` on each database). The t9 placement and signal routing are kept, so the signals overlap the new M7 over the partitions, which the supply analysis ignores. The figures are our own estimate until the sign-off of the next routed top run.
+We removed the grid from the top run t9 database, rebuilt it once with the t9 grid script and once with the new one, and solved both with the same model, power and bump feed points (``scripts/bump_sources.py`` on each database). The t9 placement and signal routing are kept, so the signals overlap the new M7 over the partitions, which the supply analysis ignores. The figures are our own estimate. The sign-off of top run t13 on this grid gives 1.93% on VDD at bank 6 and 1.73% on VSS at bank 4.
 
 .. list-table:: Worst drop, own estimate on the top run t9 database (% of 0.7 V)
    :header-rows: 1
@@ -722,7 +788,7 @@ We removed the grid from the top run t9 database, rebuilt it once with the t9 gr
      - 3.66
      - 1.59
 
-The VDD margin to 2.5% is about 0.5% in this estimate. Most of what is left (about 9 mV on bank 6) lies in the M8 and M9 mesh between the bumps and the partition's centre line, and M8 and M9 already cover 59% of their layers. The sign-off's feed points follow the M9 straps, so they must be generated again from the next routed database.
+The VDD margin to 2.5% is about 0.5% in this estimate. Most of what is left (about 9 mV on bank 6) lies in the M8 and M9 mesh between the bumps and the partition's centre line, and M8 and M9 already cover 59% of their layers. The sign-off's feed points follow the M9 straps, so they were generated again from the routed database of top run t10 on this grid, 104 points on each rail, and the sign-off of top run t13 reads them.
 
 M7 use
 ------
@@ -743,7 +809,7 @@ M8 and M9 stay power only. M7 has 0.064 um tracks. A 0.544 um strap blocks 0.72 
      - 13.3%
      - 80% (22.5 of 28.1 per 1.8 um)
 
-The top's signals hardly use M7 over the partitions. In top run t9, 1,045 um of its 55,390 um of M7 signal wire lay over them (49 nets), and 20% of the tracks stay free there.
+The top's signals hardly use M7 over the partitions. In top run t9, 1,045 um of its 55,390 um of M7 signal wire lay over them (49 nets), and 20% of the tracks stay free there. Top run t13 has 69,616 um of wire on M7, and how much of it lies over the partitions is not recorded.
 
 Verification
 ============
@@ -866,9 +932,17 @@ The floorplan and budgets are checked by bank placement timing (runs r1 to r6), 
      - no overflow at 20.9% of the resources. Setup -3.6 ps and hold -20.1 ps at the flow's figures, after hold repair stopped at its cap.
    * - top run t9, final and sign-off
      - detailed route left 107 violations at its cap of four passes. After extraction, setup -55.0 ps at SS (189 endpoints) and hold -24.2 ps at SS and -22.5 ps at FF. Register clock arrivals spread 125.1 ps at SS and 108.5 ps at FF, against 55.6 ps. Static IR drop is 5.11% on VDD and 4.63% on VSS against the top's share of 2.5%.
-   * - bank run r11, sign-off
-     - SIGNOFF PASS after the timing ECO, setup +30.6 ps at SS, hold +19.0 ps at FF and IR drop 0.29% against the bank's share of 0.5%. The clean rebuild before it (bank run r10) failed clock slew at TT.
    * - flat timing, top run t9 with bank run r11
      - top setup -55.0 ps at SS, hold -26.5 ps at FF in ``func`` and -26.1 ps at SS in ``shift``. Inside the banks, flat timing equals the bank alone.
+   * - ``make signoff``, bank run r13 and top run t13
+     - one command from an empty build folder, 3 h 27 min on 15 cores and 48 GB. Bank run r13 repeats bank run r12 in every sign-off figure.
+   * - bank run r13, sign-off
+     - SIGNOFF PASS without the timing ECO (29 checks passed), and a ``--release`` run passes as well. Setup +83.7 ps at SS, hold +39.3 ps at SS, +24.1 ps at TT and +13.5 ps at FF, register spread 19.0 ps at SS and 13.0 ps at FF, and IR drop 0.29% against the bank's share of 0.5%.
+   * - top run t13, sign-off
+     - 26 checks pass, among them routing, DRC, LVS, equivalence, the grid, structure and every testbench run on the final netlists. Load latency is 7 cycles in every testbench run on the RTL. Setup passes in both modes at every corner (+6.6 ps at SS) and port skew passes (36.7 ps at SS). Hold reads -14.7 ps at SS on 2 endpoints and -12.3 ps at FF on 31, on inputs into request-entry registers. Ten pins exceed the slew limit at SS, and clock slew at TT reaches 73.1 ps on 15 pins. Static IR drop is 1.93% on VDD and 1.73% on VSS against the top's share of 2.5%.
+   * - top run t13, project checks
+     - register arrivals spread 63.5 ps at SS and 42.0 ps at FF, against 55.6 ps. Scan shift finds all 13,206 flops on the 40 chains, the four-state reset simulation passes on the RTL and both final netlists, and the outline and floorplan checks pass.
+   * - flat timing, top run t13 with bank run r13
+     - setup passes. Hold -15.9 ps in ``func`` and -15.3 ps in ``shift`` at SS, -9.9 ps in ``func`` and -9.1 ps in ``shift`` at FF. Inside the banks, flat timing equals the bank alone.
 
-The top is therefore not signed off. The sign-off run of top run t9 leaves routing, DRC, LVS, slack, clocks, electrical and IR drop open, each on the pending list with its figure. The two constant ``grant_id`` bits that it also reported are now listed as allowed constant outputs (Ruian-TMEM interface specification, section Top ports).
+The top is therefore not signed off. The sign-off run of top run t13 fails the electrical check (slew) and leaves slack (hold) and clocks (clock slew) open, and the project's clock report and flat timing fail on the spread at SS and on hold. Its record check failed only because ``runs/signoff.csv`` still held top run t10's setup figure. Each open item stands on the pending list with its figure. The two constant ``grant_id`` bits that top run t9 reported are listed as allowed constant outputs (Ruian-TMEM interface specification, section Top ports).
