@@ -102,7 +102,7 @@ One `make signoff` from an empty build folder (run t13, `runs/top_t13.rst`) took
 
 `make handoff` writes the views that chip integration receives, for the bank and the top, from each level's final database, whose database, SPEF and GDS are copied first. Under `build/handoff/LEVEL/` it writes the GDS (the top's holds the eight banks), an abstract LEF, Liberty views at SS, TT and FF with a `_min` view of each for hold (read with `read_liberty -max` and `-min`), the netlist with and without fill, tap and decap cells, the SPEF (one extraction rule set serves all three corners), and the SDC of each mode at each corner. `build/handoff/manifest.tsv` lists every file with its level, kind, run, commit and sha256; `HANDOFF_RUN` and `HANDOFF_BANK_RUN` name the runs. The target fails on a missing or empty input or view (`make handoff-selftest`). `make handoff-boundary` times the top's view as a black box with the func-mode port budgets and fails when a port group differs from the full layout by more than 5 ps (`make handoff-boundary-selftest`, `runs/handoff_boundary.rst`). On the release set of t13 and r13 (36 files, 22 min) the comparison passes every group at FF and fails 14 of 36 at SS, where the view's clock arrives 10 to 12 ps early because it has no term for the slew that the driver gives `clk` (**open**, `signoff/pending`).
 
-`.ci/run` runs `make ci` on a clean checkout; it took 15 minutes on 8 cores. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
+`.ci/run` runs `make ci` on a clean checkout; on a clean clone of the release commit with an empty HOME it took 9 min 22 s on 8 cores. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
 
 ## Layout of the repository
 
