@@ -150,7 +150,7 @@ The port registers' skew is what the neighbours see, and it passes at both level
 
 We hold the spread over all registers to our own limit of 5% of the period. The bank holds it. The top holds it at FF and misses it at SS by 7.9 ps (**open**). Before the trunk, top run t11 read 82.2 ps at SS and 70.2 ps at FF with the builder's own tree, whose levels crossed the banks (Ruian-TMEM design review, T11 and T12). Run t12, with the same flow as t13, read 49.8 ps at SS at global route with the global router's parasitics, so the spread at SS still grows between global route and extraction.
 
-Clock slew at TT misses its 60 ps limit on 15 clock pins (**open**). The worst is ``u_ret_xbar/gen_port[3].data_q[82]/CLK`` in the return crossbar. The leaf nets that drive these pins have not been analysed.
+Clock slew at TT misses its 60 ps limit on 15 clock pins (**open**). The worst is ``u_ret_xbar/gen_port[3].data_q[82]/CLK`` in the return crossbar. Its leaf net drives 13 registers of the response gate that stand 90 um apart along the east region, against the tree's 40 um clustering diameter (``runs/top_t13.rst``). The other pins were not traced.
 
 Reset
 =====

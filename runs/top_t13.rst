@@ -236,8 +236,15 @@ Clock
 The trunk halves the top's spread at FF and takes 19 ps off it at SS, but
 at SS it still grew by 13.7 ps from global route (49.8 ps in t12) to
 extraction. The worst of the 15 clock pins over the slew limit is a register of the
-return crossbar (``u_ret_xbar/gen_port[3].data_q[82]``). The leaf nets that
-drive them were not analysed in this run.
+return crossbar (``u_ret_xbar/gen_port[3].data_q[82]``). Its leaf net,
+``clknet_1_1__leaf_u_ret_xbar/gen_port[3].response_clk``, is a ``BUFx8``
+driving 13 registers over 18.2 fF of wire. At the tree stage the flow's leaf
+rule found its buffer 65.0 um from the farthest of them and moved it to their
+centre (``FLW-0944``). The 13 registers stand in the east region at
+x = 445 to 447.5 um from y = 67 to 157 um, 90 um against the 40 um
+clustering diameter, with the buffer at y = 135 um. The leaf of port 2's
+response gate is the same (y = 63 to 152 um, 65.1 um before the move). The other 14 pins were not traced. Splitting such a gated leaf
+by location, as the request gates are split, is the fix at the tree.
 
 Sign-off
 --------
