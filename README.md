@@ -45,7 +45,7 @@ The top is not signed off. Its whole sign-off run in `make signoff` ends in SIGN
 
 - Hold: -14.7 ps at SS on 2 endpoints, -7.7 ps at TT on 3 and -12.3 ps at FF on 31, all inputs into request-entry registers (worst `req_data[136]` to `u_req_xbar/gen_port[1].gen_slot[0].entry[35]`). The global route priced that input's wire at 29.0 fF against 13.8 fF after extraction, so the hold repair saw the path 43 ps slower than it is.
 - Slew: 10 pins of the request crossbar over 0.32 ns at SS (worst 0.359 ns), on strip nets to the banks whose extracted wire capacitance is about 40% over the global route's estimate.
-- Clock slew: 73.1 ps at TT on 15 of 5,566 clock pins (worst `u_ret_xbar/gen_port[3].data_q[82]`).
+- Clock slew: 73.1 ps at TT on 15 of 5,566 clock pins (worst `u_ret_xbar/gen_port[3].data_q[82]`, on a leaf of port 3's response gate whose 13 registers span 90 um of the east region).
 - Our own clock spread at SS, 63.5 ps against 55.6 ps, and the flat timing's hold on the same inputs as above.
 - The top's Liberty view against the full layout (`make handoff-boundary`): 14 of 36 port groups at SS outside 5 ps, up to 11.8 ps optimistic on output setup, from the clock port's slew that the view leaves out.
 
