@@ -53,7 +53,7 @@ bank-from-cts: $(PLATFORM_STAMP)
 	$(call orfs,tmem_bank,do-cts do-route do-finish do-gds)
 
 # TIMING ECO
-# $(call eco_clock_pins,LEVEL,SDC,EXTRA_LIBS) lists the clock pins of LEVEL's final database whose
+# $(call eco_clock_pins,LEVEL,SDC,EXTRA_LIBS[,RESULTS]) lists the clock pins of LEVEL's final database whose
 # slew at the typical corner exceeds ECO_CLOCK_SLEW_PS (sign-off's 60 ps less a margin), for the
 # clock step of flow/common/eco.tcl. $(call eco_check,LEVEL) fails when the ECO's log lacks its
 # closing line, since the flow's run target does not pass on the session's exit status.
@@ -66,11 +66,11 @@ BANK_ECO_HOLD_MARGIN ?= 20
 typical_libs = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LR]VT_TT_nldm_*.lib*)
 
 eco_clock_pins = @mkdir -p build/$(1)/eco; \
-  DATABASE=$(call orfs_results,$(1))/6_final.odb SPEF=$(call orfs_results,$(1))/6_final.spef SDC=$(2) \
+  DATABASE=$(or $(4),$(call orfs_results,$(1)))/6_final.odb SPEF=$(or $(4),$(call orfs_results,$(1)))/6_final.spef SDC=$(2) \
   LIBS="$(typical_libs) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(3)" SLEW_LIMIT_PS=$(ECO_CLOCK_SLEW_PS) \
   PINS=build/$(1)/eco/clock_pins.txt $(OPENROAD) -no_init -exit flow/common/clock_slew_pins.tcl \
   | tee build/$(1)/eco/clock_pins.log; grep -q 'FLW-0975' build/$(1)/eco/clock_pins.log
-eco_check = grep -q 'FLW-0978' build/$(1)/logs/asap7/$(1)/base/6_0_eco.log
+eco_check = grep -q 'FLW-0978' build/$(1)/logs/asap7/$(1)/$(or $(2),base)/6_0_eco.log
 
 .PHONY: bank-eco
 bank-eco: $(PLATFORM_STAMP)

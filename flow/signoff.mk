@@ -93,6 +93,12 @@ recipe_top-grt = $(call signoff_step,top-grt,$(SIGNOFF_MAKE) top-grt NUM_CORES=$
   && test -s $(TOP_FINAL)/5_1_grt.odb,FLW-0009|FLW-0979|Error)
 recipe_top-gds = $(call signoff_step,top-gds,$(SIGNOFF_MAKE) top-finish NUM_CORES=$(TOP_ROUTE_CORES) \
   && test -s $(TOP_FINAL)/6_final.gds,final timing: worst|Error)
+# The top's timing ECO on its routed database (make top-eco, only the changed nets routed again),
+# then its final report and GDS again. TOP_ECO=0 leaves it out.
+TOP_ECO ?= 1
+recipe_top-eco = $(if $(filter 1,$(TOP_ECO)),$(call signoff_step,top-eco,$(SIGNOFF_MAKE) top-eco NUM_CORES=$(TOP_ROUTE_CORES) \
+  && test -s $(TOP_FINAL)/6_final.gds,FLW-09(68|7[0167])|worst slack|final timing: worst|Error),@mkdir -p $(SIGNOFF_DIR); \
+  printf '%-22s %-5s %s\n' top-eco SKIP 'not run (TOP_ECO=0)' | tee -a $(SIGNOFF_SUMMARY))
 
 signoff-build:
 	$(recipe_platform)
@@ -101,6 +107,7 @@ signoff-build:
 	$(recipe_bank-views)
 	$(recipe_top-grt)
 	$(recipe_top-gds)
+	$(recipe_top-eco)
 
 # OWN CHECKS
 define recipe_signoff-checks
@@ -153,7 +160,8 @@ signoff-run:
 # Every step ends with its stamp whatever its verdict, so the steps after it still run and give their
 # own. The top's detailed route waits for the bank's sign-off run to keep within the threads, and
 # the top's sign-off run reads the bank's report. The graph is never more than three steps wide.
-SIGNOFF_STEPS := platform bank-gds bank-eco bank-views signoff-bank top-grt top-gds signoff-checks signoff-flat signoff-top
+SIGNOFF_STEPS := platform bank-gds bank-eco bank-views signoff-bank top-grt top-gds top-eco signoff-checks signoff-flat \
+  signoff-top
 step = $(addprefix step-,$(1))
 
 .PHONY: $(call step,$(SIGNOFF_STEPS))
@@ -163,8 +171,9 @@ $(call step,bank-eco): $(call step,bank-gds)
 $(call step,bank-views signoff-bank): $(call step,bank-eco)
 $(call step,top-grt): $(call step,bank-views)
 $(call step,top-gds): $(call step,top-grt signoff-bank)
-$(call step,signoff-checks signoff-flat): $(call step,top-gds)
-$(call step,signoff-top): $(call step,top-gds signoff-bank)
+$(call step,top-eco): $(call step,top-gds)
+$(call step,signoff-checks signoff-flat): $(call step,top-eco)
+$(call step,signoff-top): $(call step,top-eco signoff-bank)
 
 $(call step,$(SIGNOFF_STEPS)): step-%:
 	$(recipe_$*)

@@ -1,17 +1,19 @@
 # TOP LEVEL
 # BANK_ABSTRACT = placeholder runs the top on a stand-in bank abstract at the planned outline.
-TOP_RESULTS := $(call orfs_results,tmem)
+# TOP_VARIANT names the flow variant, a results folder of its own beside base (an ECO on a copy).
+TOP_VARIANT ?= base
+TOP_RESULTS := $(CURDIR)/build/tmem/results/asap7/tmem/$(TOP_VARIANT)
 TOP_STAGE ?= place
 BANK_ABSTRACT ?= views
 BANK_VIEW_DIR ?= $(CURDIR)/build/tmem/bank_views
 BANK_PLACEHOLDER_DIR := $(CURDIR)/build/tmem/placeholder
-top_orfs = $(call orfs,tmem,BANK_ABSTRACT=$(BANK_ABSTRACT) \
+top_orfs = $(call orfs,tmem,FLOW_VARIANT=$(TOP_VARIANT) BANK_ABSTRACT=$(BANK_ABSTRACT) \
   BANK_VIEW_DIR=$(if $(filter placeholder,$(BANK_ABSTRACT)),$(BANK_PLACEHOLDER_DIR),$(BANK_VIEW_DIR)) $(1))
 top_abstract = $(if $(filter placeholder,$(BANK_ABSTRACT)),$(BANK_PLACEHOLDER_DIR)/tmem_bank.lef,$(BANK_VIEW_DIR)/tmem_bank.lef)
 
 VT_LEVELS += tmem
 
-.PHONY: top synth-top top-floorplan top-place top-place-repair top-grt top-cts top-route top-finish \
+.PHONY: top-eco top-variant top synth-top top-floorplan top-place top-place-repair top-grt top-cts top-route top-finish \
         top-route-check top-timing bank-views bank-placeholder top-image signoff-early-top clean-top
 
 top: $(PLATFORM_STAMP) $(top_abstract)
@@ -91,19 +93,37 @@ signoff-early-top:
 # TIMING ECO
 # The last misses after extraction, repaired on the filled database (flow/common/eco.tcl), then the
 # flow's report and GDS steps again from the new 6_1_fill.odb. Clock leaves over the slew limit at
-# the typical corner, where sign-off holds clock slew, get a buffer first (eco_clock_pins in the
-# Makefile). Every wire is routed again (ECO_REROUTE, in the Makefile), which at the top costs a
-# whole detailed route, so make signoff leaves the ECO out.
-TOP_ECO_HOLD_MARGIN ?= 5
-TOP_ECO_SETUP_MARGIN ?= 5
+# the typical corner, where sign-off holds clock slew, are split: their far registers move to a
+# second buffer of the leaf's kind, driven from the leaf buffer's own input net, so that they keep
+# the tree's depth (ECO_CLOCK_SPLIT; the bank's ECO buffers the far registers from the leaf net
+# instead, which put one more buffer on their path and broke port skew at the top in run t11f).
+# Only the nets the ECO changes are routed again (TOP_ECO_REROUTE = touched).
+# The hold margin is 10 ps: t11e's hold came out 13 ps under its 5 ps margin at FF, since the
+# repair's new nets have no parasitics until the final extraction (EST-0027).
+# The setup margin is 10 ps: t13e, repaired with 5 ps, read -2.4 ps at sign-off on an input into a
+# clock gate's enable.
+# Late registers are brought within the spread that clock_report.tcl holds (CLOCK_SKEW_LIMIT_PS) by
+# taking out clock balance buffers ahead of them (eco.tcl, CLOCK SPREAD).
+TOP_ECO_HOLD_MARGIN ?= 10
+TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_SLEW_MARGIN ?= 20
-TOP_ECO_REROUTE ?= $(ECO_REROUTE)
+TOP_ECO_REROUTE ?= touched
 
 top-eco: $(PLATFORM_STAMP)
-	$(call eco_clock_pins,tmem,constraints/tmem.sdc,$(BANK_VIEW_DIR)/tmem_bank_typical.lib)
+	$(call eco_clock_pins,tmem,constraints/tmem.sdc,$(BANK_VIEW_DIR)/tmem_bank_typical.lib,$(TOP_RESULTS))
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-	  ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_CLOCK_PINS=$(CURDIR)/build/tmem/eco/clock_pins.txt \
+	  ECO_REROUTE=$(TOP_ECO_REROUTE) ECO_CLOCK_PINS=$(CURDIR)/build/tmem/eco/clock_pins.txt ECO_CLOCK_SPLIT=1 \
+	  ECO_CLOCK_SPREAD_PS=$(CLOCK_SKEW_LIMIT_PS) ECO_BLOCK_INSERTION_PS=$(call bank_insertion,slow) \
 	  ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER))
-	$(call eco_check,tmem)
+	$(call eco_check,tmem,$(TOP_VARIANT))
 	$(call top_orfs,do-6_final.sdc do-6_report do-gds)
+
+# A copy of a run's final results (TOP_VARIANT_FROM, default base) as the variant TOP_VARIANT, for an
+# ECO that leaves that run as it is: the filled and final databases, the final SPEF and every file but
+# a database.
+TOP_VARIANT_FROM ?= base
+top-variant:
+	test "$(TOP_VARIANT)" != base
+	mkdir -p $(TOP_RESULTS)
+	cd build/tmem/results/asap7/tmem/$(TOP_VARIANT_FROM) && cp $$(ls | grep -v '\.odb$$\|\.gds$$\|\.def$$') 6_1_fill.odb 6_final.odb $(TOP_RESULTS)/

@@ -1,10 +1,14 @@
 include = ["signoff/tmem.limits.toml", "signoff/tmem.power.toml"]
 design = "design.json"
 
+# The flow variant whose results are judged: base, or an ECO on a copy (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/tmem/results/asap7/tmem/base/1_2_yosys.v"
-odb = "build/tmem/results/asap7/tmem/base/6_final.odb"
-gds = "build/tmem/results/asap7/tmem/base/6_final.gds"
+synth = "build/tmem/results/asap7/tmem/$variant/1_2_yosys.v"
+odb = "build/tmem/results/asap7/tmem/$variant/6_final.odb"
+gds = "build/tmem/results/asap7/tmem/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -50,8 +50,69 @@ global_route -start_incremental
 
 # CLOCK LEAVES
 # Each listed net's listed pins are moved to a new buffer at their centre, so the long wire from the
-# tree's buffer drives one input instead of the registers.
+# tree's buffer drives one input instead of the registers. With ECO_CLOCK_SPLIT = 1 the new buffer is
+# a copy of the leaf's own buffer beside it in the tree: its input is the leaf buffer's input net, so
+# the moved registers keep the tree's depth. The leaf net then loses pins without a new cell on it,
+# so it is routed again with the touched nets (extra_nets).
 set clock_buffers 0
+set extra_nets {}
+set clock_split 0
+if {[env_var_exists_and_non_empty ECO_CLOCK_SPLIT]} {
+  set clock_split $::env(ECO_CLOCK_SPLIT)
+}
+proc eco_split_leaf {block net_name pins location index} {
+  upvar 1 extra_nets extra_nets
+  # The list's net names are read as Tcl lists, which drops the netlist's escapes, so the leaf net is
+  # taken from its pins.
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  foreach pin $pins {
+    if {[[sta::sta_to_db_pin $pin] getNet] ne $net} {
+      error "eco.tcl: the listed pins of clock leaf $net_name are on more than one net"
+    }
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "eco.tcl: clock leaf $net_name has no driving cell"
+  }
+  set leaf_buffer [$driver getInst]
+  set master [$leaf_buffer getMaster]
+  set input NULL
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      if {$input ne "NULL"} {
+        error "eco.tcl: leaf driver [$leaf_buffer getName] of $net_name has more than one input"
+      }
+      set input $iterm
+    }
+  }
+  if {$input eq "NULL" || [$master getType] ne "CORE"} {
+    error "eco.tcl: leaf driver [$leaf_buffer getName] of $net_name is not a buffer"
+  }
+  set name clock_split_$index
+  set split [odb::dbInst_create $block $master $name]
+  set split_net [odb::dbNet_create $block ${name}_net]
+  $split_net setSigType CLOCK
+  [$split findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$split findITerm [[$driver getMTerm] getName]] connect $split_net
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  lassign $location x y
+  set x [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}]
+  set y [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+  $split setLocation $x $y
+  $split setPlacementStatus PLACED
+  lappend extra_nets $net
+  utl::info FLW 968 [format "clock leaf %s: %s (%s) beside %s, input %s" $net_name $name [$master getName] \
+    [$leaf_buffer getName] [[$input getNet] getName]]
+}
 if {[env_var_exists_and_non_empty ECO_CLOCK_PINS]} {
   if {![file exists $::env(ECO_CLOCK_PINS)]} {
     error "eco.tcl: ECO_CLOCK_PINS $::env(ECO_CLOCK_PINS) does not exist"
@@ -80,14 +141,193 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_PINS]} {
       set sum_y [expr {$sum_y + $y}]
     }
     set location [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets $net] -load_pins $pins \
-      -location $location -buffer_name clock_leaf
+    if {$clock_split} {
+      eco_split_leaf $block $net $pins $location $clock_buffers
+    } else {
+      insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net [get_nets $net] -load_pins $pins \
+        -location $location -buffer_name clock_leaf
+    }
     incr clock_buffers
     utl::info FLW 976 [format "clock leaf %s: %d pins to a buffer at (%.1f, %.1f)" $net [llength $pins] \
       {*}$location]
   }
 }
 utl::info FLW 977 "timing ECO: $clock_buffers clock leaf buffers"
+
+# CLOCK SPREAD
+# With ECO_CLOCK_SPREAD_PS set, registers whose clock arrives later than the earliest arrival plus
+# that spread less ECO_CLOCK_SPREAD_MARGIN_PS (default 5) are brought earlier by taking out a buffer
+# that the flow's clock balance put ahead of them (clock_balance*, flow/common/clock_balance.tcl):
+# the nearest one upstream whose whole fan-out cone then still arrives at least the margin after the
+# earliest arrival (a bank counts as one register at its pin arrival plus its insertion delay), and
+# whose cone holds no other hardened block pin. A removed buffer's loads move to its
+# input net, which is routed again with the touched nets. Arrivals are the late rising arrivals of
+# this session, the slow corner with the extracted parasitics; the banks count with their pin arrival
+# plus ECO_BLOCK_INSERTION_PS, their insertion delay at that corner. ECO_CLOCK_SPREAD_MAX bounds the
+# removals (default 40).
+proc eco_clock_cone {cell} {
+  # register clock pins and block pins in the clock fan-out of cell
+  set sinks {}
+  set blocks 0
+  set frontier [list $cell]
+  while {[llength $frontier]} {
+    set next {}
+    foreach c $frontier {
+      foreach out [get_pins -of_objects $c -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $out]
+        if {$net eq ""} {
+          continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+          if {[dict exists $::eco_register_arrival [get_full_name $load]]} {
+            lappend sinks [get_full_name $load]
+          } elseif {[[[[sta::sta_to_db_pin $load] getInst] getMaster] isBlock]} {
+            incr blocks
+          } else {
+            lappend next [get_cells -of_objects $load]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list $sinks $blocks]
+}
+proc eco_clock_arrivals {} {
+  set ::eco_register_arrival {}
+  set floor ""
+  set latest ""
+  foreach pin [all_registers -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      error "eco.tcl: no clock arrival at [get_full_name $pin]"
+    }
+    if {[[$inst getMaster] isBlock]} {
+      set arrival [expr {$arrival + $::env(ECO_BLOCK_INSERTION_PS)}]
+    }
+    dict set ::eco_register_arrival [get_full_name $pin] $arrival
+    if {$floor eq "" || $arrival < $floor} {
+      set floor $arrival
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return [list $floor $latest]
+}
+proc eco_clock_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+if {[env_var_exists_and_non_empty ECO_CLOCK_SPREAD_PS]} {
+  if {![env_var_exists_and_non_empty ECO_BLOCK_INSERTION_PS]} {
+    error "eco.tcl: ECO_CLOCK_SPREAD_PS needs ECO_BLOCK_INSERTION_PS"
+  }
+  set spread_margin 5.0
+  if {[env_var_exists_and_non_empty ECO_CLOCK_SPREAD_MARGIN_PS]} {
+    set spread_margin $::env(ECO_CLOCK_SPREAD_MARGIN_PS)
+  }
+  set spread_max 40
+  if {[env_var_exists_and_non_empty ECO_CLOCK_SPREAD_MAX]} {
+    set spread_max $::env(ECO_CLOCK_SPREAD_MAX)
+  }
+  lassign [eco_clock_arrivals] floor latest
+  utl::info FLW 980 [format "clock spread before: %.1f to %.1f ps, %.1f ps (limit %s ps)" $floor $latest \
+    [expr {$latest - $floor}] $::env(ECO_CLOCK_SPREAD_PS)]
+  set removed 0
+  set refused {}
+  while {$removed < $spread_max} {
+    set cap [expr {$floor + $::env(ECO_CLOCK_SPREAD_PS) - $spread_margin}]
+    # the latest register still over the cap, with a removable balance buffer upstream
+    set late {}
+    dict for {name arrival} $::eco_register_arrival {
+      if {$arrival > $cap} {
+        lappend late [list $name $arrival]
+      }
+    }
+    set late [lsort -real -decreasing -index 1 $late]
+    set done 0
+    foreach entry $late {
+      lassign $entry name arrival
+      set pin [get_pins $name]
+      for {set level 0} {$level < 40} {incr level} {
+        set cell [eco_clock_driver $pin]
+        if {$cell eq ""} {
+          break
+        }
+        set cell_name [get_full_name $cell]
+        if {[string match clock_balance* $cell_name] && [lsearch -exact $refused $cell_name] < 0} {
+          set in_pin [get_pins -of_objects $cell -filter "direction==input"]
+          set out_pin [get_pins -of_objects $cell -filter "direction==output"]
+          set delay [expr {[get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_rise]}]
+          lassign [eco_clock_cone $cell] sinks blocks
+          set earliest ""
+          foreach sink $sinks {
+            set a [dict get $::eco_register_arrival $sink]
+            if {$earliest eq "" || $a < $earliest} {
+              set earliest $a
+            }
+          }
+          if {$blocks == 0 && [llength $sinks] && $earliest - $delay >= $floor + $spread_margin} {
+            set inst [sta::sta_to_db_inst $cell]
+            set in_iterm [sta::sta_to_db_pin $in_pin]
+            set out_iterm [sta::sta_to_db_pin $out_pin]
+            set in_net [$in_iterm getNet]
+            set out_net [$out_iterm getNet]
+            if {[llength [$out_net getBTerms]]} {
+              error "eco.tcl: balance buffer $cell_name drives a port"
+            }
+            foreach iterm [$out_net getITerms] {
+              if {$iterm ne $out_iterm} {
+                $iterm disconnect
+                $iterm connect $in_net
+              }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $out_net
+            lappend extra_nets $in_net
+            incr removed
+            utl::info FLW 981 [format "clock spread: %s removed (%.1f ps), %d registers from %.1f ps, ahead of %s at %.1f ps" \
+              $cell_name $delay [llength $sinks] $earliest $name $arrival]
+            set done 1
+            break
+          }
+          lappend refused $cell_name
+        }
+        # upstream through the cell's clock input
+        set inputs [get_pins -of_objects $cell -filter "direction==input"]
+        set next ""
+        foreach in $inputs {
+          if {[get_property $in lib_pin_name] in {A CLK}} {
+            set next $in
+          }
+        }
+        if {$next eq ""} {
+          break
+        }
+        set pin $next
+      }
+      if {$done} {
+        break
+      }
+    }
+    if {!$done} {
+      break
+    }
+    lassign [eco_clock_arrivals] floor latest
+  }
+  lassign [eco_clock_arrivals] floor latest
+  utl::info FLW 982 [format "clock spread after %d removals: %.1f to %.1f ps, %.1f ps" $removed $floor $latest \
+    [expr {$latest - $floor}]]
+}
 
 # SLEW AND TIMING
 if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
@@ -161,6 +401,11 @@ if {$reroute eq "all"} {
     }
   }
   utl::info FLW 969 "timing ECO: $ndr_nets nets with a non-default rule added to the touched nets"
+}
+foreach net $extra_nets {
+  if {[lsearch -exact $touched $net] < 0} {
+    lappend touched $net
+  }
 }
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
