@@ -76,7 +76,8 @@ proc in_strip {inst} {
 # KIND OF EACH BUFFER AND INVERTER
 # The kind follows the prefix that the tool gave the instance, and the net it drives: a repair
 # buffer on a clock net belongs to the tree. A prefix on a net type that it is not known for counts
-# as unclassified.
+# as unclassified. The timing ECO's clock buffers (clock_split_*, clock_leaf*, flow/common/eco.tcl)
+# count with the tree.
 set kinds {
   strip   "repeaters in the strips"
   repair  "other repair buffers"
@@ -138,7 +139,7 @@ foreach inst [$block getInsts] {
   set kind ""
   if {[regexp {^_[0-9]+_$} $leaf]} {
     set kind synth
-  } elseif {[regexp {^(clkbuf|clkload|delaybuf)} $leaf]} {
+  } elseif {[regexp {^(clkbuf|clkload|delaybuf|clock_split_|clock_leaf)} $leaf]} {
     if {$net_type eq "CLOCK"} {
       set kind tree
     }

@@ -1,0 +1,114 @@
+Top timing ECO on run t13 (t13e, t13f)
+=====================================
+
+Run t13 (``make signoff`` of commit 46ce68d, ``runs/top_t13.rst``) met setup
+at every corner and left hold at -14.7 ps at SS and -12.3 ps at FF on 31
+endpoints, 10 pins over the 0.32 ns slew limit, 15 clock pins over 60 ps at
+TT and a register spread of 63.5 ps at SS against the specification's
+55.6 ps. The global route's parasitics had misjudged the nets at the hold
+and slew misses (design review T18), so these were repaired on the routed
+database with the extracted parasitics: ``make top-eco``
+(``flow/common/eco.tcl``), on copies of the final results in flow variants
+of their own (``make top-variant``), so that t13's databases stay as they
+are. Only the nets the ECO changes are routed again (``ECO_REROUTE =
+touched``), with every other wire kept. Both rounds ran on 14 threads.
+
+What the ECO does
+-----------------
+
+- Clock leaves with pins over 55 ps at TT (``flow/common/clock_slew_pins.tcl``,
+  sign-off's 60 ps less 5) are split: the far registers move to a copy of
+  the leaf's own buffer, driven from that buffer's input net, so they keep
+  the tree's depth (``ECO_CLOCK_SPLIT``). The bank's ECO instead buffers the
+  far registers from the leaf net, which puts one more buffer on their path;
+  at the top that broke port skew in run t11f.
+- Registers whose clock arrives later than the earliest arrival plus the
+  spread limit less 5 ps lose a clock balance buffer ahead of them, the
+  nearest one whose whole cone then still arrives 5 ps after the earliest
+  arrival (``ECO_CLOCK_SPREAD_PS``; banks count at their pin arrival plus
+  their insertion delay at SS, 194.3 ps from the bank's view).
+- Slew repair with a 20% margin, then setup and hold repair with the
+  margins of ``flow/top.mk``, on the extracted parasitics of both corners.
+- Unchanged cells are locked while the new and resized ones are legalized;
+  the nets on new or resized cells, the nets the clock steps changed and
+  the nets with a non-default rule lose their wires and are routed again.
+
+Round t13e
+----------
+
+On t13, with a hold margin of 10 ps, a setup margin of 5 ps and no spread
+step (the ECO's log, ``6_0_eco.log``):
+
+.. code-block:: text
+
+   worst slack max 12.04
+   worst slack min -22.70
+   [INFO FLW-0976] clock leaf clknet_2_2__leaf_u_req_xbar/gen_port[1].gen_slot[0].u_entry_gate/u_icg_part4_gclk: 1 pins to a buffer at (73.1, 114.1)
+   [INFO FLW-0976] clock leaf clknet_2_2__leaf_u_req_xbar/gen_port[1].gen_slot[1].u_entry_gate/u_icg_part4_gclk: 2 pins to a buffer at (73.9, 113.4)
+   [INFO FLW-0976] clock leaf clknet_1_1__leaf_u_ret_xbar/gen_port[3].response_clk: 2 pins to a buffer at (446.0, 67.2)
+   [INFO FLW-0976] clock leaf net19946: 11 pins to a buffer at (448.4, 164.8)
+   [INFO RSZ-0034] Found 232 slew violations.
+   [INFO RSZ-0039] Resized 62 instances.
+   [INFO RSZ-0038] Inserted 35 buffers in 176 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 644 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 488 hold buffers.
+   worst slack max 12.04
+   worst slack min 10.01
+   [INFO FLW-0969] timing ECO: 241 nets with a non-default rule added to the touched nets
+   [INFO FLW-0970] timing ECO: 1410 nets routed again (touched)
+
+``net19946`` is a clock balance buffer's net driving 11 registers of the
+return crossbar's tag pipe (``tag_pipe[116]`` and others, up to 69.7 ps);
+its copy is a ``BUFx12`` beside ``clock_balance19955``. The final netlist
+holds 527 new cells (488 hold buffers, 35 repair buffers, 4 clock buffers)
+and 62 resized ones; no cell was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route pass
+     - violations
+     - elapsed
+   * - 0, the 1,410 nets without wires
+     - 3,110
+     - 17:30
+   * - 1
+     - 1,476
+     - 22:22
+   * - 2
+     - 12
+     - 6:23
+   * - 3
+     - 3
+     - 2:27
+   * - 4
+     - 3
+     - 0:44
+   * - 5
+     - 0
+     - 0:08
+
+The detailed route took 50 min and peaked at 38.1 GB; the whole target,
+with the extraction, the final report and the GDS, took 66 min. The flow's
+final report read setup +4.9 ps at SS and hold +5.1 ps at FF.
+
+``signoff run signoff/tmem.toml -D variant=t13e -j 8`` (the sign-off
+files now name the variant, ``[vars]`` in ``signoff/tmem.toml``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL tmem (not signed off): 27 passed; failed: clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, faults
+   fail setup/func/SS: -0.002417 ns (at least 0), req_op[8] to u_req_xbar/gen_port[2].gen_slot[1].u_entry_gate/u_icg_part4/ENA; 2 of 12579 endpoints miss, by 0.004174 ns in all
+   fail pending/*: nothing fails under the pending row tmem:clocks: remove the row
+   fail pending/*: nothing fails under the pending row tmem:electrical: remove the row
+
+Electrical and clocks failed only on their pending rows, which t13's
+misses had written: slew, clock slew (53.6 ps at TT) and port skew
+(36.4 ps) pass. Hold passes at every corner (+23.7 ps SS, +14.7 ps TT,
++7.1 ps FF). Setup misses by 2.4 ps at SS on two clock-gate enables: the
+path from ``req_op[8]`` now runs through the hold buffer that the ECO put on
+that input for the request entries (``hold24363``, 49.8 ps), which the
+5 ps setup margin did not cover. ``scripts/clock_report.tcl`` read a
+spread of 64.1 ps at SS (703.1 to 767.2 ps) and 43.1 ps at FF. So the
+second round raises the setup margin to 10 ps and adds the spread step.
