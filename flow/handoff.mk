@@ -46,23 +46,23 @@ $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)
 endef
 
 # One session for each corner, which writes both Liberty views of that corner. The top's views keep
-# the slew that the SDC's driver gives its clock port, measured in a session of its own before
-# (scripts/handoff_views.tcl, CLOCK SLEW AT THE PORT); the bank's views, which the top's flow reads,
-# are written as before.
-handoff_clock_slew = $(if $(filter tmem,$(1)),$(HANDOFF_DIR)/$(1)/$(1)_clock_slew_$(2).tcl)
+# the slews that the SDC's drivers give its inputs, the clock among them, measured in a session of
+# its own before (scripts/handoff_views.tcl, SLEW AT THE INPUTS); the bank's views, which the top's
+# flow reads, are written as before.
+handoff_input_slew = $(if $(filter tmem,$(1)),$(HANDOFF_DIR)/$(1)/$(1)_input_slew_$(2).tcl)
 define handoff_liberty
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_DIR)/$(1)/$(1)_$(2)_min.lib &: $(HANDOFF_DIR)/$(1)/source/6_final.odb \
-    $(HANDOFF_DIR)/$(1)/$(1).spef scripts/handoff_views.tcl constraints/$(1).sdc $(call handoff_clock_slew,$(1),$(2))
-	HANDOFF_TASK=liberty HANDOFF_MODE=func HANDOFF_CORNER=$(2) HANDOFF_CLOCK_SLEW=$(call handoff_clock_slew,$(1),$(2)) \
+    $(HANDOFF_DIR)/$(1)/$(1).spef scripts/handoff_views.tcl constraints/$(1).sdc $(call handoff_input_slew,$(1),$(2))
+	HANDOFF_TASK=liberty HANDOFF_MODE=func HANDOFF_CORNER=$(2) HANDOFF_INPUT_SLEW=$(call handoff_input_slew,$(1),$(2)) \
 	  $(call handoff_session,$(1),$(2))
 endef
 
-define handoff_clock_slew_rule
-$(HANDOFF_DIR)/tmem/tmem_clock_slew_$(1).tcl: $(HANDOFF_DIR)/tmem/source/6_final.odb $(HANDOFF_DIR)/tmem/tmem.spef \
+define handoff_input_slew_rule
+$(HANDOFF_DIR)/tmem/tmem_input_slew_$(1).tcl: $(HANDOFF_DIR)/tmem/source/6_final.odb $(HANDOFF_DIR)/tmem/tmem.spef \
     scripts/handoff_views.tcl constraints/tmem.sdc
-	HANDOFF_TASK=clock_slew HANDOFF_MODE=func HANDOFF_CORNER=$(1) HANDOFF_CLOCK_SLEW_OUT=$$@ $(call handoff_session,tmem,$(1))
+	HANDOFF_TASK=input_slew HANDOFF_MODE=func HANDOFF_CORNER=$(1) HANDOFF_INPUT_SLEW_OUT=$$@ $(call handoff_session,tmem,$(1))
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_clock_slew_rule,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_input_slew_rule,$(corner))))
 
 # One session for each mode and corner, because the register that the port budgets count from
 # differs by corner

@@ -67,49 +67,46 @@ if {[info exists ::env(HANDOFF_MODE)]} {
 }
 set sdc $::env(HANDOFF_SDC)
 
-# CLOCK SLEW AT THE PORT
-# The view's arcs are tables of the output load only, so they keep the clock slew of the session
-# that writes them, and a driver that the next level sets on the view's clock pin changes none of
-# them. The top's clock port drives the trunk's first buffer over the wire from its pin, where the
-# SDC's driving cell gives it about 55 ps of slew at SS, against none in a session without the
-# driver: the top's view read the clock 10 to 12 ps early at SS (top run t13, hand-off boundary
-# comparison). This task times the level with the SDC as it stands and writes each clock port's
-# slew as set_input_transition commands (HANDOFF_CLOCK_SLEW_OUT), which the Liberty task then reads
-# after its SDC without drivers (HANDOFF_CLOCK_SLEW).
-if {$task eq "clock_slew"} {
+# SLEW AT THE INPUTS
+# The view's arcs and checks are tables of the output load only, so they keep the input slews of the
+# session that writes them, and a driver that the next level sets on the view's pins changes none of
+# them. The SDC's driving cell gives the top's clock port about 55 ps of slew at SS into the trunk's
+# first buffer, against none in a session without drivers: the top's view read the clock 10 to 12 ps
+# early at SS (top run t13, hand-off boundary comparison), and its input checks were off by the slew
+# on each data input in the same way. This task times the level with the SDC as it stands and writes
+# each input's slew as set_input_transition commands (HANDOFF_INPUT_SLEW_OUT), which the Liberty task
+# reads after its SDC without drivers (HANDOFF_INPUT_SLEW).
+if {$task eq "input_slew"} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  set file [open $::env(HANDOFF_CLOCK_SLEW_OUT).partial w]
-  puts $file "# Slew of the SDC's driver at each clock port of $level, corner $corner, written by scripts/handoff_views.tcl"
+  set file [open $::env(HANDOFF_INPUT_SLEW_OUT).partial w]
+  puts $file "# Slew of the SDC's drivers at each input of $level, corner $corner, written by scripts/handoff_views.tcl"
   set ports 0
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set port [get_ports -quiet [get_full_name $source]]
-      if {[llength $port] && [lsearch -exact $clock_ports [get_full_name $port]] < 0} {
-        lappend clock_ports [get_full_name $port]
-      }
-    }
-  }
-  foreach port [get_ports $clock_ports] {
+  foreach port [all_inputs] {
     foreach rf {rise fall} {
       foreach minmax {max min} {
         set slew [get_property $port slew_${minmax}_$rf]
         if {$slew eq "" || $slew <= 0} {
-          error "handoff_views.tcl: no $minmax $rf slew at clock port [get_full_name $port]"
+          error "handoff_views.tcl: no $minmax $rf slew at input [get_full_name $port]"
         }
         puts $file [format "set_input_transition -%s -%s %.4f \[get_ports {%s}\]" $rf $minmax $slew [get_full_name $port]]
       }
     }
-    puts "handoff_views: clock port [get_full_name $port] of $level at $corner: [format %.1f [get_property $port slew_max_rise]] ps rising"
     incr ports
   }
   close $file
   if {$ports == 0} {
-    error "handoff_views.tcl: no clock port found in $level"
+    error "handoff_views.tcl: no input found in $level"
   }
-  file rename -force $::env(HANDOFF_CLOCK_SLEW_OUT).partial $::env(HANDOFF_CLOCK_SLEW_OUT)
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      puts [format "handoff_views: clock port %s of %s at %s: %.1f ps rising" [get_full_name $source] $level $corner \
+        [get_property $source slew_max_rise]]
+    }
+  }
+  puts "handoff_views: slews of $ports inputs of $level at $corner written"
+  file rename -force $::env(HANDOFF_INPUT_SLEW_OUT).partial $::env(HANDOFF_INPUT_SLEW_OUT)
   exit 0
 }
 
@@ -128,12 +125,12 @@ if {$task eq "liberty"} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-if {$task eq "liberty" && [info exists ::env(HANDOFF_CLOCK_SLEW)] && $::env(HANDOFF_CLOCK_SLEW) ne ""} {
-  if {![file readable $::env(HANDOFF_CLOCK_SLEW)]} {
-    error "handoff_views.tcl: cannot read $::env(HANDOFF_CLOCK_SLEW)"
+if {$task eq "liberty" && [info exists ::env(HANDOFF_INPUT_SLEW)] && $::env(HANDOFF_INPUT_SLEW) ne ""} {
+  if {![file readable $::env(HANDOFF_INPUT_SLEW)]} {
+    error "handoff_views.tcl: cannot read $::env(HANDOFF_INPUT_SLEW)"
   }
-  source $::env(HANDOFF_CLOCK_SLEW)
-  puts "handoff_views: clock slew at the ports of $level from [file tail $::env(HANDOFF_CLOCK_SLEW)]"
+  source $::env(HANDOFF_INPUT_SLEW)
+  puts "handoff_views: input slews of $level from [file tail $::env(HANDOFF_INPUT_SLEW)]"
 }
 
 # LIBERTY VIEW
