@@ -151,12 +151,12 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - The top's clock tree is built and timed with clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), but the router takes clock nets from M4 up, the platform's default lowest clock layer, and pin access drops to M2 and M3. In top run t9 the net ``clknet_2_1_0_clk_regs`` (BUFx12, 16 loads) was routed over about 200 um on M4 and M5 and reached ``clkbuf_leaf_31_clk_regs`` with 202 ps of slew and 66 ps of wire delay. That late launch clock makes the worst setup path (-55.0 ps at SS), and routed clock nets give the clock-slew miss (216.9 ps at TT against 60 ps).
      - serious
      - Clock nets are routed from M5 up, so that the routed clock matches its estimate. Clock wires longer than 80 um get repeaters before the branches are balanced, and a leaf buffer that stands more than 25 um from its registers is moved to them.
-     - top run t13: port skew passes (36.7 ps at SS) and setup passes; clock slew at TT still 73.1 ps on 15 pins (open, ``signoff/pending``)
+     - top run t13: port skew passes (36.7 ps at SS) and setup passes, clock slew at TT 73.1 ps on 15 pins; after the ECO's leaf splits, top run t13f: 53.5 ps, sign-off clocks check passes (``runs/top_t13e.rst``)
    * - T2
      - Each bank's request clock gate in the request crossbar drives 160 registers. In top run t9 (global route, SS) they arrive between 696 and 765 ps, while the rest of the top lies between 680 and 725 ps, so they are up to 60 ps late. The branch balance moves whole branches only and cannot reach the spread inside one gate's subtree. After routing, the register arrivals spread 125.1 ps at SS against 55.6 ps.
      - serious
      - Before the tree is built, a clock gate whose registers span more than the clustering diameter (40 um) is split, and each part gets a gate of its own at the centre of its registers.
-     - top run t13, clock report: spread 63.5 ps at SS (open) and 42.0 ps at FF
+     - top run t13, clock report: spread 63.5 ps at SS and 42.0 ps at FF; top run t13f, after the ECO took out three balance buffers ahead of the latest registers: 52.3 ps at SS and 41.4 ps at FF (``runs/top_t13e.rst``)
    * - T3
      - The top's chains are stitched by location, so a chain links registers of different clock branches, and a shift path from an early register into a late one needs more delay than the hold repair places. In top run t9 the repair after global route stalled at -20.1 ps (its 10 ps margin included) on ``u_req_xbar/bank_req_data[845]/SI``, and its last 300 buffers changed no slack until its cap stopped it. Flat timing in ``shift`` fails hold by 26.1 ps at SS.
      - serious
@@ -181,7 +181,7 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - Integration times the top against its hand-off views (Liberty and LEF written from the final database), and nothing compares them with the full run. A view written at another corner or from other parasitics would give port arcs that differ from the signed-off timing without any check failing.
      - minor
      - A boundary comparison (``make handoff-boundary``) times the top's Liberty view as a black box with the port budgets and compares each port group's worst slack with the full run's. It found output hold up to 206 ps optimistic in the view, since the model keeps one clock-to-output arc per output; the views now carry the measured arrivals and a min view for hold.
-     - top run t9: 36 of 36 port groups within 5 ps (``runs/handoff_boundary.rst``)
+     - top run t9: 36 of 36 port groups within 5 ps; top run t13f: 35 of 36 (T19, ``runs/handoff_boundary.rst``)
    * - T8
      - The README shows three layout pictures (bank after placement, bank after routing, top after routing), where the requirements ask for one small layout picture.
      - minor
@@ -225,8 +225,8 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
    * - T16
      - The nets that the ECO's repair makes have no parasitics once the SPEF is read (EST-0027), so each new buffer's wire counts as none, and a placement estimate ahead of the SPEF stops the repair (EST-0104). In top round t11f the repair estimated +7.0 ps of setup and the route gave -67.8 ps, 54 ps of it on one new wire on ``rst_n``.
      - serious
-     - Open. Until the new nets are priced in the session, slew and setup are to be repaired with margin before routing, and the ECO kept to sizing and hold buffers beside their sinks.
-     - top ECO round t11f (``runs/top_t11e.rst``)
+     - Open. The new nets are still unpriced in the session. The top's ECO runs with 10 ps margins for hold and setup (t13e, with 5 ps for setup, read -2.4 ps at sign-off on a clock-gate enable behind a new hold buffer), and its clock steps change no more than a leaf or a balance buffer.
+     - top ECO rounds t11f (``runs/top_t11e.rst``), t13e and t13f (``runs/top_t13e.rst``): t13f's sign-off passes slack at every corner
    * - T17
      - The top's detailed route took about three hours on 14 threads in runs t10 and t11, the largest step of ``make signoff``, and its cause was not found.
      - moderate
@@ -235,5 +235,15 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
    * - T18
      - Inputs into the request-entry registers miss hold after the route (t13: -14.7 ps at SS on 2 endpoints, -12.3 ps at FF on 31, worst ``req_data[136]`` into ``u_req_xbar/gen_port[1].gen_slot[0].entry[35]``). They are timed with a zero minimum input delay from the port reference register. The global route's parasitics price the 70 um input wire of ``req_data[136]`` at 29.0 fF against 13.8 fF after extraction, so the hold repair saw +20.9 ps where the extracted path has -22.7 ps. The same estimate prices strip nets to the banks 40% under their extracted capacitance, which left 10 slew pins.
      - serious
-     - Open. Repair on the extracted database (the timing ECO, with hold buffers beside these sinks and sizing, T16), or a global-route estimate calibrated against extraction.
-     - top run t13, sign-off slack and flat timing
+     - The timing ECO repairs them on the extracted database: 488 hold buffers, 35 slew buffers and 62 resized cells in round t13e, 13 hold buffers, 2 slew buffers and 3 resized cells in t13f. The global-route estimate itself is not calibrated against extraction; that stays open for the flow before the ECO.
+     - top runs t13 (misses), t13e and t13f (sign-off slack, electrical and flat timing pass, ``runs/top_t13e.rst``)
+   * - T19
+     - The top's Liberty view read the clock 10 to 12 ps early at SS against the full layout (t13: 14 of 36 port groups outside 5 ps). The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that writes them, and that session reads the SDC without its driving cells (T9): every input, ``clk`` among them, had an ideal edge, while the SDC's ``BUFx4`` gives ``clk`` 54.7 ps of slew at SS into the trunk's first buffer.
+     - moderate
+     - A session of its own times the top with the SDC as it stands and writes each input's slew, which the Liberty session sets on the inputs before it writes the view (``scripts/handoff_views.tcl``, task ``input_slew``). The clock's slew alone moved the output groups into 3.3 ps and the input groups 7 to 12 ps the other way; with every input's slew 35 of 36 groups are within 5 ps. Input setup of ``req`` at SS stays 5.4 ps pessimistic in the view, cause not traced (open).
+     - hand-off set of top run t13f, ``make handoff-boundary`` (``runs/handoff_boundary.rst``)
+   * - T20
+     - The ECO's detailed route keeps every untouched wire, but its first two passes visit every worker of the die: 20 minutes each in t13f for 283 nets, as long as for 1,410 in t13e. ``make signoff`` now runs one ECO round after the top's GDS, which adds about an hour, and has not run as one command with it; t13f needed two rounds, the second for a 2.4 ps setup miss behind a new hold buffer and for the spread step.
+     - moderate
+     - Open: run ``make signoff`` with the ECO step from an empty build folder and see whether one round with the 10 ps margins reaches t13f's verdict; restrict the router's first passes to the workers that hold a net without wires.
+     - ECO rounds t13e and t13f (``runs/top_t13e.rst``)

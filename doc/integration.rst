@@ -4,11 +4,11 @@ Ruian-TMEM integration notes
 
 Ruian-TMEM (``tmem``) is a hard block of one shader core, placed with the load-store pipeline and the fragment dispatcher on its west edge and the register file and the dispatcher's grant input on its east edge. It holds eight hardened bank partitions (``tmem_bank``) and runs on one clock, ``clk``, at 900 MHz in ASAP7 with RVT and LVT cells only. The behaviour at the ports is defined in the Ruian-TMEM interface specification. These notes give what the chip needs to place, clock, reset, test, constrain and supply the block.
 
-Release 1.0 is built from one ``make signoff`` run of commit 46ce68d, started from an empty build folder (``runs/top_t13.rst``). It built bank run r13 and top run t13, and every figure below comes from those two runs unless another run is named. Bank run r13 repeats bank run r12 (``runs/bank_r12.rst``) in every sign-off figure and gives SIGNOFF PASS, so the bank is signed off on r13 (29 checks passed, and a ``--release`` run on r13 passes as well). Top run t13 uses the flow of run t12 (``runs/top_t12.rst``), with the clock trunk that the Ruian-TMEM specification plans, and is the first run of that flow routed to GDS. Where neither run recorded a figure, the older run that gave it is named or the figure is marked not recorded. The run table is ``runs/table.csv``.
+Release 1.1 is built from one ``make signoff`` run of commit 46ce68d, started from an empty build folder (``runs/top_t13.rst``), which built bank run r13 and top run t13, and from two rounds of the top's timing ECO on t13's routed database (``make top-eco``, rounds t13e and t13f, ``runs/top_t13e.rst``). The bank's figures below come from r13. The top's come from t13f where they are named so; the ECO moved no outline, pin, supply strap or bank, and changed the clock tree only at the leaves named in the clock section, so the top's floorplan, pin and grid figures of t13 hold for t13f. Bank run r13 repeats bank run r12 (``runs/bank_r12.rst``) in every sign-off figure and gives SIGNOFF PASS, so the bank is signed off on r13 (29 checks passed, and a ``--release`` run on r13 passes as well). Top run t13 uses the flow of run t12 (``runs/top_t12.rst``), with the clock trunk that the Ruian-TMEM specification plans, and is the first run of that flow routed to GDS. Where neither run recorded a figure, the older run that gave it is named or the figure is marked not recorded. The run table is ``runs/table.csv``.
 
 The timing ECO rounds t11e and t11f on top run t11 are recorded in ``runs/top_t11e.rst`` and are not part of the release.
 
-The top is not signed off. The sign-off run of t13 gives SIGNOFF FAIL with 26 checks passed, the electrical check failed and the slack and clock checks open. Its record check failed as well, only because ``runs/signoff.csv`` still held top run t10's setup figure. The sign-off was run again with ``--record`` after it to write t13's figures there. Every item still open at the top is marked **open** below and stands in ``signoff/pending`` with its figure.
+The top is signed off on t13f. Its whole sign-off run passed every check but the record, which still held t13's hold figure; after t13f's figures were written to ``runs/signoff.csv`` with ``--record``, its ``--release`` run ended in SIGNOFF PASS (30 passed). The sign-off run of t13 itself, before the ECO, gave SIGNOFF FAIL (26 passed; hold, slew, clock slew and our spread missed). ``make signoff`` now runs the ECO as a step of its own but has not yet run as one command with it. Every item still open is marked **open** below and stands in ``signoff/pending`` with its figure.
 
 Neighbours
 ==========
@@ -143,14 +143,17 @@ Skew
    port register skew, FF                55.55        4.4                     24.7
    register spread, SS                   55.6         19.0                    63.5, **open**
    register spread, FF                   55.6         13.0                    42.0
-   clock slew at TT                      60           31.7                    73.1 on 15 of 5,566 pins, **open**
+   clock slew at TT                      60           31.7                    73.1 on 15 of 5,566 pins
+   t13f: register spread SS / FF         55.6                                 52.3 / 41.4
+   t13f: clock slew at TT                60                                   53.5
+   t13f: port registers' skew at SS      55.55                                23.5
    ====================================  ===========  ======================  ===============================================
 
 The port registers' skew is what the neighbours see, and it passes at both levels and every corner.
 
-We hold the spread over all registers to our own limit of 5% of the period. The bank holds it. The top holds it at FF and misses it at SS by 7.9 ps (**open**). Before the trunk, top run t11 read 82.2 ps at SS and 70.2 ps at FF with the builder's own tree, whose levels crossed the banks (Ruian-TMEM design review, T11 and T12). Run t12, with the same flow as t13, read 49.8 ps at SS at global route with the global router's parasitics, so the spread at SS still grows between global route and extraction.
+We hold the spread over all registers to our own limit of 5% of the period. The bank holds it. The top held it at FF and missed it at SS by 7.9 ps in t13; the ECO took out three clock balance buffers ahead of the latest registers (the fifth entry gates of port 1's two request slots and bank 7's clock pin), and t13f holds it at both corners (52.3 ps at SS, 703.1 to 755.5 ps). Before the trunk, top run t11 read 82.2 ps at SS and 70.2 ps at FF with the builder's own tree, whose levels crossed the banks (Ruian-TMEM design review, T11 and T12). Run t12, with the same flow as t13, read 49.8 ps at SS at global route with the global router's parasitics, so the spread at SS still grows between global route and extraction.
 
-Clock slew at TT misses its 60 ps limit on 15 clock pins (**open**). The worst is ``u_ret_xbar/gen_port[3].data_q[82]/CLK`` in the return crossbar. Its leaf net drives 13 registers of the response gate that stand 90 um apart along the east region, against the tree's 40 um clustering diameter (``runs/top_t13.rst``). The other pins were not traced.
+Clock slew at TT missed its 60 ps limit on 15 clock pins in t13. The worst was ``u_ret_xbar/gen_port[3].data_q[82]/CLK`` in the return crossbar, on a leaf net of 13 registers of the response gate that stand 90 um apart along the east region, against the tree's 40 um clustering diameter (``runs/top_t13.rst``). The ECO split the four leaves with pins over 55 ps: their far registers moved to a copy of the leaf's buffer driven from the same net, at the same depth of the tree. t13f reads 53.5 ps.
 
 Reset
 =====
@@ -160,7 +163,7 @@ Reset
 - With ``rst_n`` first low in cycle t, ``req_ready``, ``ord_ready`` and ``ord_release_ready`` fall in cycle t+1, and ``rsp_valid`` and ``grant_valid`` are low from cycle t+1. Transfers of cycle t still take place and are voided with everything accepted before.
 - A reset empties the skid buffers, pipelines and scoreboard, voids every outstanding grant, and returns the split to 0 and every field format to fp32. SRAM contents are undefined afterwards.
 - With ``rst_n`` high from cycle 0, all three readies rise in cycle 2, when the banks have left reset, and a transfer offered in cycle 2 is served. The earliest grant is in cycle 6 and the earliest response in cycle 9.
-- Every control output is known from the cycle after ``rst_n`` is first seen low, including after power-up (``scripts/reset_x.sh`` passes on the RTL and on the final netlists of top t13 and bank r13).
+- Every control output is known from the cycle after ``rst_n`` is first seen low, including after power-up (``scripts/reset_x.sh`` passes on the RTL and on the final netlists of top t13, top t13f and bank r13).
 - The dispatcher takes the first cycle with ``ord_release_ready`` low as a reset and drops the releases it owes (Ruian-TMEM interface specification, section Sender rules).
 
 The full cycle table is in the Ruian-TMEM interface specification, section Reset.
@@ -180,7 +183,7 @@ The block has full scan with mux-D flip-flops (``SDFH``, inverting output) in 40
    bits 39:32, top chains                    694 to 696                 top t10
    ========================================  =========================  ===========================
 
-``scan_in[i]`` feeds the chain that ends at ``scan_out[i]``. Bits 31:0 pass straight to the banks (bank b takes bits 4b+3:4b as its ``scan_in[3:0]``), and bits 39:32 are the top's own chains. Every ``SDFH`` inverts, so a chain of odd length returns its input inverted. ``scripts/scan_shift.sh`` shifts a random stream through all 40 chains of the final netlists of top t13 and bank r13 at 10 ns and finds all 13,206 flops on chains, 955 of them in each bank on its four chains. The chain lengths in the table were read on bank r12 and top t10 and are not recorded for r13 and t13.
+``scan_in[i]`` feeds the chain that ends at ``scan_out[i]``. Bits 31:0 pass straight to the banks (bank b takes bits 4b+3:4b as its ``scan_in[3:0]``), and bits 39:32 are the top's own chains. Every ``SDFH`` inverts, so a chain of odd length returns its input inverted. ``scripts/scan_shift.sh`` shifts a random stream through all 40 chains of the final netlists of top t13 (and again t13f) and bank r13 at 10 ns and finds all 13,206 flops on chains, 955 of them in each bank on its four chains. The chain lengths in the table were read on bank r12 and top t10 and are not recorded for r13 and t13.
 
 Since top run t10 the top's chains are ordered by clock-gate group within 40 um tiles (286 groups in t10, ``flow/tmem/scan_stitch.tcl``), so that neighbours on a chain share a clock branch (Ruian-TMEM design review, T3). The number of groups in t13 is not recorded.
 
@@ -214,28 +217,27 @@ Timing at these budgets, from the whole sign-off run of each level:
 .. table::
 
    ==========================  ====================  ==========================================
-   Figure                      bank r13              top t13
+   Figure                      bank r13              top t13f
    ==========================  ====================  ==========================================
-   setup, ``func``, SS         +83.7 ps              +6.6 ps
-   setup, ``func``, TT         not recorded for r13  +101.0 ps
-   setup, ``func``, FF         not recorded for r13  +156.7 ps
-   setup, ``shift``, SS        +3,213.5 ps           +4,460.6 ps
-   hold, SS                    +39.3 ps              -14.7 ps on 2 endpoints, **open**
-   hold, TT                    +24.1 ps              -7.7 ps on 3 endpoints, **open**
-   hold, FF                    +13.5 ps              -12.3 ps on 31 endpoints (74.0 ps in all),
-                                                     **open**
-   outputs, setup at SS        not recorded for r13  not recorded for t13
-   outputs, hold at FF         not recorded for r13  not recorded for t13
-   slew at SS (limit 0.32 ns)  passes                10 pins over, worst 0.359 ns, **open**
+   setup, ``func``, SS         +83.7 ps              +8.3 ps
+   setup, ``func``, TT         not recorded for r13  +100.9 ps
+   setup, ``func``, FF         not recorded for r13  +157.6 ps
+   setup, ``shift``, SS        +3,213.5 ps           +4,460.9 ps
+   hold, SS                    +39.3 ps              +24.4 ps
+   hold, TT                    +24.1 ps              +15.2 ps
+   hold, FF                    +13.5 ps              +9.0 ps
+   outputs, setup at SS        not recorded for r13  not recorded for t13f
+   outputs, hold at FF         not recorded for r13  not recorded for t13f
+   slew at SS (limit 0.32 ns)  passes                passes
    ==========================  ====================  ==========================================
 
-Setup passes in both modes at every corner at both levels. The top's hold figures are those of both ``func`` and ``shift``. The misses are inputs into request-entry registers. The worst runs from ``req_data[136]`` to ``u_req_xbar/gen_port[1].gen_slot[0].entry[35]``, a register behind its clock gate, and is timed with the zero minimum input delay from the port reference register ``u_order_sb/age_q[18]``. The ten pins over the slew limit are all in the request crossbar, in both modes (worst ``u_req_xbar/_11657_/Y``). These are to be repaired inside the block, and the port budgets stay as above.
+Setup and hold pass in both modes at every corner at both levels. The top's hold figures are those of both ``func`` and ``shift``. In t13, before the ECO, inputs into request-entry registers missed hold (-12.3 ps at FF on 31 endpoints, worst ``req_data[136]`` into ``u_req_xbar/gen_port[1].gen_slot[0].entry[35]``) and ten pins of the request crossbar missed the slew limit; the ECO repaired them inside the block, and the port budgets stayed as above.
 
-Flat timing of t13 with r13 (``scripts/flat_timing.sh``) passes setup and gives hold -15.9 ps in ``func`` and -15.3 ps in ``shift`` at SS, and -9.9 ps in ``func`` and -9.1 ps in ``shift`` at FF (**open**). Inside the banks flat timing equals the bank alone.
+Flat timing of t13f with r13 (``scripts/flat_timing.sh``) passes at SS and FF in both modes: setup +12.0 ps and hold +24.4 ps at SS in ``func``, hold +9.0 ps at FF. Inside the banks flat timing equals the bank alone.
 
-The hand-off views of both levels are built by ``make handoff`` into ``build/handoff/tmem/`` and ``build/handoff/tmem_bank/``, with a manifest (``build/handoff/manifest.tsv``). The release set was written from the final databases of top run t13 and bank run r13, 36 files in all (``runs/handoff_boundary.rst``).
+The hand-off views of both levels are built by ``make handoff`` into ``build/handoff/tmem/`` and ``build/handoff/tmem_bank/``, with a manifest (``build/handoff/manifest.tsv``). The release set was written from the final databases of top run t13f and bank run r13, 36 files in all (``runs/handoff_boundary.rst``).
 
-``make handoff-boundary`` times the top's Liberty view as a black box with the ``func`` port budgets against the full layout. At FF every port group is within 3.4 ps. At SS 14 of 36 groups miss the 5 ps bar (**open**). The view reads output setup 11.8 ps optimistic, output hold 10.1 ps pessimistic and input hold up to 7.6 ps optimistic, the same offset on every group. The view's clock arrives about 10 to 12 ps early at SS, because it is written without the clock port's driving cell and has no term for the slew that a driver gives ``clk``. With the trunk, ``clk`` drives the trunk's first ``BUFx12``, 11.4 fF, and the SDC's ``BUFx4`` gives it 54 ps of slew at SS. An integration that drives ``clk`` with a strong buffer sees less of this offset. Shift mode, TT and the LEF abstracts were not compared.
+``make handoff-boundary`` times the top's Liberty view as a black box with the ``func`` port budgets against the full layout. The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that wrote them. The top's views are therefore written with the slew that the SDC's driver, ``BUFx4_ASAP7_75t_R``, gives each input: on ``clk``, which drives the trunk's first ``BUFx12`` over 11.4 fF, 54.7 ps rising at SS, 35.6 ps at TT and 25.5 ps at FF. On the t13f set 35 of 36 port groups are within 5 ps of the full layout (outputs within 3.3 ps); input setup of the ``req`` group at SS reads 5.4 ps pessimistic in the view (**open**, cause not traced). An integration that drives the top's inputs with another cell moves the first stage's delay from these figures by the difference in slew, which the views do not follow. Without the slews (t13's set) 14 of 36 groups were outside 5 ps at SS. Shift mode, TT and the LEF abstracts were not compared.
 
 .. table::
 
@@ -246,7 +248,8 @@ The hand-off views of both levels are built by ``make handoff`` into ``build/han
    LEF abstract                      outline, pins, obstructions and supply pins
    Liberty SS, TT, FF                timing model per corner (0.63 V 100 C, 0.70 V 25 C, 0.77 V 0 C),
                                      each with a ``_min`` view for hold, written without a driving
-                                     cell on any port
+                                     cell on any port, the top's with the
+                                     drivers' slews on its inputs
    netlist                           with and without fill, tap and decap cells
    SPEF                              one, which serves all three corners
    SDC                               one per mode (``func``, ``shift``) and corner, its header naming
@@ -255,7 +258,7 @@ The hand-off views of both levels are built by ``make handoff`` into ``build/han
                                      sha256
    ================================  ===================================================================
 
-An integration reads each corner's view with ``read_liberty -max`` and its ``_min`` view with ``read_liberty -min``. The model keeps one clock-to-output arc per output, so the ``_min`` view moves every such table to the shortest arrival, and without it hold at the outputs reads too optimistic (by up to 206 ps in t9). The input checks are measured again with the 5% OCV, and each output table gives the measured arrival at the 4 fF budget load. The bank's Liberty views put the insertion delay into their arcs and carry it as ``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``. The hand-off Liberty leaves out the clock driver, so the chip's own clock buffer drives the pin in its timing. The view's clock pin has no term for that driver's slew, so at SS the top view's clock came 4.2 ps early on late paths and 3.6 ps early on early paths (top run t9). This was not corrected, because it depends on the level above.
+An integration reads each corner's view with ``read_liberty -max`` and its ``_min`` view with ``read_liberty -min``. The model keeps one clock-to-output arc per output, so the ``_min`` view moves every such table to the shortest arrival, and without it hold at the outputs reads too optimistic (by up to 206 ps in t9). The input checks are measured again with the 5% OCV, and each output table gives the measured arrival at the 4 fF budget load. The bank's Liberty views put the insertion delay into their arcs and carry it as ``max_clock_tree_path`` and ``min_clock_tree_path`` on ``clk``. The hand-off Liberty leaves out the clock driver, so the chip's own clock buffer drives the pin in its timing. The view's arcs do not follow that driver's slew; the top's views are written at the slew of the SDC's driver (above), which took the view's clock from 10 to 12 ps early at SS in t13 to within 3.3 ps in t13f. The bank's views, which only the top reads, are written with ideal input edges as before.
 
 ASAP7 gives one set of RC rules for every corner, and sign-off of t9 extracted three identical SPEF files, so each level hands off one SPEF. Note that in t9's database ``VDD`` and ``VSS`` are special nets without ports, so the abstract must show the M9 straps as the supply pins. No abstract has been checked against this, and t13's database is not recorded on it.
 
@@ -333,7 +336,7 @@ Layers, fill, DRC and LVS
 
 Every row gap holds filler cells of both Vt flavours. The flow puts no metal fill in, because the platform has no fill rules, so density fill is left to the chip. The sign-off DRC deck runs on sampled windows, and the markers in rules that stock ASAP7 blocks break as well are not judged. ASAP7 has no LVS deck, so LVS traces the GDS's metal to the cells' pins and extracts no devices, and at the top the banks are traced to their pins only.
 
-The top routes without a cap on the router's passes. In t13 its detailed route reached zero violations in eight passes, in 69.6 min on 14 threads with a peak of 33.5 GB.
+The top routes without a cap on the router's passes. In t13 its detailed route reached zero violations in eight passes, in 69.6 min on 14 threads with a peak of 33.5 GB. The ECO rounds routed only the nets they changed, with every other wire kept: 1,410 nets in t13e (zero violations after six passes, 50 min, peak 38.1 GB) and 283 in t13f (four passes, 45 min, peak 38.0 GB).
 
 Estimates
 =========
@@ -367,7 +370,7 @@ Every view is rebuilt from a clean checkout with the tools listed in the README.
                                  ``TOP_ECO_REROUTE=touched``
    ============================  ==================================================================
 
-``make signoff`` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores (``flow/signoff.mk``). After the clean step it builds the platform and the bank to GDS on 4 threads, because the bank's layout changes with the thread count, and then the bank's views. ``BANK_ECO=1`` runs the bank's timing ECO between the two. The top then runs to global route on 10 threads beside the bank's sign-off run (``-j 4``), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended. After the top's GDS, the top's sign-off run (``-j 8``) runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step.
+``make signoff`` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores (``flow/signoff.mk``). After the clean step it builds the platform and the bank to GDS on 4 threads, because the bank's layout changes with the thread count, and then the bank's views. ``BANK_ECO=1`` runs the bank's timing ECO between the two. The top then runs to global route on 10 threads beside the bank's sign-off run (``-j 4``), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended, followed by the top's timing ECO on 14 threads (``TOP_ECO=1``, one round). After the ECO, the top's sign-off run (``-j 8``) runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step. The ECO step was added after the run below and has not run inside ``make signoff``; by hand its two rounds on t13 took 66.1 and 58.5 min, so a whole run should take about 4.5 hours.
 
 One ``make signoff`` of commit 46ce68d from an empty build folder, which built bank run r13 and top run t13, took 3 h 27 min (12,476 s) on a machine with 15 cores and 48 GB. That is within the five hours it should take. It was one command, and its steps took these times (``build/signoff/summary.txt``):
 

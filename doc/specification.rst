@@ -944,5 +944,9 @@ The floorplan and budgets are checked by bank placement timing (runs r1 to r6), 
      - register arrivals spread 63.5 ps at SS and 42.0 ps at FF, against 55.6 ps. Scan shift finds all 13,206 flops on the 40 chains, the four-state reset simulation passes on the RTL and both final netlists, and the outline and floorplan checks pass.
    * - flat timing, top run t13 with bank run r13
      - setup passes. Hold -15.9 ps in ``func`` and -15.3 ps in ``shift`` at SS, -9.9 ps in ``func`` and -9.1 ps in ``shift`` at FF. Inside the banks, flat timing equals the bank alone.
+   * - top run t13f, t13 after two rounds of the timing ECO, sign-off
+     - every check passes but the record, which held t13's hold; after t13f's figures were recorded, the ``--release`` run ends in SIGNOFF PASS (30 passed). Setup +8.3 ps at SS, hold +24.4 ps at SS, +15.2 ps at TT and +9.0 ps at FF, no pin over the slew limit, clock slew 53.5 ps at TT, port skew 23.5 ps, IR drop 1.93% on VDD, 279.2 mW.
+   * - top run t13f, project checks and flat timing with bank run r13
+     - register arrivals spread 52.3 ps at SS and 41.4 ps at FF. Flat timing passes at SS and FF in both modes (hold +24.4 ps at SS, +9.0 ps at FF). Scan shift finds all 13,206 flops on the 40 chains and the four-state reset simulation passes on its netlist; neither netlist nor GDS holds an SLVT cell.
 
-The top is therefore not signed off. The sign-off run of top run t13 fails the electrical check (slew) and leaves slack (hold) and clocks (clock slew) open, and the project's clock report and flat timing fail on the spread at SS and on hold. Its record check failed only because ``runs/signoff.csv`` still held top run t10's setup figure. Each open item stands on the pending list with its figure. The two constant ``grant_id`` bits that top run t9 reported are listed as allowed constant outputs (Ruian-TMEM interface specification, section Top ports).
+Top run t13 was therefore not signed off: its sign-off run failed the electrical check (slew) and left slack (hold) and clocks (clock slew) open, and the project's clock report and flat timing failed on the spread at SS and on hold. The timing ECO on its routed database, with the extracted parasitics and only the changed nets routed again, repaired them in two rounds (t13e and t13f), and the top is signed off on t13f. ``make signoff`` runs that ECO as a step of its own since, but has not yet run as one command with it. What is still open stands on the pending list with its figure. The two constant ``grant_id`` bits that top run t9 reported are listed as allowed constant outputs (Ruian-TMEM interface specification, section Top ports).

@@ -329,6 +329,57 @@ It stands in ``signoff/pending`` under ``handoff-boundary``.
 In this set ``make handoff`` ran in full, min views included. As before,
 shift mode and TT were not compared, and neither were the LEF abstracts.
 
+Input slews in the views (t13f)
+-------------------------------
+
+The view's arcs and checks are tables of the output load only (the top's
+``clk`` to output arcs have one index, ``total_output_net_capacitance``), so
+a view keeps the input slews of the session that wrote it, and a driver
+that the wrapper sets on the view's pins changes no arc. The Liberty session
+reads the SDC without its driving cells (T9 in the design review), so every
+input, ``clk`` among them, had an ideal edge there. ``scripts/handoff_views.tcl``
+now has a task ``input_slew`` that times the top with the SDC as it stands,
+one corner a session, and writes each input's slew as
+``set_input_transition`` commands (``build/handoff/tmem/tmem_input_slew_CORNER.tcl``),
+which the top's Liberty session reads after its SDC. The bank's views, which
+the top's flow reads, are written as before. On t13f:
+
+.. code-block:: text
+
+   handoff_views: clock port clk of tmem at slow: 54.7 ps rising
+   handoff_views: clock port clk of tmem at typical: 35.6 ps rising
+   handoff_views: clock port clk of tmem at fast: 25.5 ps rising
+
+A first version set only the clock port's slew. The output groups then came
+within 3.3 ps at SS, and the input groups moved the other way, 7.1 to 11.7 ps
+outside at SS (setup optimistic, hold pessimistic): the data inputs' own
+slews, which the views had also left out, no longer cancelled the clock's.
+With every input's slew (``make -j4 handoff TOP_VARIANT=t13f
+HANDOFF_RUN=t13f HANDOFF_BANK_RUN=r13 HANDOFF_THREADS=2``, 36 files in
+6.1 min; ``make handoff-boundary TOP_VARIANT=t13f HANDOFF_THREADS=2``):
+
+.. code-block:: text
+
+   corner check group  dir        full       view      gap  worst port (full)
+   slow   setup grant  out        75.0       71.8     -3.2  grant_valid[0]
+   slow   hold  grant  out       119.9      123.2     +3.3  grant_id[6]
+   slow   setup ord    in         33.9       37.1     +3.2  ord_valid[1]
+   slow   hold  ord    in         58.0       55.1     -2.9  ord_valid[0]
+   slow   setup req    in          8.3        2.9     -5.4  req_op[4]  FAIL: view pessimistic
+   slow   hold  req    in         42.1       43.0     +0.9  req_data[74]
+   slow   setup rsp    out       321.6      318.4     -3.2  rsp_valid[3]
+   slow   hold  rsp    out        96.3       99.5     +3.2  rsp_data[307]
+   slow   setup rst    in         16.9       20.0     +3.1  rst_n
+   slow   setup scan   in        160.8      163.8     +3.0  scan_in[30]
+   BOUNDARY FAIL: 1 of 36 port groups outside +5/-5 ps
+
+(Ten of the 18 SS lines; at FF every group is within 3.4 ps.) The views
+are now right for a next level that drives the top's inputs as the SDC
+does; a stronger or weaker driver moves the boundary by the change in the
+first stage's delay, which the integration notes state. The remaining gap,
+``req_op[4]`` 5.4 ps pessimistic in the view, was not traced; it is on the
+safe side and stands in ``signoff/pending``.
+
 Not checked in the t9 sets
 --------------------------
 

@@ -68,3 +68,7 @@ tmem,t13,cts,,,,,,46138,,"trunk and bank clock taps as in t12; balance target 72
 tmem,t13,grt,0.020,,0.006,0,,46447,,"no overflow (21.62%); 672 buffers in 660 nets for slew, 313 hold buffers; setup against a 20 ps margin, hold against 10 ps; 29.2 min"
 tmem,t13,route,,,,,0,,,"14 threads, no cap: 13152 / 1501 / 1034 / 38 / 8 / 4 / 4 / 0 violations in 69.6 min, peak 33.5 GB; the west region took 59% to 84% of the router's worker time in passes 0 to 3"
 tmem,t13,final,0.007,,-0.015,,0,46616,38970,"whole sign-off run: setup passes in both modes at every corner; hold -14.7 ps SS on 2 endpoints, -12.3 ps FF on 31; 10 pins over slew at SS; clock slew 73.1 ps at TT on 15 pins; port skew 36.7 ps passes; clock spread 63.5 ps SS, 42.0 ps FF; IR 1.93% VDD, 1.73% VSS; 279.1 mW; make signoff 3 h 27 min"
+tmem,t13e,route,,,,,0,,,"timing ECO on t13 (make top-eco on a copy), 14 threads: 4 clock leaves split, 488 hold buffers, 35 slew buffers, 62 resized; 1410 nets routed again, other wires kept: 3110 / 1476 / 12 / 3 / 3 / 0 violations in 50 min, peak 38.1 GB; 66.1 min in all"
+tmem,t13e,final,-0.002,,0.007,,0,,39497,"whole sign-off run: setup -2.4 ps SS on 2 clock-gate enables (behind a new hold buffer on req_op[8]); hold +23.7 SS, +14.7 TT, +7.1 FF; slew passes; clock slew 53.6 ps TT; port skew 36.4 ps; spread 64.1 ps SS, 43.1 ps FF; electrical and clocks failed only on stale pending rows"
+tmem,t13f,route,,,,,0,,,"timing ECO on t13e (stage of commit a83dbae), 14 threads: 3 clock balance buffers removed (spread 64.1 -> 53.4 ps estimated), 13 hold buffers, 2 slew buffers, 3 resized; 283 nets routed again: 352 / 142 / 1 / 0 violations in 45 min, peak 38.0 GB; 58.5 min in all"
+tmem,t13f,final,0.008,,0.009,,0,,39509,"whole sign-off run: every check passes but the record (held t13's hold); setup +8.3 SS, +100.9 TT, +157.6 FF; hold +24.4 SS, +15.2 TT, +9.0 FF; clock slew 53.5 ps TT; port skew 23.5 ps; spread 52.3 ps SS, 41.4 ps FF; flat timing passes; IR 1.93% VDD; 279.2 mW; boundary 35 of 36 groups within 5 ps"

@@ -112,3 +112,164 @@ that input for the request entries (``hold24363``, 49.8 ps), which the
 5 ps setup margin did not cover. ``scripts/clock_report.tcl`` read a
 spread of 64.1 ps at SS (703.1 to 767.2 ps) and 43.1 ps at FF. So the
 second round raises the setup margin to 10 ps and adds the spread step.
+
+Round t13f
+----------
+
+On t13e, with the committed stage of commit a83dbae: hold and setup margins
+of 10 ps, the clock split and the spread step (``make top-variant
+TOP_VARIANT=t13f TOP_VARIANT_FROM=t13e``, then ``make top-eco
+TOP_VARIANT=t13f NUM_CORES=14``):
+
+.. code-block:: text
+
+   worst slack max 4.87
+   worst slack min 5.13
+   [INFO FLW-0975] clock slew: 5574 clock pins, worst 53.5 ps, 0 over 55.0 ps
+   [INFO FLW-0977] timing ECO: 0 clock leaf buffers
+   [INFO FLW-0980] clock spread before: 703.1 to 767.2 ps, 64.1 ps (limit 55.6 ps)
+   [INFO FLW-0981] clock spread: clock_balance19901 removed (28.8 ps), 26 registers from 755.9 ps, ahead of u_req_xbar/gen_port[1].gen_slot[0].entry[53]$_DFF_P_/CLK at 767.2 ps
+   [INFO FLW-0981] clock spread: clock_balance19909 removed (28.9 ps), 26 registers from 758.5 ps, ahead of u_req_xbar/gen_port[1].gen_slot[1].entry[53]$_DFF_P_/CLK at 767.0 ps
+   [INFO FLW-0981] clock spread: clock_balance19764 removed (32.4 ps), 1 registers from 757.3 ps, ahead of u_bank_7/clk at 757.3 ps
+   [INFO FLW-0982] clock spread after 3 removals: 703.1 to 756.5 ps, 53.4 ps
+   [INFO RSZ-0034] Found 136 slew violations.
+   [INFO RSZ-0038] Inserted 2 buffers in 134 nets.
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0046] Found 14 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 13 hold buffers.
+   worst slack max 12.59
+   worst slack min 10.03
+   [INFO FLW-0969] timing ECO: 244 nets with a non-default rule added to the touched nets
+   [INFO FLW-0970] timing ECO: 283 nets routed again (touched)
+
+The latest registers were the fifth request-entry gates of port 1's two
+slots, whose two balance buffers ahead of the gate (about 29 ps each at SS)
+had been sized for the estimate before routing. Bank 7's clock pin lost one
+as well. The earliest arrival, bank 1's registers at 703.1 ps, stayed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route pass
+     - violations
+     - elapsed
+   * - 0, the 283 nets without wires
+     - 352
+     - 20:25
+   * - 1
+     - 142
+     - 20:16
+   * - 2
+     - 1
+     - 3:26
+   * - 3
+     - 0
+     - 0:33
+
+The route took 45 min and peaked at 38.0 GB; the whole target 58.5 min.
+With 283 nets the first two passes still took 20 minutes each, as long as
+with 1,410 in t13e, because each visits every worker of the die. The
+flow's final report read setup +12.0 ps at SS and hold +8.8 ps at FF.
+
+Sign-off of t13f
+----------------
+
+``signoff run signoff/tmem.toml -D variant=t13f -j 8`` (35 min):
+
+.. code-block:: text
+
+   SIGNOFF FAIL tmem (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   fail hold_slack_ns: 0.008997, recorded as -0.014736 (within 0.0222)
+
+Every check but the record passes; the record failed because
+``runs/signoff.csv`` held t13's hold. t13f's figures were then written with
+``signoff run signoff/tmem.toml -D variant=t13f --record --only
+bench,size,placement,routing,power,slack,exceptions`` (9.3 min), and the
+release run followed (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - t13
+     - t13e
+     - t13f
+   * - setup at SS / TT / FF
+     - +6.6 / +101.0 / +156.7 ps
+     - -2.4 / +99.3 / +156.3 ps
+     - +8.3 / +100.9 / +157.6 ps
+   * - hold at SS / TT / FF
+     - -14.7 / -7.7 / -12.3 ps
+     - +23.7 / +14.7 / +7.1 ps
+     - +24.4 / +15.2 / +9.0 ps
+   * - slew over 0.32 ns at SS
+     - 10 pins
+     - none
+     - none
+   * - clock slew at TT (limit 60 ps)
+     - 73.1 ps
+     - 53.6 ps
+     - 53.5 ps
+   * - port skew at SS (limit 55.55 ps)
+     - 36.7 ps
+     - 36.4 ps
+     - 23.5 ps
+   * - register spread, SS / FF (limit 55.6 ps)
+     - 63.5 / 42.0 ps
+     - 64.1 / 43.1 ps
+     - 52.3 / 41.4 ps
+   * - flat timing, hold at SS / FF (func)
+     - -15.9 / -9.9 ps
+     - not run
+     - +24.4 / +9.0 ps
+   * - IR drop VDD
+     - 1.93%
+     - 1.93%
+     - 1.93%
+   * - power at TT
+     - 279.1 mW
+     - 279.2 mW
+     - 279.2 mW
+   * - wire
+     - 1,000,045 um
+     - 999,394 um
+     - 999,328 um
+
+The spread is ``scripts/clock_report.tcl`` on the variant's final database
+(SS: 703.1 to 755.5 ps, mean 727.1; FF: 413.4 to 454.7 ps). Flat timing is
+``scripts/flat_timing.sh`` with ``TOP_NETLIST`` and ``TOP_SPEF`` set to
+t13f's files, two threads, at SS and FF in both modes: it passes in all
+four (func: setup +12.0 ps and hold +24.4 ps at SS, setup +155.4 ps and
+hold +9.0 ps at FF; shift: hold +24.4 and +9.0 ps), and inside the banks
+flat equals alone.
+
+Release run
+-----------
+
+``signoff run signoff/tmem.toml -D variant=t13f --release -j 8`` after the
+record was written (27 min):
+
+.. code-block:: text
+
+   SIGNOFF PASS tmem: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's own checks on t13f, run by hand with the scripts that
+``make signoff`` runs: ``scripts/clock_report.tcl`` passes at SS and FF,
+``scripts/flat_timing.sh`` passes in both modes at both corners,
+``scripts/scan_shift.sh`` finds all 13,206 flops on the 40 chains (8.3 min),
+``scripts/reset_x.sh`` passes on the final netlists, and
+``scripts/vt_count.py`` finds 26,451 RVT, 13,058 LVT and no SLVT instance in
+the netlist and no SLVT cell in the GDS.
+
+Open
+----
+
+- ``make signoff`` runs one ECO round (the stage of a83dbae) as a step after
+  the top's GDS, but has not run as one command with it; t13f took two
+  rounds by hand. Whether one round from an empty build folder reaches the
+  same verdict is open (design review T20).
+- The ECO's first two route passes visit every worker of the die, 20 min
+  each however few nets they route.
+- The hand-off view's ``req`` input setup at SS, 5.4 ps pessimistic
+  (``runs/handoff_boundary.rst``).
