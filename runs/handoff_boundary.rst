@@ -377,8 +377,13 @@ HANDOFF_RUN=t13f HANDOFF_BANK_RUN=r13 HANDOFF_THREADS=2``, 36 files in
 are now right for a next level that drives the top's inputs as the SDC
 does; a stronger or weaker driver moves the boundary by the change in the
 first stage's delay, which the integration notes state. The remaining gap,
-``req_op[4]`` 5.4 ps pessimistic in the view, was not traced; it is on the
-safe side and stands in ``signoff/pending``.
+``req_op[4]`` 5.4 ps pessimistic in the view, is on the safe side and
+stands in ``signoff/pending``. That pin carries 11.7 fF in the view, which
+the wrapper's driver sees as one lumped load, where in the full layout the
+wire's resistance stands between the driver and most of it; the other
+groups' 3 ps in the same direction would follow from the same effect on
+``clk`` (11.7 fF as well). This is inferred from the capacitances, not
+measured.
 
 Not checked in the t9 sets
 --------------------------

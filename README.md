@@ -30,14 +30,14 @@ The bank's figures come from one `make signoff` run from an empty build folder w
 | DRC and LVS | clean | DRC passes (bank 36 of 63 windows, top 212 of 1,058); LVS passes at both levels | r13 (46ce68d) and t13f (a83dbae) |
 | static IR drop | 0.5% bank, 2.5% top, 3% in all | bank 0.29%; top 1.93% on VDD (1.73% on VSS in t13) with the feed points of 50 um bumps and 16 um pads | r13 (46ce68d) and t13f (a83dbae) |
 | power | (no limit) | bank 31.56 mW, top 279.2 mW with each bank at its sign-off figure (100% of pins annotated at both levels) | r13 (46ce68d) and t13f (a83dbae), sign-off `power` at TT |
-| cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, 13,423 placed; top 29,176 synthesized, 38,970 at the end of global route | r13 and t13 (46ce68d) |
+| cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, 13,423 placed; top 29,176 synthesized, 38,970 at the end of global route, 39,509 after the ECO | r13 and t13 (46ce68d), t13f (a83dbae) |
 | scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops; top: eight chains of 694 to 696 flops and the 32 bank chains at its ports; all 13,206 flops shifted | `scripts/scan_shift.sh` on the final netlists of r13 (46ce68d) and t13f (a83dbae) |
 | reset | no control output unknown after reset | passes on the RTL and on the final netlists of both levels | `scripts/reset_x.sh`, r13 (46ce68d) and t13f (a83dbae) |
 | `make signoff` | about five hours | 3 h 27 min on 15 cores and 48 GB, as one command, without the top's ECO; the two ECO rounds took 66 and 58.5 min; **open**: not yet run as one command with the ECO step | t13 (46ce68d), t13e and t13f |
 
 ## Status
 
-Release 1.1 is this commit. Both levels are signed off; the bank from one `make signoff` run and the top from that run's layout after two rounds of its timing ECO, which `make signoff` has not yet run as one command. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die.
+Release 1.1 is this commit. Both levels are signed off; the bank from one `make signoff` run and the top from that run's layout after two rounds of its timing ECO, which `make signoff` has not yet run as one command. This commit differs from a83dbae, whose ECO stage made t13f, in the hand-off views' input slews (`scripts/handoff_views.tcl`, `flow/handoff.mk`, with which the release's hand-off set was written), the buffer count's names for the ECO's clock buffers, the pending list, the run records and the documents; none of these changes a layout. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die.
 
 The bank is signed off: its whole sign-off run in `make signoff` of commit 46ce68d and its `--release` run both end in SIGNOFF PASS (29 passed). Bank run r13 repeats r12 in every figure.
 
@@ -46,7 +46,7 @@ The top is signed off on run t13f. `make signoff` of 46ce68d left top run t13 wi
 What is open stands in `signoff/pending` and here:
 
 - `make signoff` now runs the top's ECO as a step of its own after the top's GDS (`TOP_ECO=1`, one round of the stage as committed), but it has not run as one command with that step. Whether one round from a fresh build reaches the verdict of t13f's two is open, and the step adds about an hour to the 3 h 27 min of t13.
-- The top's Liberty view against the full layout (`make handoff-boundary`, hand-off set of t13f): 35 of 36 port groups within 5 ps; input setup of the `req` group at SS reads 5.4 ps pessimistic in the view, for a cause not yet traced.
+- The top's Liberty view against the full layout (`make handoff-boundary`, hand-off set of t13f): 35 of 36 port groups within 5 ps; input setup of the `req` group at SS reads 5.4 ps pessimistic in the view, likely because the view's 11.7 fF input capacitance on that pin loads the driver as one lumped capacitance, where the full layout puts the wire's resistance between them (inferred from the pin's capacitance, not measured).
 - The ECO's detailed route visits every worker of the die in its first two passes, 20 minutes each however few nets it routes (283 in t13f), and new nets are priced by no parasitics until the final extraction (design review T16), which is why it runs with 10 ps margins.
 
 Every timing figure that involves the SRAM macros rests on their typical-only Liberty view with a 10% derate, so it is an estimate.
@@ -57,7 +57,7 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 
 From a fresh clone, in this order:
 
-1. `make ci` runs the test command (about 15 minutes on 8 cores) and builds the platform on the way.
+1. `make ci` runs the test command (about 7 minutes on 8 cores) and builds the platform on the way.
 2. `make signoff` rebuilds both levels from an empty build folder, repairs the top's last timing misses with its ECO and runs every sign-off step (3 h 27 min in run t13 without the ECO, see below). `build/` may be a link to a larger disk.
 3. `make handoff HANDOFF_RUN=NAME HANDOFF_BANK_RUN=NAME` writes the views for chip integration from the final databases that `make signoff` left (`TOP_VARIANT=t13f` for the release's top), and `make handoff-boundary` compares the top's view with the full layout.
 4. `make model` checks the protocol models (needs rumur).
@@ -103,7 +103,7 @@ One `make signoff` from an empty build folder (run t13, `runs/top_t13.rst`, befo
 
 `make handoff` writes the views that chip integration receives, for the bank and the top, from each level's final database, whose database, SPEF and GDS are copied first. Under `build/handoff/LEVEL/` it writes the GDS (the top's holds the eight banks), an abstract LEF, Liberty views at SS, TT and FF with a `_min` view of each for hold (read with `read_liberty -max` and `-min`), the netlist with and without fill, tap and decap cells, the SPEF (one extraction rule set serves all three corners), and the SDC of each mode at each corner. `build/handoff/manifest.tsv` lists every file with its level, kind, run, commit and sha256; `HANDOFF_RUN` and `HANDOFF_BANK_RUN` name the runs. The target fails on a missing or empty input or view (`make handoff-selftest`). `make handoff-boundary` times the top's view as a black box with the func-mode port budgets and fails when a port group differs from the full layout by more than 5 ps (`make handoff-boundary-selftest`, `runs/handoff_boundary.rst`). The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that writes them: the top's views are written with the slew that the SDC's driver (`BUFx4_ASAP7_75t_R`) gives each input, measured first in a session of its own (54.7 ps rising on `clk` at SS), and an integration that drives the top otherwise should expect its boundary to move accordingly. On t13's set, written without them, 14 of 36 port groups at SS were outside 5 ps (the view's clock 10 to 12 ps early). On the release set of t13f and r13 (36 files, 6 min with four sessions side by side) 35 of 36 groups are within 5 ps; input setup of `req` at SS is 5.4 ps pessimistic in the view (**open**, `signoff/pending`, `runs/handoff_boundary.rst`).
 
-`.ci/run` runs `make ci` on a clean checkout; on a clean clone of commit 1f92743 with an empty HOME it took 6 min 27 s on 8 cores. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
+`.ci/run` runs `make ci` on a clean checkout; on a clean clone of commit d0b948b with an empty HOME it took 6 min 31 s on 8 cores. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
 
 ## Layout of the repository
 
