@@ -245,5 +245,5 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
    * - T20
      - The ECO's detailed route keeps every untouched wire, but its first two passes visit every worker of the die: 20 minutes each in t13f for 283 nets, as long as for 1,410 in t13e. ``make signoff`` now runs one ECO round after the top's GDS, which adds about an hour, and has not run as one command with it; t13f needed two rounds, the second for a 2.4 ps setup miss behind a new hold buffer and for the spread step.
      - moderate
-     - Open: run ``make signoff`` with the ECO step from an empty build folder and see whether one round with the 10 ps margins reaches t13f's verdict; restrict the router's first passes to the workers that hold a net without wires.
-     - ECO rounds t13e and t13f (``runs/top_t13e.rst``)
+     - One round with the 10 ps margins on a fresh copy of t13 (t13g, as ``make signoff``'s step runs it) gave SIGNOFF PASS (30 passed). Open: run ``make signoff`` with the ECO step as one command from an empty build folder; restrict the router's first passes to the workers that hold a net without wires.
+     - ECO rounds t13e, t13f and t13g (``runs/top_t13e.rst``)

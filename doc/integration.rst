@@ -370,7 +370,7 @@ Every view is rebuilt from a clean checkout with the tools listed in the README.
                                  ``TOP_ECO_REROUTE=touched``
    ============================  ==================================================================
 
-``make signoff`` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores (``flow/signoff.mk``). After the clean step it builds the platform and the bank to GDS on 4 threads, because the bank's layout changes with the thread count, and then the bank's views. ``BANK_ECO=1`` runs the bank's timing ECO between the two. The top then runs to global route on 10 threads beside the bank's sign-off run (``-j 4``), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended, followed by the top's timing ECO on 14 threads (``TOP_ECO=1``, one round). After the ECO, the top's sign-off run (``-j 8``) runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step. The ECO step was added after the run below and has not run inside ``make signoff``; by hand its two rounds on t13 took 66.1 and 58.5 min, so a whole run should take about 4.5 hours.
+``make signoff`` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores (``flow/signoff.mk``). After the clean step it builds the platform and the bank to GDS on 4 threads, because the bank's layout changes with the thread count, and then the bank's views. ``BANK_ECO=1`` runs the bank's timing ECO between the two. The top then runs to global route on 10 threads beside the bank's sign-off run (``-j 4``), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended, followed by the top's timing ECO on 14 threads (``TOP_ECO=1``, one round). After the ECO, the top's sign-off run (``-j 8``) runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step. The ECO step was added after the run below and has not run inside ``make signoff``; by hand one round on a fresh copy of t13, as the step runs it, took 48.1 min and gave SIGNOFF PASS (t13g, ``runs/top_t13e.rst``), so a whole run should take about 4 h 20 min.
 
 One ``make signoff`` of commit 46ce68d from an empty build folder, which built bank run r13 and top run t13, took 3 h 27 min (12,476 s) on a machine with 15 cores and 48 GB. That is within the five hours it should take. It was one command, and its steps took these times (``build/signoff/summary.txt``):
 

@@ -72,3 +72,5 @@ tmem,t13e,route,,,,,0,,,"timing ECO on t13 (make top-eco on a copy), 14 threads:
 tmem,t13e,final,-0.002,,0.007,,0,,39497,"whole sign-off run: setup -2.4 ps SS on 2 clock-gate enables (behind a new hold buffer on req_op[8]); hold +23.7 SS, +14.7 TT, +7.1 FF; slew passes; clock slew 53.6 ps TT; port skew 36.4 ps; spread 64.1 ps SS, 43.1 ps FF; electrical and clocks failed only on stale pending rows"
 tmem,t13f,route,,,,,0,,,"timing ECO on t13e (stage of commit a83dbae), 14 threads: 3 clock balance buffers removed (spread 64.1 -> 53.4 ps estimated), 13 hold buffers, 2 slew buffers, 3 resized; 283 nets routed again: 352 / 142 / 1 / 0 violations in 45 min, peak 38.0 GB; 58.5 min in all"
 tmem,t13f,final,0.008,,0.009,,0,,39509,"whole sign-off run: every check passes but the record (held t13's hold); setup +8.3 SS, +100.9 TT, +157.6 FF; hold +24.4 SS, +15.2 TT, +9.0 FF; clock slew 53.5 ps TT; port skew 23.5 ps; spread 52.3 ps SS, 41.4 ps FF; flat timing passes; IR 1.93% VDD; 279.2 mW; boundary 35 of 36 groups within 5 ps"
+tmem,t13g,route,,,,,0,,,"one timing ECO round on a fresh copy of t13 with the stage of a83dbae, as make signoff's top-eco step runs it, 14 threads: 4 clock leaves split, 3 balance buffers removed, 481 hold buffers, 35 slew buffers, 62 resized; 1399 nets routed again: 3067 / 1514 / 18 / 0 violations, peak 39.0 GB; 48.1 min in all"
+tmem,t13g,final,0.008,,0.007,,0,,,"whole sign-off run SIGNOFF PASS, 30 passed (record within tolerance of t13f's): setup +8.4 SS, +99.5 TT, +157.5 FF; hold +23.7 SS, +14.7 TT, +7.3 FF; spread 52.4 ps SS, 41.5 ps FF; flat timing passes"

@@ -262,13 +262,41 @@ The project's own checks on t13f, run by hand with the scripts that
 ``scripts/vt_count.py`` finds 26,451 RVT, 13,058 LVT and no SLVT instance in
 the netlist and no SLVT cell in the GDS.
 
+One round on t13 (t13g)
+-----------------------
+
+To see what ``make signoff``'s single ECO step gives, the stage of a83dbae
+ran once more on a fresh copy of t13 (``make top-variant TOP_VARIANT=t13g``,
+``make top-eco TOP_VARIANT=t13g NUM_CORES=14``), which is what the step
+does after ``make signoff``'s top-gds step:
+
+.. code-block:: text
+
+   [INFO FLW-0977] timing ECO: 4 clock leaf buffers
+   [INFO FLW-0980] clock spread before: 703.5 to 767.0 ps, 63.5 ps (limit 55.6 ps)
+   [INFO FLW-0982] clock spread after 3 removals: 703.5 to 755.0 ps, 51.6 ps
+   [INFO RSZ-0038] Inserted 35 buffers in 176 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 481 hold buffers.
+   [INFO FLW-0970] timing ECO: 1399 nets routed again (touched)
+
+The same four leaves were split and the same three balance buffers taken
+out as in t13e and t13f. The route reached zero violations in four passes
+(3,067 / 1,514 / 18 / 0; 10.3, 15.7, 5.0 and 7.0 min, peak 39.0 GB, with
+nothing else running), and the target took 48.1 min.
+``signoff run signoff/tmem.toml -D variant=t13g -j 10`` (26 min): SIGNOFF PASS, 30 passed, the record among them (t13g's figures lie within its tolerance of t13f's).
+Setup +8.4 / +99.5 / +157.5 ps and hold +23.7 / +14.7 / +7.3 ps at SS / TT /
+FF; ``scripts/clock_report.tcl`` 52.4 ps at SS and 41.5 ps at FF; flat
+timing passes in both modes at both corners (hold +23.7 ps at SS, +7.3 ps
+at FF).
+
 Open
 ----
 
 - ``make signoff`` runs one ECO round (the stage of a83dbae) as a step after
-  the top's GDS, but has not run as one command with it; t13f took two
-  rounds by hand. Whether one round from an empty build folder reaches the
-  same verdict is open (design review T20).
+  the top's GDS, but has not run as one command with it. t13g shows one
+  round on make signoff's t13 reaching the verdict above, with the steps
+  run one by one (design review T20).
 - The ECO's first two route passes visit every worker of the die, 20 min
   each however few nets they route.
 - The hand-off view's ``req`` input setup at SS, 5.4 ps pessimistic

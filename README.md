@@ -33,7 +33,7 @@ The bank's figures come from one `make signoff` run from an empty build folder w
 | cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, 13,423 placed; top 29,176 synthesized, 38,970 at the end of global route, 39,509 after the ECO | r13 and t13 (46ce68d), t13f (a83dbae) |
 | scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops; top: eight chains of 694 to 696 flops and the 32 bank chains at its ports; all 13,206 flops shifted | `scripts/scan_shift.sh` on the final netlists of r13 (46ce68d) and t13f (a83dbae) |
 | reset | no control output unknown after reset | passes on the RTL and on the final netlists of both levels | `scripts/reset_x.sh`, r13 (46ce68d) and t13f (a83dbae) |
-| `make signoff` | about five hours | 3 h 27 min on 15 cores and 48 GB, as one command, without the top's ECO; the two ECO rounds took 66 and 58.5 min; **open**: not yet run as one command with the ECO step | t13 (46ce68d), t13e and t13f |
+| `make signoff` | about five hours | 3 h 27 min on 15 cores and 48 GB, as one command, without the top's ECO; one ECO round on its top took 48.1 min (t13g, SIGNOFF PASS); **open**: not yet run as one command with the ECO step | t13 (46ce68d), t13g (a83dbae) |
 
 ## Status
 
@@ -45,7 +45,7 @@ The top is signed off on run t13f. `make signoff` of 46ce68d left top run t13 wi
 
 What is open stands in `signoff/pending` and here:
 
-- `make signoff` now runs the top's ECO as a step of its own after the top's GDS (`TOP_ECO=1`, one round of the stage as committed), but it has not run as one command with that step. Whether one round from a fresh build reaches the verdict of t13f's two is open, and the step adds about an hour to the 3 h 27 min of t13.
+- `make signoff` now runs the top's ECO as a step of its own after the top's GDS (`TOP_ECO=1`, one round of the stage as committed), but it has not run as one command with that step. Run by hand once on a fresh copy of t13, as that step would run, the round gave t13g, whose whole sign-off run ends in SIGNOFF PASS (30 passed; setup +8.4 ps at SS, hold +7.3 ps at FF, spread 52.4 ps, flat timing passes; `runs/top_t13e.rst`). The step takes about 50 minutes, so a whole run should take about 4 h 20 min.
 - The top's Liberty view against the full layout (`make handoff-boundary`, hand-off set of t13f): 35 of 36 port groups within 5 ps; input setup of the `req` group at SS reads 5.4 ps pessimistic in the view, likely because the view's 11.7 fF input capacitance on that pin loads the driver as one lumped capacitance, where the full layout puts the wire's resistance between them (inferred from the pin's capacitance, not measured).
 - The ECO's detailed route visits every worker of the die in its first two passes, 20 minutes each however few nets it routes (283 in t13f), and new nets are priced by no parasitics until the final extraction (design review T16), which is why it runs with 10 ps margins.
 
@@ -100,6 +100,7 @@ One `make signoff` from an empty build folder (run t13, `runs/top_t13.rst`, befo
 | top sign-off run | `-j 8` | 35.5 min |
 | top timing ECO t13e, 1,410 nets routed again (peak 38.1 GB) | 14 | 66.1 min |
 | top timing ECO t13f, 283 nets routed again (peak 38.0 GB) | 14 | 58.5 min |
+| top timing ECO t13g, one round on t13 as `make signoff` runs it, 1,399 nets (peak 39.0 GB) | 14 | 48.1 min |
 
 `make handoff` writes the views that chip integration receives, for the bank and the top, from each level's final database, whose database, SPEF and GDS are copied first. Under `build/handoff/LEVEL/` it writes the GDS (the top's holds the eight banks), an abstract LEF, Liberty views at SS, TT and FF with a `_min` view of each for hold (read with `read_liberty -max` and `-min`), the netlist with and without fill, tap and decap cells, the SPEF (one extraction rule set serves all three corners), and the SDC of each mode at each corner. `build/handoff/manifest.tsv` lists every file with its level, kind, run, commit and sha256; `HANDOFF_RUN` and `HANDOFF_BANK_RUN` name the runs. The target fails on a missing or empty input or view (`make handoff-selftest`). `make handoff-boundary` times the top's view as a black box with the func-mode port budgets and fails when a port group differs from the full layout by more than 5 ps (`make handoff-boundary-selftest`, `runs/handoff_boundary.rst`). The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that writes them: the top's views are written with the slew that the SDC's driver (`BUFx4_ASAP7_75t_R`) gives each input, measured first in a session of its own (54.7 ps rising on `clk` at SS), and an integration that drives the top otherwise should expect its boundary to move accordingly. On t13's set, written without them, 14 of 36 port groups at SS were outside 5 ps (the view's clock 10 to 12 ps early). On the release set of t13f and r13 (36 files, 6 min with four sessions side by side) 35 of 36 groups are within 5 ps; input setup of `req` at SS is 5.4 ps pessimistic in the view (**open**, `signoff/pending`, `runs/handoff_boundary.rst`).
 
