@@ -240,7 +240,7 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
    * - T19
      - The top's Liberty view read the clock 10 to 12 ps early at SS against the full layout (t13: 14 of 36 port groups outside 5 ps). The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that writes them, and that session reads the SDC without its driving cells (T9): every input, ``clk`` among them, had an ideal edge, while the SDC's ``BUFx4`` gives ``clk`` 54.7 ps of slew at SS into the trunk's first buffer.
      - moderate
-     - A session of its own times the top with the SDC as it stands and writes each input's slew, which the Liberty session sets on the inputs before it writes the view (``scripts/handoff_views.tcl``, task ``input_slew``). The clock's slew alone moved the output groups into 3.3 ps and the input groups 7 to 12 ps the other way; with every input's slew 35 of 36 groups are within 5 ps. Input setup of ``req`` at SS stays 5.4 ps pessimistic in the view (open), likely because the view's 11.7 fF input capacitance on that pin loads the driver as one lumped capacitance, where the full layout puts the wire's resistance between them (inferred from the pin's capacitance, not measured).
+     - A session of its own times the top with the SDC as it stands and writes each input's slew, which the Liberty session sets on the inputs before it writes the view (``scripts/handoff_views.tcl``, task ``input_slew``). The clock's slew alone moved the output groups into 3.3 ps and the input groups 7 to 12 ps the other way; with every input's slew 35 of 36 groups are within 5 ps. Input setup of ``req`` at SS stays 5.4 ps pessimistic in the view (open). Timed point by point on ``req_op[4]``: without a driver the first input net gets 9.0 ps of delay and 75.7 ps of slew at the first buffer against 0.0 ps and 58.3 ps behind the SDC's ``BUFx4``, so the check is 8.3 ps pessimistic, and the ``BUFx4`` into the view's lumped 11.7 fF is 3.0 ps faster than into the routed nets (``runs/handoff_boundary.rst``).
      - hand-off set of top run t13f, ``make handoff-boundary`` (``runs/handoff_boundary.rst``)
    * - T20
      - The ECO's detailed route keeps every untouched wire, but its first two passes visit every worker of the die: 20 minutes each in t13f for 283 nets, as long as for 1,410 in t13e. ``make signoff`` now runs one ECO round after the top's GDS, which adds about an hour, and has not run as one command with it; t13f needed two rounds, the second for a 2.4 ps setup miss behind a new hold buffer and for the spread step.

@@ -237,7 +237,7 @@ Flat timing of t13f with r13 (``scripts/flat_timing.sh``) passes at SS and FF in
 
 The hand-off views of both levels are built by ``make handoff`` into ``build/handoff/tmem/`` and ``build/handoff/tmem_bank/``, with a manifest (``build/handoff/manifest.tsv``). The release set was written from the final databases of top run t13f and bank run r13, 36 files in all (``runs/handoff_boundary.rst``).
 
-``make handoff-boundary`` times the top's Liberty view as a black box with the ``func`` port budgets against the full layout. The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that wrote them. The top's views are therefore written with the slew that the SDC's driver, ``BUFx4_ASAP7_75t_R``, gives each input: on ``clk``, which drives the trunk's first ``BUFx12`` over 11.4 fF, 54.7 ps rising at SS, 35.6 ps at TT and 25.5 ps at FF. On the t13f set 35 of 36 port groups are within 5 ps of the full layout (outputs within 3.3 ps); input setup of the ``req`` group at SS reads 5.4 ps pessimistic in the view (**open**), likely because the view's 11.7 fF input capacitance on that pin loads the driver as one lumped capacitance, where the full layout puts the wire's resistance between them (inferred from the pin's capacitance, not measured). An integration that drives the top's inputs with another cell moves the first stage's delay from these figures by the difference in slew, which the views do not follow. Without the slews (t13's set) 14 of 36 groups were outside 5 ps at SS. Shift mode, TT and the LEF abstracts were not compared.
+``make handoff-boundary`` times the top's Liberty view as a black box with the ``func`` port budgets against the full layout. The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that wrote them. The top's views are therefore written with the slew that the SDC's driver, ``BUFx4_ASAP7_75t_R``, gives each input: on ``clk``, which drives the trunk's first ``BUFx12`` over 11.4 fF, 54.7 ps rising at SS, 35.6 ps at TT and 25.5 ps at FF. On the t13f set 35 of 36 port groups are within 5 ps of the full layout (outputs within 3.3 ps); input setup of the ``req`` group at SS reads 5.4 ps pessimistic in the view (**open**, on the safe side). Timed point by point on ``req_op[4]``, the Liberty session, which times the inputs without drivers, gives the first input net 9.0 ps of delay and 75.7 ps of slew at the first buffer against 0.0 ps and 58.3 ps behind the SDC's ``BUFx4`` (the view's check 8.3 ps pessimistic), while the ``BUFx4`` into the view's lumped 11.7 fF is 3.0 ps faster than into the routed nets. An integration that drives the top's inputs with another cell moves the first stage's delay from these figures by the difference in slew, which the views do not follow. Without the slews (t13's set) 14 of 36 groups were outside 5 ps at SS. Shift mode, TT and the LEF abstracts were not compared.
 
 .. table::
 

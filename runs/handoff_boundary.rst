@@ -378,12 +378,66 @@ are now right for a next level that drives the top's inputs as the SDC
 does; a stronger or weaker driver moves the boundary by the change in the
 first stage's delay, which the integration notes state. The remaining gap,
 ``req_op[4]`` 5.4 ps pessimistic in the view, is on the safe side and
-stands in ``signoff/pending``. That pin carries 11.7 fF in the view, which
-the wrapper's driver sees as one lumped load, where in the full layout the
-wire's resistance stands between the driver and most of it; the other
-groups' 3 ps in the same direction would follow from the same effect on
-``clk`` (11.7 fF as well). This is inferred from the capacitances, not
-measured.
+stands in ``signoff/pending``.
+
+Cause of the ``req`` gap, measured
+----------------------------------
+
+The path is the same in both runs: ``req_op[4]`` falling through
+``input753`` (``BUFx2``) into the enable of the clock gate
+``u_req_xbar/gen_port[1].gen_slot[1].u_entry_gate/u_icg_part5`` at SS. It
+was timed again on the t13f hand-off set in two sessions built like the
+Liberty task (SS libraries, the r13 bank view, ``tmem.spef``, the ``func``
+SDC, propagated clock, source latency and setup uncertainty zero), one with
+the SDC's driving cells and one without them and with the input slews of
+``tmem_input_slew_slow.tcl``, as the view is written; each reported
+``report_checks -fall_from req_op[4] -format full_clock_expanded -fields
+{slew cap input_pin}``. Point by point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - with the SDC's BUFx4
+     - ideal input, 48.6 ps slew (view session)
+   * - ``req_op[4]`` (in), delay
+     - 27.1 ps
+     - 0.0 ps (none)
+   * - wire to ``input753/A``: delay, slew at the pin
+     - 0.0 ps, 58.3 ps
+     - 9.0 ps, 75.7 ps
+   * - ``input753`` (``BUFx2``)
+     - 48.3 ps
+     - 53.4 ps
+   * - data path from the port's pin to ``ENA``
+     - 277.6 ps
+     - 292.0 ps (+14.4)
+   * - capture clock, ``clk`` (in) and wire to ``clktrunk_0_r1/A``
+     - 24.1 ps, 0.0 ps
+     - 0.0 ps, 4.4 ps
+   * - capture clock from the port's pin to the gate's ``CLK``
+     - 495.9 ps
+     - 502.0 ps (+6.1)
+
+Without a driver, OpenSTA gives the routed input net a delay of its own
+and degrades the input slew along it much more than behind the driving
+cell, where the net's delay is folded into the driver's. The view's check
+on ``req_op[4]`` therefore carries 14.4 ps of extra data delay less 6.1 ps
+of extra capture delay: 8.3 ps pessimistic. At the wrapper's ports the
+view is 3.0 ps optimistic the other way: the SDC's ``BUFx4`` into the
+view's lumped 11.7 fF takes 21.3 ps on both ``req_op[4]`` and ``clk``,
+against 27.1 ps (data, late) and 24.1 ps (capture, early) into the routed
+nets. Together: -5.3 ps, the 5.4 ps of the comparison within rounding. The
+other input groups were not timed point by point; they lie within 3.3 ps,
+which fits first nets with less resistance, where the two effects nearly
+cancel. The earlier
+reading, that the lumped capacitance alone caused it, was wrong in
+direction: the lumped load gives the smaller driver delay here.
+
+Not done: measuring the checks and arrivals with the SDC's drivers in
+place and subtracting the driver's delay as the next level computes it
+into the view's pin capacitance would remove the first part. The gap is
+pessimistic, so the view stays safe for integration as written.
 
 Not checked in the t9 sets
 --------------------------

@@ -46,7 +46,7 @@ The top is signed off on run t13f. `make signoff` of 46ce68d left top run t13 wi
 What is open stands in `signoff/pending` and here:
 
 - `make signoff` now runs the top's ECO as a step of its own after the top's GDS (`TOP_ECO=1`, one round of the stage as committed), but it has not run as one command with that step. Run by hand once on a fresh copy of t13, as that step would run, the round gave t13g, whose whole sign-off run ends in SIGNOFF PASS (30 passed; setup +8.4 ps at SS, hold +7.3 ps at FF, spread 52.4 ps, flat timing passes; `runs/top_t13e.rst`). The step takes about 50 minutes, so a whole run should take about 4 h 20 min.
-- The top's Liberty view against the full layout (`make handoff-boundary`, hand-off set of t13f): 35 of 36 port groups within 5 ps; input setup of the `req` group at SS reads 5.4 ps pessimistic in the view, likely because the view's 11.7 fF input capacitance on that pin loads the driver as one lumped capacitance, where the full layout puts the wire's resistance between them (inferred from the pin's capacitance, not measured).
+- The top's Liberty view against the full layout (`make handoff-boundary`, hand-off set of t13f): 35 of 36 port groups within 5 ps; input setup of the `req` group at SS reads 5.4 ps pessimistic in the view. Timed point by point on `req_op[4]`, the Liberty session, which times the inputs without drivers, gives the first input net 9.0 ps of delay and a slower slew (check 8.3 ps pessimistic), and the wrapper's driver into the view's lumped pin capacitance is 3.0 ps faster than into the routed net (`runs/handoff_boundary.rst`); open, on the safe side.
 - The ECO's detailed route visits every worker of the die in its first two passes, 20 minutes each however few nets it routes (283 in t13f), and new nets are priced by no parasitics until the final extraction (design review T16), which is why it runs with 10 ps margins.
 
 Every timing figure that involves the SRAM macros rests on their typical-only Liberty view with a 10% derate, so it is an estimate.
