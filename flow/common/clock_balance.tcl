@@ -78,7 +78,14 @@ proc branch_points {block_delays} {
     foreach value $values {
       set sum [expr {$sum + $value}]
     }
-    dict set points $name [list [lsort -unique [dict get $terms $name]] [expr {$sum / [llength $values]}]]
+    # Pins keep the timer's order: odb handles sort by their address, which changes from run to run.
+    set unique {}
+    foreach iterm [dict get $terms $name] {
+      if {$iterm ni $unique} {
+        lappend unique $iterm
+      }
+    }
+    dict set points $name [list $unique [expr {$sum / [llength $values]}]]
   }
   return $points
 }
@@ -134,8 +141,16 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
       continue
     }
     set pins [lmap term $iterms {get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"}]
-    lassign [[lindex $iterms 0] getAvgXY] found x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    # The chain stands at the centre of the pins it drives.
+    set sum_x 0
+    set sum_y 0
+    foreach term $iterms {
+      lassign [$term getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $iterms]}]] \
+      [ord::dbu_to_microns [expr {$sum_y / [llength $iterms]}]]]
     for {set index 0} {$index < $count} {incr index} {
       set cell $balance_cell
       if {$index == $count - 1 && [llength $pins] > 4} {
