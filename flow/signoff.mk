@@ -95,8 +95,13 @@ recipe_top-gds = $(call signoff_step,top-gds,$(SIGNOFF_MAKE) top-finish NUM_CORE
   && test -s $(TOP_FINAL)/6_final.gds,final timing: worst|Error)
 # The top's timing ECO on its routed database (make top-eco, only the changed nets routed again),
 # then its final report and GDS again. TOP_ECO=0 leaves it out.
+# Two rounds: the first round's new nets have no parasitics until the next extraction (design review
+# T16), and in t14 a slew buffer it put on rst_n drove 28.5 fF and cost 72 ps of setup. The second
+# round repairs on the extraction of the first.
 TOP_ECO ?= 1
-recipe_top-eco = $(if $(filter 1,$(TOP_ECO)),$(call signoff_step,top-eco,$(SIGNOFF_MAKE) top-eco NUM_CORES=$(TOP_ROUTE_CORES) \
+TOP_ECO_ROUNDS ?= 2
+recipe_top-eco = $(if $(filter 1,$(TOP_ECO)),$(call signoff_step,top-eco,for round in $$(seq $(TOP_ECO_ROUNDS)); do \
+  $(SIGNOFF_MAKE) top-eco NUM_CORES=$(TOP_ROUTE_CORES) || exit 1; done \
   && test -s $(TOP_FINAL)/6_final.gds,FLW-09(68|7[0167])|worst slack|final timing: worst|Error),@mkdir -p $(SIGNOFF_DIR); \
   printf '%-22s %-5s %s\n' top-eco SKIP 'not run (TOP_ECO=0)' | tee -a $(SIGNOFF_SUMMARY))
 

@@ -93,7 +93,12 @@ proc eco_split_leaf {block net_name pins location index} {
   if {$input eq "NULL" || [$master getType] ne "CORE"} {
     error "eco.tcl: leaf driver [$leaf_buffer getName] of $net_name is not a buffer"
   }
+  # A second round finds the first round's names taken.
   set name clock_split_$index
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    incr index
+    set name clock_split_$index
+  }
   set split [odb::dbInst_create $block $master $name]
   set split_net [odb::dbNet_create $block ${name}_net]
   $split_net setSigType CLOCK
@@ -164,7 +169,12 @@ utl::info FLW 977 "timing ECO: $clock_buffers clock leaf buffers"
 # input net, which is routed again with the touched nets. Arrivals are the late rising arrivals of
 # this session, the slow corner with the extracted parasitics; the banks count with their pin arrival
 # plus ECO_BLOCK_INSERTION_PS, their insertion delay at that corner. ECO_CLOCK_SPREAD_MAX bounds the
-# removals (default 40).
+# removals (default 200; top run t14 stopped at the earlier 40 with 70.8 ps left).
+# The step ends at the latest register with no such buffer: in t14b, 23 removals ahead of earlier
+# registers left the spread at 68.2 ps, set by the 80 registers of a bank request gate that got none.
+# Only a chain link that drives one pin is taken out. Taking out the chain's last buffer hands its
+# registers to the link above, and their whole leaf net is routed again: in t14, 24 registers over
+# 59 um came back at 77.9 ps of slew at TT, on a leaf that had been under 55 ps.
 proc eco_clock_cone {cell} {
   # register clock pins and block pins in the clock fan-out of cell
   set sinks {}
@@ -235,7 +245,7 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SPREAD_PS]} {
   if {[env_var_exists_and_non_empty ECO_CLOCK_SPREAD_MARGIN_PS]} {
     set spread_margin $::env(ECO_CLOCK_SPREAD_MARGIN_PS)
   }
-  set spread_max 40
+  set spread_max 200
   if {[env_var_exists_and_non_empty ECO_CLOCK_SPREAD_MAX]} {
     set spread_max $::env(ECO_CLOCK_SPREAD_MAX)
   }
@@ -246,16 +256,17 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SPREAD_PS]} {
   set refused {}
   while {$removed < $spread_max} {
     set cap [expr {$floor + $::env(ECO_CLOCK_SPREAD_PS) - $spread_margin}]
-    # the latest register still over the cap, with a removable balance buffer upstream
+    # registers still over the cap
     set late {}
     dict for {name arrival} $::eco_register_arrival {
       if {$arrival > $cap} {
         lappend late [list $name $arrival]
       }
     }
+    # Only the latest register decides the spread.
     set late [lsort -real -decreasing -index 1 $late]
     set done 0
-    foreach entry $late {
+    foreach entry [lrange $late 0 0] {
       lassign $entry name arrival
       set pin [get_pins $name]
       for {set level 0} {$level < 40} {incr level} {
@@ -276,7 +287,8 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SPREAD_PS]} {
               set earliest $a
             }
           }
-          if {$blocks == 0 && [llength $sinks] && $earliest - $delay >= $floor + $spread_margin} {
+          set out_loads [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out_pin] -filter "direction==input"]]
+          if {$out_loads == 1 && $blocks == 0 && [llength $sinks] && $earliest - $delay >= $floor + $spread_margin} {
             set inst [sta::sta_to_db_inst $cell]
             set in_iterm [sta::sta_to_db_pin $in_pin]
             set out_iterm [sta::sta_to_db_pin $out_pin]
@@ -314,9 +326,6 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SPREAD_PS]} {
           break
         }
         set pin $next
-      }
-      if {$done} {
-        break
       }
     }
     if {!$done} {
