@@ -226,7 +226,7 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - The nets that the ECO's repair makes have no parasitics once the SPEF is read (EST-0027), so each new buffer's wire counts as none, and a placement estimate ahead of the SPEF stops the repair (EST-0104). In top round t11f the repair estimated +7.0 ps of setup and the route gave -67.8 ps, 54 ps of it on one new wire on ``rst_n``.
      - serious
      - Open. The new nets are still unpriced in the session. The top's ECO runs with 10 ps margins for hold and setup (t13e, with 5 ps for setup, read -2.4 ps at sign-off on a clock-gate enable behind a new hold buffer), and its clock steps change no more than a leaf or a balance buffer.
-     - top ECO rounds t11f (``runs/top_t11e.rst``), t13e and t13f (``runs/top_t13e.rst``): t13f's sign-off passes slack at every corner
+     - top ECO rounds t11f (``runs/top_t11e.rst``), t13e and t13f (``runs/top_t13e.rst``): t13f's sign-off passes slack at every corner; top run t14 (``runs/top_t14.rst``): one round put a ``BUFx2`` on ``rst_n`` that drives 28.5 fF, setup -82.5 ps at SS, so ``make signoff`` now runs two rounds
    * - T17
      - The top's detailed route took about three hours on 14 threads in runs t10 and t11, the largest step of ``make signoff``, and its cause was not found.
      - moderate
@@ -245,5 +245,20 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
    * - T20
      - The ECO's detailed route keeps every untouched wire, but its first two passes visit every worker of the die: 20 minutes each in t13f for 283 nets, as long as for 1,410 in t13e. ``make signoff`` now runs one ECO round after the top's GDS, which adds about an hour, and has not run as one command with it; t13f needed two rounds, the second for a 2.4 ps setup miss behind a new hold buffer and for the spread step.
      - moderate
-     - One round with the 10 ps margins on a fresh copy of t13 (t13g, as ``make signoff``'s step runs it) gave SIGNOFF PASS (30 passed). Open: run ``make signoff`` with the ECO step as one command from an empty build folder; restrict the router's first passes to the workers that hold a net without wires.
-     - ECO rounds t13e, t13f and t13g (``runs/top_t13e.rst``)
+     - One round with the 10 ps margins on a fresh copy of t13 (t13g, as ``make signoff``'s step runs it) gave SIGNOFF PASS (30 passed). ``make signoff`` then ran as one command (top run t14, 3 h 9 min) and failed at the top (T21 to T23). It now runs two ECO rounds. Open: a whole run with the fixes of T21 to T23; restrict the router's first passes to the workers that hold a net without wires.
+     - ECO rounds t13e, t13f and t13g (``runs/top_t13e.rst``), top run t14 (``runs/top_t14.rst``)
+   * - T21
+     - The top's layout is not repeatable from the clock tree on. Top run t14, the same flow as t13 from an empty build folder, gave byte-identical databases up to detailed placement and the same tree builder log, but its clock balance put 224 buffers in pass 2 where t13 put 226, and the routed spread was 89.7 ps at SS against 63.5 ps. The balance placed each chain at the first of its pins after ``lsort -unique`` over odb handles, whose order is that of their addresses.
+     - serious
+     - The balance keeps the pins in the timer's order and places each chain at the centre of its pins. Two runs of the tree stage on t14's placement wrote identical databases.
+     - tree stage run twice on t14's placement (``runs/top_t14.rst``); next whole run for the routed spread
+   * - T22
+     - The ECO's spread step took out the last buffer of a balance chain, the one that drives the registers. In top run t14 the 24 registers of ``u_req_xbar/gen_port[2].write_slot``'s branch, which span 59 um, moved to the buffer above, their leaf net was routed again, and 8 clock pins read 77.9 ps of slew at TT against 60 ps. The step also stopped at its limit of 40 removals with the spread at 70.8 ps.
+     - serious
+     - Only chain links that drive one pin are taken out, so no register changes its leaf net, and up to 200 may be taken out.
+     - next whole run
+   * - T23
+     - ``make signoff`` as one command with one ECO round (top run t14) gave a different layout from t13 (T21), and that round's unpriced slew buffer on ``rst_n`` (T16) left setup at -82.5 ps. One round had passed only on t13's layout (t13g).
+     - serious
+     - ``make signoff`` runs two ECO rounds (``TOP_ECO_ROUNDS``), the second on the extraction of the first, as t13e and t13f did by hand.
+     - second round on a copy of t14 (t14b, ``runs/top_t14.rst``); next whole run

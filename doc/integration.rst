@@ -8,7 +8,7 @@ Release 1.1 is built from one ``make signoff`` run of commit 46ce68d, started fr
 
 The timing ECO rounds t11e and t11f on top run t11 are recorded in ``runs/top_t11e.rst`` and are not part of the release.
 
-The top is signed off on t13f. Its whole sign-off run passed every check but the record, which still held t13's hold figure; after t13f's figures were written to ``runs/signoff.csv`` with ``--record``, its ``--release`` run ended in SIGNOFF PASS (30 passed). The sign-off run of t13 itself, before the ECO, gave SIGNOFF FAIL (26 passed; hold, slew, clock slew and our spread missed). ``make signoff`` now runs the ECO as a step of its own but has not yet run as one command with it. Every item still open is marked **open** below and stands in ``signoff/pending`` with its figure.
+The top is signed off on t13f. Its whole sign-off run passed every check but the record, which still held t13's hold figure; after t13f's figures were written to ``runs/signoff.csv`` with ``--record``, its ``--release`` run ended in SIGNOFF PASS (30 passed). The sign-off run of t13 itself, before the ECO, gave SIGNOFF FAIL (26 passed; hold, slew, clock slew and our spread missed). ``make signoff`` then ran as one command with one ECO round (top run t14, ``runs/top_t14.rst``) and failed at the top, so the flow after it changes the clock balance and the ECO's spread step and runs two ECO rounds, which have not yet run as a whole. Every item still open is marked **open** below and stands in ``signoff/pending`` with its figure.
 
 Neighbours
 ==========
@@ -370,7 +370,7 @@ Every view is rebuilt from a clean checkout with the tools listed in the README.
                                  ``TOP_ECO_REROUTE=touched``
    ============================  ==================================================================
 
-``make signoff`` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores (``flow/signoff.mk``). After the clean step it builds the platform and the bank to GDS on 4 threads, because the bank's layout changes with the thread count, and then the bank's views. ``BANK_ECO=1`` runs the bank's timing ECO between the two. The top then runs to global route on 10 threads beside the bank's sign-off run (``-j 4``), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended, followed by the top's timing ECO on 14 threads (``TOP_ECO=1``, one round). After the ECO, the top's sign-off run (``-j 8``) runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step. The ECO step was added after the run below and has not run inside ``make signoff``; by hand one round on a fresh copy of t13, as the step runs it, took 48.1 min and gave SIGNOFF PASS (t13g, ``runs/top_t13e.rst``), so a whole run should take about 4 h 20 min.
+``make signoff`` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores (``flow/signoff.mk``). After the clean step it builds the platform and the bank to GDS on 4 threads, because the bank's layout changes with the thread count, and then the bank's views. ``BANK_ECO=1`` runs the bank's timing ECO between the two. The top then runs to global route on 10 threads beside the bank's sign-off run (``-j 4``), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended, followed by two rounds of the top's timing ECO on 14 threads (``TOP_ECO=1``, ``TOP_ECO_ROUNDS=2``). After the ECO, the top's sign-off run (``-j 8``) runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step. One ``make signoff`` on a clean clone of commit d854cde, with one ECO round (bank run r14, top run t14), took 3 h 9 min: the bank passed, and the top failed sign-off on setup (-82.5 ps at SS), hold (-2.9 ps at FF), clock slew and spread (68.2 ps at SS). The run below is the earlier one without the ECO step.
 
 One ``make signoff`` of commit 46ce68d from an empty build folder, which built bank run r13 and top run t13, took 3 h 27 min (12,476 s) on a machine with 15 cores and 48 GB. That is within the five hours it should take. It was one command, and its steps took these times (``build/signoff/summary.txt``):
 

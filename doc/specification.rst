@@ -948,5 +948,9 @@ The floorplan and budgets are checked by bank placement timing (runs r1 to r6), 
      - every check passes but the record, which held t13's hold; after t13f's figures were recorded, the ``--release`` run ends in SIGNOFF PASS (30 passed). Setup +8.3 ps at SS, hold +24.4 ps at SS, +15.2 ps at TT and +9.0 ps at FF, no pin over the slew limit, clock slew 53.5 ps at TT, port skew 23.5 ps, IR drop 1.93% on VDD, 279.2 mW.
    * - top run t13f, project checks and flat timing with bank run r13
      - register arrivals spread 52.3 ps at SS and 41.4 ps at FF. Flat timing passes at SS and FF in both modes (hold +24.4 ps at SS, +9.0 ps at FF). Scan shift finds all 13,206 flops on the 40 chains and the four-state reset simulation passes on its netlist; neither netlist nor GDS holds an SLVT cell.
+   * - ``make signoff`` with one ECO round, bank run r14 and top run t14
+     - one command on a clean clone of d854cde, 3 h 9 min. Bank run r14 repeats r13 and passes sign-off. The top's layout departs from t13's at the clock balance, and the routed register spread is 89.7 ps at SS before the ECO.
+   * - top run t14, sign-off and project checks
+     - SIGNOFF FAIL (26 checks passed). Setup -82.5 ps at SS on ``rst_n`` behind a slew buffer that the ECO added, hold -2.9 ps at FF, clock slew 77.9 ps at TT on 8 pins, one pin over the slew limit at SS. Register spread 68.2 ps at SS and 44.7 ps at FF. IR drop 1.93%, 279.3 mW.
 
 Top run t13 was therefore not signed off: its sign-off run failed the electrical check (slew) and left slack (hold) and clocks (clock slew) open, and the project's clock report and flat timing failed on the spread at SS and on hold. The timing ECO on its routed database, with the extracted parasitics and only the changed nets routed again, repaired them in two rounds (t13e and t13f), and the top is signed off on t13f. ``make signoff`` runs that ECO as a step of its own since, but has not yet run as one command with it. What is still open stands on the pending list with its figure. The two constant ``grant_id`` bits that top run t9 reported are listed as allowed constant outputs (Ruian-TMEM interface specification, section Top ports).

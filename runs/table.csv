@@ -74,3 +74,9 @@ tmem,t13f,route,,,,,0,,,"timing ECO on t13e (stage of commit a83dbae), 14 thread
 tmem,t13f,final,0.008,,0.009,,0,,39509,"whole sign-off run: every check passes but the record (held t13's hold); setup +8.3 SS, +100.9 TT, +157.6 FF; hold +24.4 SS, +15.2 TT, +9.0 FF; clock slew 53.5 ps TT; port skew 23.5 ps; spread 52.3 ps SS, 41.4 ps FF; flat timing passes; IR 1.93% VDD; 279.2 mW; boundary 35 of 36 groups within 5 ps"
 tmem,t13g,route,,,,,0,,,"one timing ECO round on a fresh copy of t13 with the stage of a83dbae, as make signoff's top-eco step runs it, 14 threads: 4 clock leaves split, 3 balance buffers removed, 481 hold buffers, 35 slew buffers, 62 resized; 1399 nets routed again: 3067 / 1514 / 18 / 0 violations, peak 39.0 GB; 48.1 min in all"
 tmem,t13g,final,0.008,,0.007,,0,,,"whole sign-off run SIGNOFF PASS, 30 passed (record within tolerance of t13f's): setup +8.4 SS, +99.5 TT, +157.5 FF; hold +23.7 SS, +14.7 TT, +7.3 FF; spread 52.4 ps SS, 41.5 ps FF; flat timing passes"
+tmem_bank,r14,final,0.084,0.000,0.013,,0,,13423,"make signoff of d854cde from an empty build folder on a clean clone, 4 threads, 22.9 min to GDS; repeats r13 in every figure of the flow's report; whole sign-off run SIGNOFF PASS (28 passed, lock not applicable in the clone; 29 passed with the lock)"
+tmem,t14,cts,,,,,,46138,,"make signoff of d854cde, 10 threads; the tree builder's log repeats t13's, the clock balance does not (pass 2: 224 buffers against 226; the chains' places followed odb handle order); 809 balance buffers, 2859 hold buffers; 6.4 min"
+tmem,t14,grt,,,,0,,46450,,"no overflow (21.47%); 544 buffers in 584 nets for slew, 84 hold buffers; setup +17.1 ps against a 20 ps margin, hold +7.8 ps against 10 ps; 23.6 min"
+tmem,t14,route,,,,,0,,,"14 threads, no cap: 13256 / 1488 / 1101 / 44 / 12 / 11 / 2 (two M6 shorts for about 30 passes) / 1 / 0 violations after 40 passes, 46.3 min, peak 34.6 GB; flow's final setup -7.2 ps SS, hold -8.7 ps FF"
+tmem,t14,eco,,,,,0,46695,40297,"one ECO round as make signoff's step (stage of d854cde): 5 clock leaves split, spread 89.7 -> 70.8 ps after the limit of 40 balance buffers removed, 50 slew buffers, 322 hold buffers; 1199 nets routed again: 3805 / 1904 / 57 / 0 violations; 51.1 min, peak 43.8 GB"
+tmem,t14,final,-0.083,,-0.003,,0,46695,40297,"whole sign-off run SIGNOFF FAIL (26 passed): setup -82.5 ps SS on rst_n behind a new BUFx2 slew buffer driving 28.5 fF; hold -2.9 ps FF; clock slew 77.9 ps TT on 8 pins of a leaf handed to another balance buffer; 1 pin over slew at SS; spread 68.2 ps SS, 44.7 ps FF; IR 1.93%; 279.3 mW; make signoff 3 h 9 min"

@@ -1,0 +1,183 @@
+Run t14: make signoff as one command with the top's ECO step
+===========================================================
+
+Run t14 is the first ``make signoff`` with the top's timing ECO as a step of
+its own. It ran as one command on a clean clone of commit d854cde with an
+empty build folder, on the same kind of machine (15 cores, 47 GB), with the
+thread counts that ``flow/signoff.mk`` pins. The bank is run r14. The run
+ended in 3 h 9 min and failed: the bank is signed off, the top is not.
+
+Steps
+-----
+
+From ``build/signoff/summary.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - threads
+     - wall time
+     - verdict and figure
+   * - platform
+     - 1
+     - 2 s
+     - PASS
+   * - bank to GDS (r14)
+     - 4
+     - 22.9 min
+     - PASS, flow's final setup +94.7 ps at SS, hold +13.5 ps at FF
+   * - bank views
+     - 4
+     - 38 s
+     - PASS
+   * - bank sign-off run
+     - ``-j 4``
+     - 6.2 min, beside the top
+     - SIGNOFF PASS, 28 passed (``lock`` not applicable, see below)
+   * - top to global route
+     - 10
+     - 38.3 min
+     - PASS
+   * - top detailed route to GDS
+     - 14
+     - 53.2 min
+     - PASS, flow's final setup -7.2 ps at SS, hold -8.7 ps at FF
+   * - top timing ECO, one round
+     - 14
+     - 51.1 min
+     - PASS as a step; flow's final setup -65.2 ps at SS, hold -2.9 ps at FF
+   * - project checks
+     - 2
+     - 10.5 min, beside the top's sign-off run
+     - FAIL, ``clock-top-slow`` only (spread 68.2 ps at SS)
+   * - flat timing
+     - 2
+     - 6.0 min, beside the top's sign-off run
+     - FAIL, setup -72.3 ps at SS in ``func``, hold -2.9 ps at FF in both
+       modes
+   * - top sign-off run
+     - ``-j 8``
+     - 23.2 min
+     - SIGNOFF FAIL (26 passed; failed slack, clocks, electrical, record)
+   * - total
+     -
+     - 3 h 9 min
+     -
+
+The steps took a third less time than the same steps of t13 (3 h 27 min
+without the ECO), from the bank (22.9 against 38.1 min) to the detailed
+route (46.3 against 69.6 min). The machine was not shared during the run.
+
+The clone had no specification lock beside it, so the bank's ``lock`` check
+was not applicable there. The same bank databases, run again with the lock
+in place (``signoff run signoff/tmem_bank.toml --out
+build/signoff_bank_lock -j 4``), gave SIGNOFF PASS with 29 passed. The top's
+run compared the lock and passed it. r14 repeats r13 in every figure of the
+flow's report.
+
+t14 is not t13
+--------------
+
+The top's flow files are the same as t13's up to the GDS, but t14's layout
+is not. The databases are byte-identical to t13's at ``3_5_place_dp`` and
+differ from the clock tree stage on. The tree builder's log matches t13's
+line for line; the first difference is in the clock balance:
+
+.. code-block:: text
+
+   t13: [INFO FLW-0942] clock balance pass 2: target 721.1 ps, 169 of 175 points short, 226 buffers added
+   t14: [INFO FLW-0942] clock balance pass 2: target 721.1 ps, 169 of 175 points short, 224 buffers added
+
+Pass 1 added the same number of buffers, but from the 11th on they stand at
+other places. ``flow/common/clock_balance.tcl`` placed a point's chain at
+the first of the point's pins after ``lsort -unique`` over odb handles,
+whose text is the object's address, so the place of a register branch's
+chain changed from one run to the next. The balance now keeps the pins in
+the timer's order and puts the chain at the centre of its pins. Two runs of
+the tree stage with the new balance on t14's placement (4 threads each)
+wrote the same ``4_1_cts.odb`` (sha1 d9e3a8d6). The spread at the placement
+estimate after the tree (``scripts/clock_report.tcl`` at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - spread at the estimate
+     - spread after route
+   * - t13
+     - 42.4 ps
+     - 63.5 ps (sign-off extraction)
+   * - t14
+     - 39.7 ps
+     - 89.7 ps (ECO session, extraction)
+   * - new balance
+     - 37.2 ps
+     - not routed
+
+The estimate does not rank the routed trees (design review T11), so the
+new balance is judged only on its repeatability here.
+
+Detailed route
+--------------
+
+The router needed 40 passes: 13,256, 1,488, 1,101, 44, 12 and 11
+violations, then two M6 shorts in one worker near (433, 99) um in the east
+region that stayed for about 30 passes of a few seconds each, one, and none
+after the 40th pass. 46.3 min in all, peak 34.6 GB.
+
+Timing ECO
+----------
+
+The ECO ran as committed in d854cde:
+
+.. code-block:: text
+
+   [INFO FLW-0977] timing ECO: 5 clock leaf buffers
+   [INFO FLW-0980] clock spread before: 709.6 to 799.3 ps, 89.7 ps (limit 55.6 ps)
+   [INFO FLW-0982] clock spread after 40 removals: 707.6 to 778.4 ps, 70.8 ps
+   [INFO RSZ-0038] Inserted 50 buffers in 205 nets.
+   [INFO RSZ-0032] Inserted 322 hold buffers.
+   [INFO FLW-0970] timing ECO: 1199 nets routed again (touched)
+   [INFO FLW-0974] timing ECO: route pass 3 (7 -2 8 8 32 16 0.95 0 0), 0 violations
+
+The round took 51.1 min with a peak of 43.8 GB in the detailed route. Its
+session read +12.1 ps of setup and +10.0 ps of hold after repair; the
+extraction that followed gave three misses:
+
+- Setup -82.5 ps at SS on ``rst_n`` into ``u_ret_xbar/output_enable``. The
+  slew repair split the long reset wire with ``wire24926``, a ``BUFx2`` that
+  now drives 28.5 fF: 190 ps of slew at its output, 343 ps at
+  ``wire23436/A`` (the one electrical miss, limit 320 ps) and 105 ps of
+  wire delay. The session priced the new net with no parasitics
+  (``EST-0027``), as in t11f (design review T16).
+- Clock slew 77.9 ps at TT on 8 pins of the leaf of
+  ``u_req_xbar/gen_port[2].write_slot``. The spread step took out
+  ``clock_balance19784``, the ``BUFx12`` at the end of that branch's chain,
+  and its 24 registers, which span 59 um, moved to the ``BUFx12`` above it
+  at the same place. The leaf net was routed again and came back over the
+  limit, where it had been under the ECO's 55 ps threshold before.
+- Hold -2.9 ps at FF, register to register into ``u_ret_xbar/tag_pipe[8]``.
+
+The spread step stopped at its limit of 40 removals with 70.8 ps left;
+``clock-top-slow`` read 68.2 ps on the final extraction.
+
+Fixes after t14
+---------------
+
+These are in the flow, and have not yet run in a whole ``make signoff``:
+
+- The clock balance is repeatable and places each chain at the centre of
+  its pins (above).
+- The ECO's spread step takes out only chain links that drive one pin, so
+  that no register's leaf net is handed to another buffer or routed again,
+  and may take out up to 200 buffers.
+- ``make signoff`` runs two ECO rounds (``TOP_ECO_ROUNDS``), the second on
+  the extraction of the first, as t13e and t13f did by hand.
+
+Not checked
+-----------
+
+- Hand-off views were not written from t14, since it is not signed off.
+- Whether the new balance gives a smaller routed spread than t13's or t14's
+  tree is open until the next whole run.
