@@ -69,10 +69,11 @@ The steps took a third less time than the same steps of t13 (3 h 27 min
 without the ECO), from the bank (22.9 against 38.1 min) to the detailed
 route (46.3 against 69.6 min). The machine was not shared during the run.
 
-The clone had no specification lock beside it, so the bank's ``lock`` check
-was not applicable there. The same bank databases, run again with the lock
-in place (``signoff run signoff/tmem_bank.toml --out
-build/signoff_bank_lock -j 4``), gave SIGNOFF PASS with 29 passed. The top's
+In the clone the sign-off command found no locked limits to compare, so
+the bank's ``lock`` check was not applicable there. The same bank databases,
+run again with the locked limits in place (``signoff run
+signoff/tmem_bank.toml --out build/signoff_bank_lock -j 4``), gave SIGNOFF
+PASS with 29 passed. The top's
 run compared the lock and passed it. r14 repeats r13 in every figure of the
 flow's report.
 
@@ -162,22 +163,71 @@ extraction that followed gave three misses:
 The spread step stopped at its limit of 40 removals with 70.8 ps left;
 ``clock-top-slow`` read 68.2 ps on the final extraction.
 
+Second round by hand (t14b)
+---------------------------
+
+A second round ran on a copy of t14 (``make top-variant TOP_VARIANT=t14b``,
+``make top-eco TOP_VARIANT=t14b NUM_CORES=14``) with the spread step taking
+out only chain links that drive one pin, up to 200. Its first attempt
+stopped at once: the clock-leaf split named its buffer ``clock_split_0``,
+which round one had already used, and ``odb::dbInst_create`` returned
+nothing (``invalid command name "NULL"``). Split names now skip names in
+use. The second attempt (35.0 min, peak 38.0 GB):
+
+.. code-block:: text
+
+   [INFO FLW-0976] clock leaf net19320: 8 pins to a buffer at (70.7, 89.5)
+   [INFO FLW-0980] clock spread before: 710.1 to 778.3 ps, 68.2 ps (limit 55.6 ps)
+   [INFO FLW-0982] clock spread after 23 removals: 710.1 to 778.3 ps, 68.2 ps
+   [INFO RSZ-0038] Inserted 4 buffers in 147 nets.
+   [INFO RSZ-0032] Inserted 60 hold buffers.
+   [INFO FLW-0970] timing ECO: 429 nets routed again (touched)
+   [INFO FLW-0974] timing ECO: route pass 3 (7 -2 8 8 32 16 0.95 0 0), 187 violations
+   [INFO FLW-0974] timing ECO: route pass 26 (7 -6 8 64 64 400 0.95 0 0), 187 violations
+   Error: eco.tcl, 534 eco.tcl: the detailed route left 187 violations
+
+The session's repair read +12.8 ps of setup and +10.0 ps of hold, but the
+detailed route stayed at 187 violations (spacing, shorts and end-of-line
+keep-outs on M2 to M7) from its fourth pass to its 27th, many of them on
+the root nets of clock gates, which carry the non-default rule and were
+routed again with the touched nets, as in round one, which ended clean.
+``eco.tcl`` stopped as it should, so t14b has no sign-off run. Why this
+route did not converge is open.
+
+The spread did not move because the latest registers, the 80 behind
+``u_req_xbar/gen_bank[0].u_request_gate/u_icg`` at 776.4 to 778.3 ps, were
+never offered a removal. Their gate has a chain of three balance buffers
+(``u_req_xbar/gen_bank[0].u_request_gate/clock_balance19555``, ``19858``,
+``19859``), but a chain in front of a clock gate takes the gate's module
+into its name, and the step matched ``clock_balance*`` against the full
+name. Traced on t14's final database with the step's own procedures, each
+of the three meets every other condition (one load, no bank in its cone,
+the cone's earliest register 776.4 ps less 26 to 37 ps stays above the
+floor of 710.1 ps plus 5 ps). The step went on to 23 removals ahead of
+earlier registers, which could not lower the spread.
+
 Fixes after t14
 ---------------
 
-These are in the flow, and have not yet run in a whole ``make signoff``:
+These are in the flow and have not yet run in a whole ``make signoff``:
 
 - The clock balance is repeatable and places each chain at the centre of
   its pins (above).
 - The ECO's spread step takes out only chain links that drive one pin, so
-  that no register's leaf net is handed to another buffer or routed again,
-  and may take out up to 200 buffers.
+  that no register's leaf net is handed to another buffer; it recognises
+  chains by the last part of their names; it works on the latest register
+  only and ends when that one has nothing to take out; it may take out up
+  to 200 buffers.
+- Clock-leaf split buffers get names that are not in use.
 - ``make signoff`` runs two ECO rounds (``TOP_ECO_ROUNDS``), the second on
-  the extraction of the first, as t13e and t13f did by hand.
+  the extraction of the first, as t13e and t13f did by hand. t14b shows
+  that a second round can end in a route that does not converge.
 
 Not checked
 -----------
 
 - Hand-off views were not written from t14, since it is not signed off.
+- The spread step's changes were not run together: t14b ran before the name
+  match and the rule of the latest register.
 - Whether the new balance gives a smaller routed spread than t13's or t14's
   tree is open until the next whole run.

@@ -171,7 +171,8 @@ utl::info FLW 977 "timing ECO: $clock_buffers clock leaf buffers"
 # plus ECO_BLOCK_INSERTION_PS, their insertion delay at that corner. ECO_CLOCK_SPREAD_MAX bounds the
 # removals (default 200; top run t14 stopped at the earlier 40 with 70.8 ps left).
 # The step ends at the latest register with no such buffer: in t14b, 23 removals ahead of earlier
-# registers left the spread at 68.2 ps, set by the 80 registers of a bank request gate that got none.
+# registers left the spread at 68.2 ps, set by the 80 registers of a bank request gate whose chain
+# (u_req_xbar/gen_bank[0].u_request_gate/clock_balance*) the step did not recognise by its name.
 # Only a chain link that drives one pin is taken out. Taking out the chain's last buffer hands its
 # registers to the link above, and their whole leaf net is routed again: in t14, 24 registers over
 # 59 um came back at 77.9 ps of slew at TT, on a leaf that had been under 55 ps.
@@ -275,7 +276,8 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_SPREAD_PS]} {
           break
         }
         set cell_name [get_full_name $cell]
-        if {[string match clock_balance* $cell_name] && [lsearch -exact $refused $cell_name] < 0} {
+        # A chain in front of a clock gate takes the gate's module into its name.
+        if {[regexp {(^|/)clock_balance[0-9]+$} $cell_name] && [lsearch -exact $refused $cell_name] < 0} {
           set in_pin [get_pins -of_objects $cell -filter "direction==input"]
           set out_pin [get_pins -of_objects $cell -filter "direction==output"]
           set delay [expr {[get_property $out_pin arrival_max_rise] - [get_property $in_pin arrival_max_rise]}]

@@ -33,19 +33,19 @@ The bank's figures come from one `make signoff` run from an empty build folder w
 | cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, 13,423 placed; top 29,176 synthesized, 38,970 at the end of global route, 39,509 after the ECO | r13 and t13 (46ce68d), t13f (a83dbae) |
 | scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops; top: eight chains of 694 to 696 flops and the 32 bank chains at its ports; all 13,206 flops shifted | `scripts/scan_shift.sh` on the final netlists of r13 (46ce68d) and t13f (a83dbae) |
 | reset | no control output unknown after reset | passes on the RTL and on the final netlists of both levels | `scripts/reset_x.sh`, r13 (46ce68d) and t13f (a83dbae) |
-| `make signoff` | about five hours | 3 h 27 min on 15 cores and 48 GB, as one command, without the top's ECO; one ECO round on its top took 48.1 min (t13g, SIGNOFF PASS); **open**: not yet run as one command with the ECO step | t13 (46ce68d), t13g (a83dbae) |
+| `make signoff` | about five hours | 3 h 9 min on 15 cores and 47 GB as one command with one ECO round (t14); **open**: the bank passes, the top fails (setup -82.5 ps at SS, hold -2.9 ps at FF, clock slew 77.9 ps at TT, spread 68.2 ps at SS); two ECO rounds and the fixes after t14 have not run as a whole | t14 (d854cde) |
 
 ## Status
 
-Release 1.1 is this commit. Both levels are signed off; the bank from one `make signoff` run and the top from that run's layout after two rounds of its timing ECO, which `make signoff` has not yet run as one command. This commit differs from a83dbae, whose ECO stage made t13f, in the hand-off views' input slews (`scripts/handoff_views.tcl`, `flow/handoff.mk`, with which the release's hand-off set was written), the buffer count's names for the ECO's clock buffers, the pending list, the run records and the documents; none of these changes a layout. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die.
+Release 1.1 is commit d854cde, with the documents of 173991b. Both levels are signed off there; the bank from one `make signoff` run and the top from that run's layout after two rounds of its timing ECO by hand. `make signoff` has since run as one command with the ECO step (t14) and failed at the top, and this commit changes the flow after it: the clock balance, the ECO's spread step and its clock-split names, and two ECO rounds in `make signoff` (`runs/top_t14.rst`). A `make signoff` of this commit has not run, so the release's layouts come from the flow of a83dbae (top) and 46ce68d (bank). The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die.
 
-The bank is signed off: its whole sign-off run in `make signoff` of commit 46ce68d and its `--release` run both end in SIGNOFF PASS (29 passed). Bank run r13 repeats r12 in every figure.
+The bank is signed off: its whole sign-off run in `make signoff` of commit 46ce68d and its `--release` run both end in SIGNOFF PASS (29 passed). Bank run r13 repeats r12 in every figure, and bank run r14, built by the one-command run t14, repeats r13 and passes again.
 
 The top is signed off on run t13f. `make signoff` of 46ce68d left top run t13 with hold, slew, clock slew and spread misses, whose nets the global route's parasitics had misjudged (`runs/top_t13.rst`). They were repaired on t13's routed database with the extracted parasitics by `make top-eco` on copies of the results (`TOP_VARIANT`), twice: t13e (hold and setup margins of 10 and 5 ps, clock leaves over 55 ps at TT split) and t13f on t13e (the stage of commit a83dbae: both margins 10 ps, and clock balance buffers taken out ahead of the latest registers). The whole sign-off run of t13f (`signoff run signoff/tmem.toml -D variant=t13f`) passed every check but the record, which still held t13's hold; after t13f's figures were written to `runs/signoff.csv` (`--record --only bench,size,placement,routing,power,slack,exceptions`), its `--release` run ended in SIGNOFF PASS (30 passed). The project's own checks pass on t13f: the clock spread (52.3 ps at SS), flat timing at SS and FF in both modes, the scan shift and the four-state reset check on its netlist, and no SLVT cell in its netlist or GDS.
 
 What is open stands in `signoff/pending` and here:
 
-- `make signoff` now runs the top's ECO as a step of its own after the top's GDS (`TOP_ECO=1`, one round of the stage as committed), but it has not run as one command with that step. Run by hand once on a fresh copy of t13, as that step would run, the round gave t13g, whose whole sign-off run ends in SIGNOFF PASS (30 passed; setup +8.4 ps at SS, hold +7.3 ps at FF, spread 52.4 ps, flat timing passes; `runs/top_t13e.rst`). The step takes about 50 minutes, so a whole run should take about 4 h 20 min.
+- `make signoff` as one command (run t14, clean clone of d854cde, 3 h 9 min, one ECO round) ends with the bank signed off and the top not: SIGNOFF FAIL with 26 passed (setup -82.5 ps at SS on `rst_n` behind a slew buffer that the ECO could not price, hold -2.9 ps at FF, clock slew 77.9 ps at TT on 8 pins, one pin over the slew limit), spread 68.2 ps at SS, flat timing -72.3 ps. Its layout left t13's at the clock balance, whose chains followed the order of odb handles; the balance is now repeatable. A second round on a copy of t14 (t14b) did not converge in the ECO's detailed route (187 violations) and could not lower the spread, because the ECO's spread step did not recognise balance chains in front of clock gates by name. This commit fixes the balance, the spread step and the split names and runs two ECO rounds in `make signoff`, none yet as a whole run (`runs/top_t14.rst`, design review T21 to T23).
 - The top's Liberty view against the full layout (`make handoff-boundary`, hand-off set of t13f): 35 of 36 port groups within 5 ps; input setup of the `req` group at SS reads 5.4 ps pessimistic in the view. Timed point by point on `req_op[4]`, the Liberty session, which times the inputs without drivers, gives the first input net 9.0 ps of delay and a slower slew (check 8.3 ps pessimistic), and the wrapper's driver into the view's lumped pin capacitance is 3.0 ps faster than into the routed net (`runs/handoff_boundary.rst`); open, on the safe side.
 - The ECO's detailed route visits every worker of the die in its first two passes, 20 minutes each however few nets it routes (283 in t13f), and new nets are priced by no parasitics until the final extraction (design review T16), which is why it runs with 10 ps margins.
 
@@ -58,7 +58,7 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 From a fresh clone, in this order:
 
 1. `make ci` runs the test command (about 7 minutes on 8 cores) and builds the platform on the way.
-2. `make signoff` rebuilds both levels from an empty build folder, repairs the top's last timing misses with its ECO and runs every sign-off step (3 h 27 min in run t13 without the ECO, see below). `build/` may be a link to a larger disk.
+2. `make signoff` rebuilds both levels from an empty build folder, repairs the top's last timing misses with two rounds of its ECO and runs every sign-off step (3 h 9 min in run t14 with one round, see below). `build/` may be a link to a larger disk.
 3. `make handoff HANDOFF_RUN=NAME HANDOFF_BANK_RUN=NAME` writes the views for chip integration from the final databases that `make signoff` left (`TOP_VARIANT=t13f` for the release's top), and `make handoff-boundary` compares the top's view with the full layout.
 4. `make model` checks the protocol models (needs rumur).
 
@@ -84,23 +84,22 @@ From a fresh clone, in this order:
 | `scripts/clock_report.tcl` | clock arrivals by branch, insertion delay and skew of a level |
 | `scripts/buffer_count.tcl` | a level's buffers and inverters by kind (strip repeaters, hold, clock tree, balance, repair, ports, synthesis) |
 
-`make signoff` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores. After the clean step it builds the platform and the bank to GDS on 4 threads, and then the bank's views (`BANK_ECO=1` runs the bank's timing ECO between the two). The top then runs to global route on 10 threads beside the bank's sign-off run (`-j 4`), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended, followed by the top's timing ECO on 14 threads (`TOP_ECO=0` leaves it out). After the ECO, the top's sign-off run (`-j 8`), which reads the bank's sign-off report, runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step. `build/signoff/summary.txt` lists every step with PASS, FAIL or OPEN, its figure and its start, end and wall seconds, and ends with the total wall time; the command fails unless every step passed. A release run adds `SIGNOFF_RECORD=1`, which writes both sign-off runs to `runs/signoff.csv`. The top's figures in the record are t13f's, written by `signoff run signoff/tmem.toml -D variant=t13f --record --only bench,size,placement,routing,power,slack,exceptions` (the bank's row of r12 held r13's figures already).
+`make signoff` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores. After the clean step it builds the platform and the bank to GDS on 4 threads, and then the bank's views (`BANK_ECO=1` runs the bank's timing ECO between the two). The top then runs to global route on 10 threads beside the bank's sign-off run (`-j 4`), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended, followed by two rounds of the top's timing ECO on 14 threads, the second on the extraction of the first (`TOP_ECO_ROUNDS`; `TOP_ECO=0` leaves the ECO out). After the ECO, the top's sign-off run (`-j 8`), which reads the bank's sign-off report, runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step. `build/signoff/summary.txt` lists every step with PASS, FAIL or OPEN, its figure and its start, end and wall seconds, and ends with the total wall time; the command fails unless every step passed. A release run adds `SIGNOFF_RECORD=1`, which writes both sign-off runs to `runs/signoff.csv`. The top's figures in the record are t13f's, written by `signoff run signoff/tmem.toml -D variant=t13f --record --only bench,size,placement,routing,power,slack,exceptions` (the bank's row of r12 held r13's figures already).
 
-One `make signoff` from an empty build folder (run t13, `runs/top_t13.rst`, before the ECO step was added) took 3 h 27 min on this machine's 15 cores and 48 GB; the ECO rounds on its top, run by hand with the same target, are the last rows:
+One `make signoff` on a clean clone of commit d854cde with an empty build folder (run t14, `runs/top_t14.rst`), with one ECO round, took 3 h 9 min on this machine's 15 cores and 47 GB; the same steps without the ECO took 3 h 27 min in run t13 (`runs/top_t13.rst`), when the machine was slower:
 
 | step | threads | wall time |
 |---|---|---|
 | platform | 1 | 2 s |
-| bank to GDS | 4 | 38.1 min |
-| bank views | 4 | 1.1 min |
-| bank sign-off run, beside the top | `-j 4` | 10.2 min |
-| top to global route | 10 | 53.6 min |
-| top detailed route to GDS (peak 33.5 GB) | 14 | 79.6 min |
-| project checks and flat timing, beside the top's sign-off run | 2 and 2 | 17.2 and 8.5 min |
-| top sign-off run | `-j 8` | 35.5 min |
-| top timing ECO t13e, 1,410 nets routed again (peak 38.1 GB) | 14 | 66.1 min |
-| top timing ECO t13f, 283 nets routed again (peak 38.0 GB) | 14 | 58.5 min |
-| top timing ECO t13g, one round on t13 as `make signoff` runs it, 1,399 nets (peak 39.0 GB) | 14 | 48.1 min |
+| bank to GDS | 4 | 22.9 min |
+| bank views | 4 | 38 s |
+| bank sign-off run, beside the top | `-j 4` | 6.2 min |
+| top to global route | 10 | 38.3 min |
+| top detailed route to GDS (peak 34.6 GB) | 14 | 53.2 min |
+| top timing ECO, one round, 1,199 nets routed again (peak 43.8 GB) | 14 | 51.1 min |
+| project checks and flat timing, beside the top's sign-off run | 2 and 2 | 10.5 and 6.0 min |
+| top sign-off run | `-j 8` | 23.2 min |
+| second ECO round by hand on a copy of t14 (t14b), stopped by its detailed route at 187 violations (peak 38.0 GB) | 14 | 35.0 min |
 
 `make handoff` writes the views that chip integration receives, for the bank and the top, from each level's final database, whose database, SPEF and GDS are copied first. Under `build/handoff/LEVEL/` it writes the GDS (the top's holds the eight banks), an abstract LEF, Liberty views at SS, TT and FF with a `_min` view of each for hold (read with `read_liberty -max` and `-min`), the netlist with and without fill, tap and decap cells, the SPEF (one extraction rule set serves all three corners), and the SDC of each mode at each corner. `build/handoff/manifest.tsv` lists every file with its level, kind, run, commit and sha256; `HANDOFF_RUN` and `HANDOFF_BANK_RUN` name the runs. The target fails on a missing or empty input or view (`make handoff-selftest`). `make handoff-boundary` times the top's view as a black box with the func-mode port budgets and fails when a port group differs from the full layout by more than 5 ps (`make handoff-boundary-selftest`, `runs/handoff_boundary.rst`). The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that writes them: the top's views are written with the slew that the SDC's driver (`BUFx4_ASAP7_75t_R`) gives each input, measured first in a session of its own (54.7 ps rising on `clk` at SS), and an integration that drives the top otherwise should expect its boundary to move accordingly. On t13's set, written without them, 14 of 36 port groups at SS were outside 5 ps (the view's clock 10 to 12 ps early). On the release set of t13f and r13 (36 files, 6 min with four sessions side by side) 35 of 36 groups are within 5 ps; input setup of `req` at SS is 5.4 ps pessimistic in the view (**open**, `signoff/pending`, `runs/handoff_boundary.rst`).
 
