@@ -255,10 +255,10 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
    * - T22
      - The ECO's spread step took out the last buffer of a balance chain, the one that drives the registers. In top run t14 the 24 registers of ``u_req_xbar/gen_port[2].write_slot``'s branch, which span 59 um, moved to the buffer above, their leaf net was routed again, and 8 clock pins read 77.9 ps of slew at TT against 60 ps. The step also stopped at its limit of 40 removals with the spread at 70.8 ps.
      - serious
-     - Only chain links that drive one pin are taken out, so no register changes its leaf net, and up to 200 may be taken out. A second round on a copy of t14 (t14b) then took out 23 buffers and left the spread at 68.2 ps: the latest registers sit behind a bank request gate whose chain carries the gate's module in its name, which the step's ``clock_balance*`` match missed. The step now matches the last part of the name, works on the latest register only, and ends when that one has nothing to take out.
-     - t14b (``runs/top_t14.rst``); next whole run
+     - Only chain links that drive one pin are taken out, so no register changes its leaf net, and up to 200 may be taken out. A second round on a copy of t14 (t14b) then took out 23 buffers and left the spread at 68.2 ps: the latest registers sit behind a bank request gate whose chain carries the gate's module in its name, which the step's ``clock_balance*`` match missed. The step now matches the last part of the name, works on the latest register only, and ends when that one has nothing to take out. With it, a second round on a fresh copy of t14 (t14c) brought the spread in its session from 68.2 to 51.3 ps.
+     - t14b and t14c (``runs/top_t14.rst``); next whole run
    * - T23
      - ``make signoff`` as one command with one ECO round (top run t14) gave a different layout from t13 (T21), and that round's unpriced slew buffer on ``rst_n`` (T16) left setup at -82.5 ps. One round had passed only on t13's layout (t13g).
      - serious
      - ``make signoff`` runs two ECO rounds (``TOP_ECO_ROUNDS``), the second on the extraction of the first, as t13e and t13f did by hand.
-     - next whole run. The second round on a copy of t14 (t14b, ``runs/top_t14.rst``) first stopped on a clock-split name that round one had used (names now skip those in use), and then its detailed route stayed at 187 violations for 24 passes, many on the clock gates' root nets with the non-default rule; why is open.
+     - next whole run. The second round on a copy of t14 (t14b, ``runs/top_t14.rst``) first stopped on a clock-split name that round one had used (names now skip those in use), and then its detailed route stayed at 187 violations for 24 passes, many on the clock gates' root nets with the non-default rule. t14c's route stayed at 213 in the same way. Why a second round's route does not converge on t14 is open, so two rounds do not yet finish on that layout.

@@ -81,3 +81,4 @@ tmem,t14,route,,,,,0,,,"14 threads, no cap: 13256 / 1488 / 1101 / 44 / 12 / 11 /
 tmem,t14,eco,,,,,0,46695,40297,"one ECO round as make signoff's step (stage of d854cde): 5 clock leaves split, spread 89.7 -> 70.8 ps after the limit of 40 balance buffers removed, 50 slew buffers, 322 hold buffers; 1199 nets routed again: 3805 / 1904 / 57 / 0 violations; 51.1 min, peak 43.8 GB"
 tmem,t14,final,-0.083,,-0.003,,0,46695,40297,"whole sign-off run SIGNOFF FAIL (26 passed): setup -82.5 ps SS on rst_n behind a new BUFx2 slew buffer driving 28.5 fF; hold -2.9 ps FF; clock slew 77.9 ps TT on 8 pins of a leaf handed to another balance buffer; 1 pin over slew at SS; spread 68.2 ps SS, 44.7 ps FF; IR 1.93%; 279.3 mW; make signoff 3 h 9 min"
 tmem,t14b,eco,,,,,187,,,"second ECO round by hand on a copy of t14 (spread step with chain links only, before its name match): 1 clock leaf split, 23 balance buffers removed with the spread left at 68.2 ps (the latest chain was not recognised by name), 4 slew buffers, 60 hold buffers; 429 nets routed again: 772 / 406 / 190 / 187 violations, then 187 for 23 more passes; eco.tcl stopped on the count; 35.0 min, peak 38.0 GB"
+tmem,t14c,eco,,,,,213,,,"second ECO round by hand on a fresh copy of t14 with the spread step of d823f55: spread 68.2 -> 51.3 ps in the session after 36 removals (the first ahead of the bank request gate's 80 registers); repair +12.3 ps setup, +10.0 ps hold; 428 nets routed again: 865 / 419 / 214 / 213 violations, then 213 for 23 more passes; eco.tcl stopped on the count; about 41 min, peak 37.3 GB"

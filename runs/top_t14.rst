@@ -1,5 +1,5 @@
 Run t14: make signoff as one command with the top's ECO step
-===========================================================
+============================================================
 
 Run t14 is the first ``make signoff`` with the top's timing ECO as a step of
 its own. It ran as one command on a clean clone of commit d854cde with an
@@ -206,6 +206,29 @@ the cone's earliest register 776.4 ps less 26 to 37 ps stays above the
 floor of 710.1 ps plus 5 ps). The step went on to 23 removals ahead of
 earlier registers, which could not lower the spread.
 
+Second round with the fixed step (t14c)
+---------------------------------------
+
+The same second round on a fresh copy of t14, with the spread step as
+committed in d823f55 (name match, latest register only):
+
+.. code-block:: text
+
+   [INFO FLW-0980] clock spread before: 710.1 to 778.3 ps, 68.2 ps (limit 55.6 ps)
+   [INFO FLW-0981] clock spread: u_req_xbar/gen_bank[0].u_request_gate/clock_balance19859 removed (28.2 ps), 80 registers from 776.4 ps, ahead of u_req_xbar/bank_req_data[55]$_DFF_P_/CLK at 778.3 ps
+   [INFO FLW-0982] clock spread after 36 removals: 710.1 to 761.4 ps, 51.3 ps
+
+In the ECO's session, on t14's extraction, the spread fell from 68.2 to
+51.3 ps, under the limit of 55.6 ps. The repair read +12.3 ps of setup and
++10.0 ps of hold. The detailed route then did what t14b's did: 865, 419,
+214 and 213 violations, and 213 for the 23 passes after, when ``eco.tcl``
+stopped on the count (about 41 min, peak 37.3 GB). 125 of its markers name
+the same nets as t14b's, and 85 of the 213 a clock gate's root net. Both
+second rounds routed the same 428 to 429 nets with the 240 or so nets of
+the non-default rule, as round one did, and round one's route ended clean.
+Why the second round's route on t14 does not converge is open; until it is
+found, two rounds do not finish on this layout.
+
 Fixes after t14
 ---------------
 
@@ -220,14 +243,16 @@ These are in the flow and have not yet run in a whole ``make signoff``:
   to 200 buffers.
 - Clock-leaf split buffers get names that are not in use.
 - ``make signoff`` runs two ECO rounds (``TOP_ECO_ROUNDS``), the second on
-  the extraction of the first, as t13e and t13f did by hand. t14b shows
-  that a second round can end in a route that does not converge.
+  the extraction of the first, as t13e and t13f did by hand. On t14's
+  layout both second rounds (t14b, t14c) ended in a route that does not
+  converge.
 
 Not checked
 -----------
 
 - Hand-off views were not written from t14, since it is not signed off.
-- The spread step's changes were not run together: t14b ran before the name
-  match and the rule of the latest register.
+- t14b ran before the spread step's name match and its rule of the latest
+  register; t14c ran with both.
+- Neither t14b nor t14c reached a sign-off run.
 - Whether the new balance gives a smaller routed spread than t13's or t14's
   tree is open until the next whole run.

@@ -45,7 +45,7 @@ The top is signed off on run t13f. `make signoff` of 46ce68d left top run t13 wi
 
 What is open stands in `signoff/pending` and here:
 
-- `make signoff` as one command (run t14, clean clone of d854cde, 3 h 9 min, one ECO round) ends with the bank signed off and the top not: SIGNOFF FAIL with 26 passed (setup -82.5 ps at SS on `rst_n` behind a slew buffer that the ECO could not price, hold -2.9 ps at FF, clock slew 77.9 ps at TT on 8 pins, one pin over the slew limit), spread 68.2 ps at SS, flat timing -72.3 ps. Its layout left t13's at the clock balance, whose chains followed the order of odb handles; the balance is now repeatable. A second round on a copy of t14 (t14b) did not converge in the ECO's detailed route (187 violations) and could not lower the spread, because the ECO's spread step did not recognise balance chains in front of clock gates by name. This commit fixes the balance, the spread step and the split names and runs two ECO rounds in `make signoff`, none yet as a whole run (`runs/top_t14.rst`, design review T21 to T23).
+- `make signoff` as one command (run t14, clean clone of d854cde, 3 h 9 min, one ECO round) ends with the bank signed off and the top not: SIGNOFF FAIL with 26 passed (setup -82.5 ps at SS on `rst_n` behind a slew buffer that the ECO could not price, hold -2.9 ps at FF, clock slew 77.9 ps at TT on 8 pins, one pin over the slew limit), spread 68.2 ps at SS, flat timing -72.3 ps. Its layout left t13's at the clock balance, whose chains followed the order of odb handles; the balance is now repeatable. A second round on a copy of t14 (t14b) could not lower the spread, because the ECO's spread step did not recognise balance chains in front of clock gates by name; with that fixed, a second round on a fresh copy (t14c) brought the spread in its session from 68.2 to 51.3 ps. In both, the ECO's detailed route stopped converging (187 and 213 violations, many on clock gates' root nets), so neither reached sign-off and two rounds do not yet finish on t14's layout. This commit fixes the balance, the spread step and the split names and runs two ECO rounds in `make signoff`, none yet as a whole run (`runs/top_t14.rst`, design review T21 to T23).
 - The top's Liberty view against the full layout (`make handoff-boundary`, hand-off set of t13f): 35 of 36 port groups within 5 ps; input setup of the `req` group at SS reads 5.4 ps pessimistic in the view. Timed point by point on `req_op[4]`, the Liberty session, which times the inputs without drivers, gives the first input net 9.0 ps of delay and a slower slew (check 8.3 ps pessimistic), and the wrapper's driver into the view's lumped pin capacitance is 3.0 ps faster than into the routed net (`runs/handoff_boundary.rst`); open, on the safe side.
 - The ECO's detailed route visits every worker of the die in its first two passes, 20 minutes each however few nets it routes (283 in t13f), and new nets are priced by no parasitics until the final extraction (design review T16), which is why it runs with 10 ps margins.
 
@@ -100,6 +100,7 @@ One `make signoff` on a clean clone of commit d854cde with an empty build folder
 | project checks and flat timing, beside the top's sign-off run | 2 and 2 | 10.5 and 6.0 min |
 | top sign-off run | `-j 8` | 23.2 min |
 | second ECO round by hand on a copy of t14 (t14b), stopped by its detailed route at 187 violations (peak 38.0 GB) | 14 | 35.0 min |
+| second ECO round with the fixed spread step on a fresh copy of t14 (t14c), stopped at 213 violations (peak 37.3 GB) | 14 | about 41 min |
 
 `make handoff` writes the views that chip integration receives, for the bank and the top, from each level's final database, whose database, SPEF and GDS are copied first. Under `build/handoff/LEVEL/` it writes the GDS (the top's holds the eight banks), an abstract LEF, Liberty views at SS, TT and FF with a `_min` view of each for hold (read with `read_liberty -max` and `-min`), the netlist with and without fill, tap and decap cells, the SPEF (one extraction rule set serves all three corners), and the SDC of each mode at each corner. `build/handoff/manifest.tsv` lists every file with its level, kind, run, commit and sha256; `HANDOFF_RUN` and `HANDOFF_BANK_RUN` name the runs. The target fails on a missing or empty input or view (`make handoff-selftest`). `make handoff-boundary` times the top's view as a black box with the func-mode port budgets and fails when a port group differs from the full layout by more than 5 ps (`make handoff-boundary-selftest`, `runs/handoff_boundary.rst`). The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that writes them: the top's views are written with the slew that the SDC's driver (`BUFx4_ASAP7_75t_R`) gives each input, measured first in a session of its own (54.7 ps rising on `clk` at SS), and an integration that drives the top otherwise should expect its boundary to move accordingly. On t13's set, written without them, 14 of 36 port groups at SS were outside 5 ps (the view's clock 10 to 12 ps early). On the release set of t13f and r13 (36 files, 6 min with four sessions side by side) 35 of 36 groups are within 5 ps; input setup of `req` at SS is 5.4 ps pessimistic in the view (**open**, `signoff/pending`, `runs/handoff_boundary.rst`).
 
