@@ -57,6 +57,10 @@ bank-from-cts: $(PLATFORM_STAMP)
 # slew at the typical corner exceeds ECO_CLOCK_SLEW_PS (sign-off's 60 ps less a margin), for the
 # clock step of flow/common/eco.tcl. $(call eco_check,LEVEL) fails when the ECO's log lacks its
 # closing line, since the flow's run target does not pass on the session's exit status.
+# $(call eco_route,LEVEL,VARIANT,ORFS_CALL) runs the ECO's detailed route (flow/common/eco_route.tcl)
+# by ORFS_CALL, a new session for each attempt, while an attempt ends with FLW-0984 (DRT-1231, its
+# nets' wires removed), at most ECO_ROUTE_ATTEMPTS times; each attempt's log is kept with its number.
+# It fails unless an attempt ends with the route's closing line (FLW-0978).
 # ECO_REROUTE = all routes the whole level again. With touched only the nets the ECO changed are
 # routed and every other wire is kept (see eco.tcl for its limit).
 ECO_CLOCK_SLEW_PS ?= 55
@@ -70,7 +74,13 @@ eco_clock_pins = @mkdir -p build/$(1)/eco; \
   LIBS="$(typical_libs) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(3)" SLEW_LIMIT_PS=$(ECO_CLOCK_SLEW_PS) \
   PINS=build/$(1)/eco/clock_pins.txt $(OPENROAD) -no_init -exit flow/common/clock_slew_pins.tcl \
   | tee build/$(1)/eco/clock_pins.log; grep -q 'FLW-0975' build/$(1)/eco/clock_pins.log
-eco_check = grep -q 'FLW-0978' build/$(1)/logs/asap7/$(1)/$(or $(2),base)/6_0_eco.log
+eco_check = grep -q 'FLW-0983' build/$(1)/logs/asap7/$(1)/$(or $(2),base)/6_0_eco.log
+ECO_ROUTE_ATTEMPTS ?= 4
+eco_route_log = build/$(1)/logs/asap7/$(1)/$(or $(2),base)/6_0_eco_route
+eco_route = for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do rm -f $(call eco_route_log,$(1),$(2)).log; \
+  $(3); cp $(call eco_route_log,$(1),$(2)).log $(call eco_route_log,$(1),$(2))_$$attempt.log; \
+  if grep -q 'FLW-0978' $(call eco_route_log,$(1),$(2)).log; then break; fi; \
+  grep -q 'FLW-0984' $(call eco_route_log,$(1),$(2)).log && [ $$attempt -lt $(ECO_ROUTE_ATTEMPTS) ] || exit 1; done
 
 .PHONY: bank-eco
 bank-eco: $(PLATFORM_STAMP)
@@ -79,6 +89,8 @@ bank-eco: $(PLATFORM_STAMP)
 	  ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) ECO_REROUTE=$(ECO_REROUTE) ECO_CLOCK_PINS=$(CURDIR)/build/tmem_bank/eco/clock_pins.txt \
 	  ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER))
 	$(call eco_check,tmem_bank)
+	$(call eco_route,tmem_bank,,$(call orfs,tmem_bank,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route ECO_REROUTE=$(ECO_REROUTE)))
 	$(call orfs,tmem_bank,do-6_final.sdc do-6_report do-gds)
 
 clean-bank:

@@ -117,6 +117,8 @@ top-eco: $(PLATFORM_STAMP)
 	  ECO_CLOCK_SPREAD_PS=$(CLOCK_SKEW_LIMIT_PS) ECO_BLOCK_INSERTION_PS=$(call bank_insertion,slow) \
 	  ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER))
 	$(call eco_check,tmem,$(TOP_VARIANT))
+	$(call eco_route,tmem,$(TOP_VARIANT),$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route ECO_REROUTE=$(TOP_ECO_REROUTE)))
 	$(call top_orfs,do-6_final.sdc do-6_report do-gds)
 
 # A copy of a run's final results (TOP_VARIANT_FROM, default base) as the variant TOP_VARIANT, for an

@@ -1,9 +1,10 @@
 # Timing ECO on a routed level: clock leaves over the slew limit get a
 # buffer beside their far registers (ECO_CLOCK_PINS, from clock_slew_pins.tcl),
 # the last setup and hold misses after extraction are repaired on the filled
-# database, only new and resized cells move, the touched nets are routed
-# again, and the fill is put back. The result replaces 6_1_fill.odb, from
-# which the flow's report and GDS steps run again.
+# database, only new and resized cells move, and the touched nets lose their
+# wires. The result, 6_0_eco_unrouted.odb, is routed and filled by
+# flow/common/eco_route.tcl, which replaces 6_1_fill.odb, from which the
+# flow's report and GDS steps run again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 # The flow's stages set the platform's dont-use list themselves and load_design does not. Without it
@@ -435,111 +436,9 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 971 "timing ECO: $unrouted nets without wires before the detailed route"
-# With only the touched nets rerouted, the router can stop with DRT-1231 on a pin of an untouched net
-# whose access a new or moved cell has taken (bank ECO test e2, pass 2). The router's output is
-# copied to a file, the net of each pin that the error names loses its wires as well, and the
-# detailed route runs again, at most ECO_ACCESS_RETRIES times (default 3). Any other error, or a
-# DRT-1231 whose pin can't be found, ends the stage.
-set access_retries 3
-if {[env_var_exists_and_non_empty ECO_ACCESS_RETRIES]} {
-  set access_retries $::env(ECO_ACCESS_RETRIES)
-}
-set route_log $::env(OBJECTS_DIR)/eco_detailed_route.log
-
-# The router's own schedule runs its first three passes over every worker of the level, which
-# costs as much as a full route even when only the touched nets lack wires (bank ECO test e2).
-# With touched nets only, one such pass routes the nets without wires (rip-up mode 3, nets with
-# wires kept), and the DRC-mode rows among rows 3 to 32 of the router's schedule repair the rest.
-proc eco_detailed_route {reroute} {
-  set report $::env(REPORTS_DIR)/eco_drc.rpt
-  if {$reroute eq "all"} {
-    detailed_route -output_drc $report -verbose 1
-    return
-  }
-  set shape 8
-  set marker 32
-  set passes [list [list 7 0 3 $shape 0 $shape 0.95 3 1]]
-  foreach offset {0 -1 -2 -3 -4 -5 -6} fixed {2 2 2 2 2 2 2} {
-    lappend passes [list 7 $offset 8 $shape $marker [expr {$fixed * $shape}] 0.95 0 0]
-  }
-  foreach offset {0 -1 -2 -3 -4 -5 -6} fixed {3 3 3 3 3 4 4} {
-    lappend passes [list 7 $offset 8 [expr {2 * $shape}] $marker [expr {$fixed * $shape}] 0.95 0 0]
-  }
-  foreach offset {0 -1 -2 -3 -4 -6} fixed {4 4 10 10 10 10} {
-    lappend passes [list 7 $offset 8 [expr {4 * $shape}] $marker [expr {$fixed * $shape}] 0.95 0 0]
-  }
-  foreach offset {0 -1 -2 -3 -5 -6} fixed {10 10 10 10 50 50} {
-    lappend passes [list 7 $offset 8 [expr {8 * $shape}] [expr {2 * $marker}] [expr {$fixed * $shape}] 0.95 0 0]
-  }
-  detailed_route -output_drc $report -verbose 1 -single_step_dr
-  set pass 0
-  foreach arguments $passes {
-    drt::step_dr {*}$arguments
-    set violations [detailed_route_num_drvs]
-    utl::info FLW 974 "timing ECO: route pass $pass ($arguments), $violations violations"
-    incr pass
-    if {$violations == 0} {
-      break
-    }
-  }
-  drt::step_end
-}
-for {set attempt 1} {1} {incr attempt} {
-  file delete $route_log
-  utl::teeFileBegin $route_log
-  set failed [catch {eco_detailed_route $reroute} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  if {$message ne "DRT-1231" || $attempt > $access_retries} {
-    error "eco.tcl: detailed route failed on attempt $attempt: $message"
-  }
-  set file [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-  close $file
-  set freed 0
-  foreach {match pin} $pins {
-    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name]} {
-      error "eco.tcl: unreadable pin in DRT-1231: $pin"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco.tcl: DRT-1231 names $pin, whose instance is not in the database"
-    }
-    set net [[$inst findITerm $term_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
-    utl::info FLW 972 "timing ECO: DRT-1231 on $pin, net [expr {$net eq "NULL" ? "none" : [$net getName]}] routed again"
-  }
-  if {$freed == 0} {
-    error "eco.tcl: DRT-1231 on attempt $attempt freed no wire"
-  }
-  utl::info FLW 973 "timing ECO: detailed route again, attempt [expr {$attempt + 1}], $freed more nets without wires"
-}
-# The router ends without an error when violations are left (bank ECO test e3: 209 after its last
-# pass, on gated clock nets it had kept), so the last count in its output decides.
-set file [open $route_log]
-set counts [regexp -all -inline {Number of violations = (\d+)} [read $file]]
-close $file
-if {[llength $counts] == 0} {
-  error "eco.tcl: the detailed route reported no violation count"
-}
-set violations [lindex $counts end]
-if {$violations > 0} {
-  error "eco.tcl: the detailed route left $violations violations ($::env(REPORTS_DIR)/eco_drc.rpt)"
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-utl::info FLW 978 "timing ECO: 6_1_fill.odb written"
+# The detailed route runs in a session of its own (flow/common/eco_route.tcl), started by the make
+# recipe from the database written here, so that a route that stops with DRT-1231 can start again in
+# a new session (see that script for the reason).
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_unrouted.sdc
+utl::info FLW 983 "timing ECO: edits written to 6_0_eco_unrouted.odb, $unrouted nets without wires"
