@@ -215,7 +215,7 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
    * - T14
      - The timing ECO with only the touched nets rerouted stopped with DRT-1231 on an untouched pin, and once that net was rerouted as well (bank test e3), the router left 209 violations on kept clock wires at the bank's clock gates and wrote the database without an error.
      - serious
-     - ``eco.tcl`` reroutes a net that DRT-1231 names and runs the detailed route again (at most three times), and fails when the router's last count is above zero. In the touched mode, nets with a non-default rule lose their wires too, and the router runs one pass for the nets without wires and then its DRC-mode passes only. Bank test e4 then routed clean in four passes.
+     - ``eco.tcl`` reroutes a net that DRT-1231 names and runs the detailed route again (at most three times; since T24 in a new session, ``flow/common/eco_route.tcl``), and fails when the router's last count is above zero. In the touched mode, nets with a non-default rule lose their wires too, and the router runs one pass for the nets without wires and then its DRC-mode passes only. Bank test e4 then routed clean in four passes.
      - bank ECO tests e2, e3 and e4 (``runs/eco_incremental.rst``)
    * - T15
      - The timing ECO's session loaded the design without the platform's dont-use list, which the flow's own stages set each time, so the repair could use every cell of the library. In top round t11e it repaired slew on ``rst_n`` with an ``HB1xp67`` delay cell (217 ps, 590 ps of slew on 30 fF), and setup fell to -190.4 ps.
@@ -261,4 +261,9 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - ``make signoff`` as one command with one ECO round (top run t14) gave a different layout from t13 (T21), and that round's unpriced slew buffer on ``rst_n`` (T16) left setup at -82.5 ps. One round had passed only on t13's layout (t13g).
      - serious
      - ``make signoff`` runs two ECO rounds (``TOP_ECO_ROUNDS``), the second on the extraction of the first, as t13e and t13f did by hand.
-     - next whole run. The second round on a copy of t14 (t14b, ``runs/top_t14.rst``) first stopped on a clock-split name that round one had used (names now skip those in use), and then its detailed route stayed at 187 violations for 24 passes, many on the clock gates' root nets with the non-default rule. t14c's route stayed at 213 in the same way. Why a second round's route does not converge on t14 is open, so two rounds do not yet finish on that layout.
+     - next whole run. The second round on a copy of t14 (t14b, ``runs/top_t14.rst``) first stopped on a clock-split name that round one had used (names now skip those in use), and then its detailed route stayed at 187 violations for 24 passes, many on the clock gates' root nets with the non-default rule. t14c's route stayed at 213 in the same way; the cause is T24.
+   * - T24
+     - The ECO's detailed route, started again in the same session after DRT-1231 (a pin without an access point on an untouched net), began with the markers of the pass that had stopped and never removed them: t14b stopped in pass 0 at 187 violations and then read 187 for 24 passes, t14c 213 and 213 (both on ``u_order_sb/age_q[254]$_DFF_P_/SE``). Rounds that met no DRT-1231 (t14 round one, t13e, t13f) converged.
+     - serious
+     - The ECO ends after its edits with the touched nets' wires removed (``6_0_eco_unrouted.odb``); the detailed route and fill run in a session of their own (``flow/common/eco_route.tcl``), and after DRT-1231 a new session starts, at most four in all.
+     - t14b and t14c logs (``runs/top_t14.rst``); the new stage routed a copy of bank r13 with 40 nets' wires removed in three passes; next whole run for a DRT-1231 met in a run

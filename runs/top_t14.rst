@@ -226,8 +226,56 @@ stopped on the count (about 41 min, peak 37.3 GB). 125 of its markers name
 the same nets as t14b's, and 85 of the 213 a clock gate's root net. Both
 second rounds routed the same 428 to 429 nets with the 240 or so nets of
 the non-default rule, as round one did, and round one's route ended clean.
-Why the second round's route on t14 does not converge is open; until it is
-found, two rounds do not finish on this layout.
+Why the second round's route on t14 does not converge is found below.
+
+Why the second rounds' routes stalled
+-------------------------------------
+
+Read from the two rounds' logs (``6_0_eco.log``) and DRC reports
+(``eco_drc.rpt``) after the session that ran them had ended. In both, the
+first attempt of the detailed route stopped in its first pass with
+DRT-1231 on ``u_order_sb/age_q[254]$_DFF_P_/SE``, a scan enable pin of an
+untouched net (``net17998``) whose access a moved cell had taken. The ECO
+then removed that net's wires and started the router again in the same
+session, as it was written to do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - first attempt, when DRT-1231 stopped it
+     - second attempt, at its first progress line
+     - second attempt, passes 3 to 24
+   * - t14b
+     - 187 violations
+     - 187 violations
+     - 187 in every pass
+   * - t14c
+     - 213 violations (at 30 to 40% of pass 0)
+     - 213 violations
+     - 214, then 213 in every pass
+
+The second attempt began with exactly the markers that the stopped pass had
+left, before it had routed anything, and no later pass changed them. The
+reading taken from this (the router's source was not read) is that the
+router keeps its own copy of the design between calls in one session, so
+that the stopped pass's partial routes stayed in that copy, where no rip-up
+removes them. 183 of t14c's 213 markers lie west of x = 100 um, which fits a
+pass stopped part-way; the order in which the router visits its workers was
+not read. Round one of t14 and both rounds of t13 (t13e, t13f) met no
+DRT-1231 and converged. The clock gates' root nets with the non-default rule
+are among the markers because they lie in that region, not because of their
+rule.
+
+Fix (``flow/common/eco_route.tcl``, commit 21c4bf7): the ECO writes its
+database with the touched nets' wires removed (``6_0_eco_unrouted.odb``)
+and ends; the detailed route and the fill run in a session of their own.
+On DRT-1231 that session removes the named nets' wires, writes the database
+back and ends with FLW-0984, and the make recipe starts a new session, at
+most ``ECO_ROUTE_ATTEMPTS`` (4) times. A test of the new stage on a copy of
+bank r13 with 40 nets' wires removed routed in three passes (215, 15, 0
+violations, 8.6 min on 4 threads); the path through a DRT-1231 has not yet
+been met in a run.
 
 Fixes after t14
 ---------------
@@ -244,8 +292,10 @@ These are in the flow and have not yet run in a whole ``make signoff``:
 - Clock-leaf split buffers get names that are not in use.
 - ``make signoff`` runs two ECO rounds (``TOP_ECO_ROUNDS``), the second on
   the extraction of the first, as t13e and t13f did by hand. On t14's
-  layout both second rounds (t14b, t14c) ended in a route that does not
-  converge.
+  layout both second rounds (t14b, t14c) ended in a route that did not
+  converge, because the router was started twice in one session (above).
+- The ECO's detailed route runs in a session of its own, a new one for each
+  attempt after DRT-1231.
 
 Not checked
 -----------
