@@ -251,7 +251,7 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - The top's layout is not repeatable from the clock tree on. Top run t14, the same flow as t13 from an empty build folder, gave byte-identical databases up to detailed placement and the same tree builder log, but its clock balance put 224 buffers in pass 2 where t13 put 226, and the routed spread was 89.7 ps at SS against 63.5 ps. The balance placed each chain at the first of its pins after ``lsort -unique`` over odb handles, whose order is that of their addresses.
      - serious
      - The balance keeps the pins in the timer's order and places each chain at the centre of its pins. Two runs of the tree stage on t14's placement wrote identical databases.
-     - tree stage run twice on t14's placement (``runs/top_t14.rst``); next whole run for the routed spread
+     - tree stage run twice on t14's placement (``runs/top_t14.rst``); top run t15 (``runs/top_t15.rst``, cut off in its second ECO round): routed spread 53.0 ps at SS on round one's extraction, before any removal
    * - T22
      - The ECO's spread step took out the last buffer of a balance chain, the one that drives the registers. In top run t14 the 24 registers of ``u_req_xbar/gen_port[2].write_slot``'s branch, which span 59 um, moved to the buffer above, their leaf net was routed again, and 8 clock pins read 77.9 ps of slew at TT against 60 ps. The step also stopped at its limit of 40 removals with the spread at 70.8 ps.
      - serious
@@ -266,4 +266,4 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - The ECO's detailed route, started again in the same session after DRT-1231 (a pin without an access point on an untouched net), began with the markers of the pass that had stopped and never removed them: t14b stopped in pass 0 at 187 violations and then read 187 for 24 passes, t14c 213 and 213 (both on ``u_order_sb/age_q[254]$_DFF_P_/SE``). Rounds that met no DRT-1231 (t14 round one, t13e, t13f) converged.
      - serious
      - The ECO ends after its edits with the touched nets' wires removed (``6_0_eco_unrouted.odb``); the detailed route and fill run in a session of their own (``flow/common/eco_route.tcl``), and after DRT-1231 a new session starts, at most four in all.
-     - t14b and t14c logs (``runs/top_t14.rst``); the new stage routed a copy of bank r13 with 40 nets' wires removed in three passes; next whole run for a DRT-1231 met in a run
+     - t14b and t14c logs (``runs/top_t14.rst``); the new stage routed a copy of bank r13 with 40 nets' wires removed in three passes; in top run t15 (``runs/top_t15.rst``) round one's route ran in a session of its own and converged in six passes with no DRT-1231; a DRT-1231 in a run is still to be met

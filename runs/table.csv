@@ -82,3 +82,7 @@ tmem,t14,eco,,,,,0,46695,40297,"one ECO round as make signoff's step (stage of d
 tmem,t14,final,-0.083,,-0.003,,0,46695,40297,"whole sign-off run SIGNOFF FAIL (26 passed): setup -82.5 ps SS on rst_n behind a new BUFx2 slew buffer driving 28.5 fF; hold -2.9 ps FF; clock slew 77.9 ps TT on 8 pins of a leaf handed to another balance buffer; 1 pin over slew at SS; spread 68.2 ps SS, 44.7 ps FF; IR 1.93%; 279.3 mW; make signoff 3 h 9 min"
 tmem,t14b,eco,,,,,187,,,"second ECO round by hand on a copy of t14 (spread step with chain links only, before its name match): 1 clock leaf split, 23 balance buffers removed with the spread left at 68.2 ps (the latest chain was not recognised by name), 4 slew buffers, 60 hold buffers; 429 nets routed again: 772 / 406 / 190 / 187 violations, then 187 for 23 more passes; eco.tcl stopped on the count; 35.0 min, peak 38.0 GB"
 tmem,t14c,eco,,,,,213,,,"second ECO round by hand on a fresh copy of t14 with the spread step of d823f55: spread 68.2 -> 51.3 ps in the session after 36 removals (the first ahead of the bank request gate's 80 registers); repair +12.3 ps setup, +10.0 ps hold; 428 nets routed again: 865 / 419 / 214 / 213 violations, then 213 for 23 more passes; eco.tcl stopped on the count; about 41 min, peak 37.3 GB"
+tmem_bank,r15,final,,,,,0,,,"make signoff of 52cdf20 from an empty build folder on a clean clone, 4 threads, 22.3 min to GDS; flow's final setup +94.7 ps SS, hold +13.5 ps FF; final database byte-identical to r13's; whole sign-off run SIGNOFF PASS (28 passed)"
+tmem,t15,grt,,,,0,,,,"make signoff of 52cdf20, 10 threads, 26.7 min with the tree: 815 balance buffers, 2847 hold buffers at the tree; 560 slew buffers in 610 nets; setup +20.07 ps, hold +9.71 ps"
+tmem,t15,route,,,,,0,,,"14 threads, no cap: 13824 / 1487 / 1055 / 38 / 6 / 5 / 4 / 4 / 0 violations in nine passes; 48.5 min to GDS; flow's final setup -18.5 ps SS, hold -20.7 ps SS, -15.6 ps FF"
+tmem,t15,eco,,,,,0,,,"ECO round one: spread 53.0 ps before, no removal; 4 leaf splits, 40 slew buffers, 503 hold buffers; 1458 nets routed again in a session of its own: 3280 / 1541 / 20 / 2 / 2 / 0, no DRT-1231; round one's final report setup +14.75 ps SS, hold -7.44 ps FF; round two cut off in its route when the machine was shut down"
