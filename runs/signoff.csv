@@ -7,20 +7,20 @@ tmem,bench_min_load_latency,7
 tmem,bench_order_rate,2
 tmem,bench_window_end_ns,2332
 tmem,bench_window_start_ns,108
-tmem,cell_area_um2,5645.68
+tmem,cell_area_um2,5630.04
 tmem,core_area_um2,100683
 tmem,die_area_um2,102143
 tmem,die_aspect,2
 tmem,excepted_endpoints,0
 tmem,exceptions,2
-tmem,hold_slack_ns,0.008997
+tmem,hold_slack_ns,0.008778
 tmem,load_latency_spread,0
 tmem,period_ns,1.111
-tmem,power_mw,279.204
-tmem,setup_slack_ns,0.00833
+tmem,power_mw,279.126
+tmem,setup_slack_ns,0.005183
 tmem,synth_cells,29176
 tmem,timed_endpoints,26402
-tmem,wire_length_um,999328
+tmem,wire_length_um,995196
 tmem_bank,bench_access_rate,4
 tmem_bank,bench_load_latency,7
 tmem_bank,bench_max_head_wait,3
