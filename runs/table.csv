@@ -86,3 +86,7 @@ tmem_bank,r15,final,,,,,0,,,"make signoff of 52cdf20 from an empty build folder 
 tmem,t15,grt,,,,0,,,,"make signoff of 52cdf20, 10 threads, 26.7 min with the tree: 815 balance buffers, 2847 hold buffers at the tree; 560 slew buffers in 610 nets; setup +20.07 ps, hold +9.71 ps"
 tmem,t15,route,,,,,0,,,"14 threads, no cap: 13824 / 1487 / 1055 / 38 / 6 / 5 / 4 / 4 / 0 violations in nine passes; 48.5 min to GDS; flow's final setup -18.5 ps SS, hold -20.7 ps SS, -15.6 ps FF"
 tmem,t15,eco,,,,,0,,,"ECO round one: spread 53.0 ps before, no removal; 4 leaf splits, 40 slew buffers, 503 hold buffers; 1458 nets routed again in a session of its own: 3280 / 1541 / 20 / 2 / 2 / 0, no DRT-1231; round one's final report setup +14.75 ps SS, hold -7.44 ps FF; round two cut off in its route when the machine was shut down"
+tmem_bank,r16,final,0.084,,0.013,,0,,13423,"make signoff of 4a0b833 (flow of 52cdf20) from an empty build folder, 4 threads, 26.5 min to GDS; whole sign-off run SIGNOFF PASS (28 passed, recorded); --release SIGNOFF PASS (29 passed)"
+tmem,t16,route,,,,,0,,,"14 threads: flow's final setup -18.5 ps SS, hold -15.6 ps FF, as t15; 53.9 min to GDS"
+tmem,t16,eco,,,,,0,,,"two ECO rounds, 82.7 min: round one as t15's; round two spread 54.9 ps, no removal, 6 slew and 24 hold buffers, 303 nets routed again 683 / 248 / 2 / 0; final setup +12.6 ps SS, hold +7.9 ps FF"
+tmem,t16,final,0.005,,0.009,,0,,,"whole sign-off run SIGNOFF PASS (29 passed, recorded), --release SIGNOFF PASS (30 passed): setup +5.2 ps SS, hold +8.8 ps FF; clock slew 49.4 ps TT; port skew 17.1 ps; spread 55.3 ps SS, 43.9 ps FF; flat timing passes; IR 1.93%; 279.1 mW; make signoff 3 h 41 min"

@@ -2,9 +2,11 @@
 
 Ruian-TMEM is the tile memory and raster-order scoreboard of a mobile GPU shader core. It holds the current tile's per-pixel multisample data as programmable image-block fields (fp32, fp16x2, unorm8x4) and serves the same 32 KB as workgroup memory for compute. Four quad accesses and two ordering checks are accepted every cycle. The block is built as eight identical bank partitions (`tmem_bank`, four 128x64 SRAM macros each) under a top level (`tmem`) that holds the request and return crossbars, the configuration registers and the ordering scoreboard. It targets ASAP7 at 900 MHz without SLVT cells.
 
-![Top level after routing and the timing ECO, run t13f: banks, pins, routing and the congestion map](runs/tmem_t13f.png)
+![Top level after routing and two rounds of the timing ECO, run t16: banks, pins and routing](runs/tmem_t16.png)
 
 ## Targets and results
+
+Release 1.2 is signed off from one `make signoff SIGNOFF_RECORD=1` on a clean clone of commit 4a0b833 (flow of commit 52cdf20) from an empty build folder: top run t16 and bank run r16 (`runs/top_t16.rst`). Both whole sign-off runs gave SIGNOFF PASS (bank 28, top 29 passed, figures recorded), the `--release` runs after them SIGNOFF PASS (bank 29, top 30 passed), and every project check passed. t16's top figures: setup +5.2 ps at SS, hold +8.8 ps at FF, clock slew 49.4 ps at TT, port skew 17.1 ps, spread 55.3 ps at SS and 43.9 ps at FF, IR drop 1.93%, power 279.1 mW; the bank repeats r13. The table below still gives the figures of release 1.1 (runs r13 and t13f) where a row does not name t16.
 
 The bank's figures come from one `make signoff` run from an empty build folder with the flow of commit 46ce68d (bank run r13, `runs/top_t13.rst`). The top's come from run t13f: the top of that same run (t13) repaired on its routed database by two rounds of the top's timing ECO, `make top-eco` with only the changed nets routed again (t13e, then t13f with the stage as committed in a83dbae; `runs/top_t13e.rst`). A row that names another run says so. Timing is after extraction, from the whole sign-off run of each level.
 
@@ -33,21 +35,18 @@ The bank's figures come from one `make signoff` run from an empty build folder w
 | cells | bank 23,000, top 18,000 planned (ceilings 46,000 and 36,000) | bank 11,603 synthesized, 13,423 placed; top 29,176 synthesized, 38,970 at the end of global route, 39,509 after the ECO | r13 and t13 (46ce68d), t13f (a83dbae) |
 | scan | full scan, chains of at most 1,000 flops | bank: four chains of 238 and 239 flops; top: eight chains of 694 to 696 flops and the 32 bank chains at its ports; all 13,206 flops shifted | `scripts/scan_shift.sh` on the final netlists of r13 (46ce68d) and t13f (a83dbae) |
 | reset | no control output unknown after reset | passes on the RTL and on the final netlists of both levels | `scripts/reset_x.sh`, r13 (46ce68d) and t13f (a83dbae) |
-| `make signoff` | about five hours | 3 h 9 min on 15 cores and 47 GB as one command with one ECO round (t14); **open**: the bank passes, the top fails (setup -82.5 ps at SS, hold -2.9 ps at FF, clock slew 77.9 ps at TT, spread 68.2 ps at SS); two ECO rounds and the fixes after t14 have not run as a whole | t14 (d854cde) |
+| `make signoff` | about five hours | 3 h 41 min on 15 cores and 47 GB as one command with two ECO rounds; SIGNOFF PASS at both levels, every project check passes | t16 and r16 (4a0b833, flow of 52cdf20) |
 
 ## Status
 
-Release 1.1 is commit d854cde, with the documents of 173991b. Both levels are signed off there; the bank from one `make signoff` run and the top from that run's layout after two rounds of its timing ECO by hand. `make signoff` has since run as one command with the ECO step (t14) and failed at the top, and this commit changes the flow after it: the clock balance, the ECO's spread step and its clock-split names, and two ECO rounds in `make signoff` (`runs/top_t14.rst`). A `make signoff` of this commit has not run, so the release's layouts come from the flow of a83dbae (top) and 46ce68d (bank). The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die.
-
-The bank is signed off: its whole sign-off run in `make signoff` of commit 46ce68d and its `--release` run both end in SIGNOFF PASS (29 passed). Bank run r13 repeats r12 in every figure, and bank run r14, built by the one-command run t14, repeats r13 and passes again.
-
-The top is signed off on run t13f. `make signoff` of 46ce68d left top run t13 with hold, slew, clock slew and spread misses, whose nets the global route's parasitics had misjudged (`runs/top_t13.rst`). They were repaired on t13's routed database with the extracted parasitics by `make top-eco` on copies of the results (`TOP_VARIANT`), twice: t13e (hold and setup margins of 10 and 5 ps, clock leaves over 55 ps at TT split) and t13f on t13e (the stage of commit a83dbae: both margins 10 ps, and clock balance buffers taken out ahead of the latest registers). The whole sign-off run of t13f (`signoff run signoff/tmem.toml -D variant=t13f`) passed every check but the record, which still held t13's hold; after t13f's figures were written to `runs/signoff.csv` (`--record --only bench,size,placement,routing,power,slack,exceptions`), its `--release` run ended in SIGNOFF PASS (30 passed). The project's own checks pass on t13f: the clock spread (52.3 ps at SS), flat timing at SS and FF in both modes, the scan shift and the four-state reset check on its netlist, and no SLVT cell in its netlist or GDS.
+Release 1.2: both levels are signed off from one `make signoff` (runs t16 and r16, `runs/top_t16.rst`), with the clock balance made repeatable, the ECO's spread step fixed and its detailed route in a session of its own (design review T21 to T24). The previous one-command runs: t14 failed at the top (`runs/top_t14.rst`); t15 was cut off in its second ECO round when the machine was shut down (`runs/top_t15.rst`). The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die.
 
 What is open stands in `signoff/pending` and here:
 
-- `make signoff` as one command (run t14, clean clone of d854cde, 3 h 9 min, one ECO round) ends with the bank signed off and the top not: SIGNOFF FAIL with 26 passed (setup -82.5 ps at SS on `rst_n` behind a slew buffer that the ECO could not price, hold -2.9 ps at FF, clock slew 77.9 ps at TT on 8 pins, one pin over the slew limit), spread 68.2 ps at SS, flat timing -72.3 ps. Its layout left t13's at the clock balance, whose chains followed the order of odb handles; the balance is now repeatable. A second round on a copy of t14 (t14b) could not lower the spread, because the ECO's spread step did not recognise balance chains in front of clock gates by name; with that fixed, a second round on a fresh copy (t14c) brought the spread in its session from 68.2 to 51.3 ps. In both, the ECO's detailed route stopped converging (187 and 213 violations, many on clock gates' root nets), so neither reached sign-off and two rounds do not yet finish on t14's layout. This commit fixes the balance, the spread step and the split names and runs two ECO rounds in `make signoff`, none yet as a whole run (`runs/top_t14.rst`, design review T21 to T23).
-- The top's Liberty view against the full layout (`make handoff-boundary`, hand-off set of t13f): 35 of 36 port groups within 5 ps; input setup of the `req` group at SS reads 5.4 ps pessimistic in the view. Timed point by point on `req_op[4]`, the Liberty session, which times the inputs without drivers, gives the first input net 9.0 ps of delay and a slower slew (check 8.3 ps pessimistic), and the wrapper's driver into the view's lumped pin capacitance is 3.0 ps faster than into the routed net (`runs/handoff_boundary.rst`); open, on the safe side.
-- The ECO's detailed route visits every worker of the die in its first two passes, 20 minutes each however few nets it routes (283 in t13f), and new nets are priced by no parasitics until the final extraction (design review T16), which is why it runs with 10 ps margins.
+- The top's Liberty view against the full layout (`make handoff-boundary`, measured on the hand-off set of t13f; not yet run on t16's set): 35 of 36 port groups within 5 ps; input setup of the `req` group at SS reads 5.4 ps pessimistic in the view, on the safe side (`runs/handoff_boundary.rst`).
+- The hand-off views of t16 and r16 have not yet been written (`make handoff HANDOFF_RUN=t16 HANDOFF_BANK_RUN=r16`).
+- The ECO's detailed route visits every worker of the die in its first passes however few nets it routes, and new nets are priced by no parasitics until the final extraction (design review T16), which is why it runs with 10 ps margins; the path through a new session after DRT-1231 has not yet been met in a run.
+- The mutants check passes with one surviving control mutant (`u_gate_a4` enable losing `a3_reader`, `runs/bench_mutants.rst`); no better test has been written yet.
 
 Every timing figure that involves the SRAM macros rests on their typical-only Liberty view with a 10% derate, so it is an estimate.
 
@@ -58,7 +57,7 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 From a fresh clone, in this order:
 
 1. `make ci` runs the test command (about 7 minutes on 8 cores) and builds the platform on the way.
-2. `make signoff` rebuilds both levels from an empty build folder, repairs the top's last timing misses with two rounds of its ECO and runs every sign-off step (3 h 9 min in run t14 with one round, see below). `build/` may be a link to a larger disk.
+2. `make signoff` rebuilds both levels from an empty build folder, repairs the top's last timing misses with two rounds of its ECO and runs every sign-off step (3 h 41 min in run t16, see below). `build/` may be a link to a larger disk.
 3. `make handoff HANDOFF_RUN=NAME HANDOFF_BANK_RUN=NAME` writes the views for chip integration from the final databases that `make signoff` left (`TOP_VARIANT=t13f` for the release's top), and `make handoff-boundary` compares the top's view with the full layout.
 4. `make model` checks the protocol models (needs rumur).
 
@@ -84,9 +83,9 @@ From a fresh clone, in this order:
 | `scripts/clock_report.tcl` | clock arrivals by branch, insertion delay and skew of a level |
 | `scripts/buffer_count.tcl` | a level's buffers and inverters by kind (strip repeaters, hold, clock tree, balance, repair, ports, synthesis) |
 
-`make signoff` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores. After the clean step it builds the platform and the bank to GDS on 4 threads, and then the bank's views (`BANK_ECO=1` runs the bank's timing ECO between the two). The top then runs to global route on 10 threads beside the bank's sign-off run (`-j 4`), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended, followed by two rounds of the top's timing ECO on 14 threads, the second on the extraction of the first (`TOP_ECO_ROUNDS`; `TOP_ECO=0` leaves the ECO out). After the ECO, the top's sign-off run (`-j 8`), which reads the bank's sign-off report, runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step. `build/signoff/summary.txt` lists every step with PASS, FAIL or OPEN, its figure and its start, end and wall seconds, and ends with the total wall time; the command fails unless every step passed. A release run adds `SIGNOFF_RECORD=1`, which writes both sign-off runs to `runs/signoff.csv`. The top's figures in the record are t13f's, written by `signoff run signoff/tmem.toml -D variant=t13f --record --only bench,size,placement,routing,power,slack,exceptions` (the bank's row of r12 held r13's figures already).
+`make signoff` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores. After the clean step it builds the platform and the bank to GDS on 4 threads, and then the bank's views (`BANK_ECO=1` runs the bank's timing ECO between the two). The top then runs to global route on 10 threads beside the bank's sign-off run (`-j 4`), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended, followed by two rounds of the top's timing ECO on 14 threads, the second on the extraction of the first (`TOP_ECO_ROUNDS`; `TOP_ECO=0` leaves the ECO out). After the ECO, the top's sign-off run (`-j 8`), which reads the bank's sign-off report, runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step. `build/signoff/summary.txt` lists every step with PASS, FAIL or OPEN, its figure and its start, end and wall seconds, and ends with the total wall time; the command fails unless every step passed. A release run adds `SIGNOFF_RECORD=1`, which writes both sign-off runs to `runs/signoff.csv`. The record holds the figures of runs t16 and r16, written by that run.
 
-One `make signoff` on a clean clone of commit d854cde with an empty build folder (run t14, `runs/top_t14.rst`), with one ECO round, took 3 h 9 min on this machine's 15 cores and 47 GB; the same steps without the ECO took 3 h 27 min in run t13 (`runs/top_t13.rst`), when the machine was slower:
+One `make signoff` on a clean clone of commit 4a0b833 with an empty build folder (run t16, `runs/top_t16.rst`), with two ECO rounds, took 3 h 41 min on this machine's 15 cores and 47 GB and passed; the steps of run t14 (clean clone of d854cde, one ECO round, 3 h 9 min, `runs/top_t14.rst`) were:
 
 | step | threads | wall time |
 |---|---|---|
