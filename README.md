@@ -103,7 +103,7 @@ One `make signoff` on a clean clone of commit 4a0b833 with an empty build folder
 
 `make handoff` writes the views that chip integration receives, for the bank and the top, from each level's final database, whose database, SPEF and GDS are copied first. Under `build/handoff/LEVEL/` it writes the GDS (the top's holds the eight banks), an abstract LEF, Liberty views at SS, TT and FF with a `_min` view of each for hold (read with `read_liberty -max` and `-min`), the netlist with and without fill, tap and decap cells, the SPEF (one extraction rule set serves all three corners), and the SDC of each mode at each corner. `build/handoff/manifest.tsv` lists every file with its level, kind, run, commit and sha256; `HANDOFF_RUN` and `HANDOFF_BANK_RUN` name the runs. The target fails on a missing or empty input or view (`make handoff-selftest`). `make handoff-boundary` times the top's view as a black box with the func-mode port budgets and fails when a port group differs from the full layout by more than 5 ps (`make handoff-boundary-selftest`, `runs/handoff_boundary.rst`). The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that writes them: the top's views are written with the slew that the SDC's driver (`BUFx4_ASAP7_75t_R`) gives each input, measured first in a session of its own (54.7 ps rising on `clk` at SS), and an integration that drives the top otherwise should expect its boundary to move accordingly. On t13's set, written without them, 14 of 36 port groups at SS were outside 5 ps (the view's clock 10 to 12 ps early). On the release set of t13f and r13 (36 files, 6 min with four sessions side by side) 35 of 36 groups are within 5 ps; input setup of `req` at SS is 5.4 ps pessimistic in the view (**open**, `signoff/pending`, `runs/handoff_boundary.rst`).
 
-`.ci/run` runs `make ci` on a clean checkout; on a clean clone of commit 2e2f7e0 with an empty HOME it took 5 min 51 s on 8 cores. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
+`.ci/run` runs `make ci` on a clean checkout; on a clean clone of commit 905dc14 with an empty HOME it took 6 min 31 s on 8 cores. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
 
 ## Layout of the repository
 
