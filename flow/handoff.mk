@@ -46,21 +46,23 @@ $(HANDOFF_DIR)/$(1)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)
 endef
 
 # One session for each corner, which writes both Liberty views of that corner. The top's views keep
-# the slews that the SDC's drivers give its inputs, the clock among them, measured in a session of
-# its own before (scripts/handoff_views.tcl, SLEW AT THE INPUTS); the bank's views, which the top's
-# flow reads, are written as before.
+# the slews that the SDC's drivers give its inputs, the clock among them, and take their input checks
+# as measured behind those drivers, both from a session of its own before (scripts/handoff_views.tcl,
+# SLEW AT THE INPUTS). The bank's views, which the top's flow reads, are written as before.
 handoff_input_slew = $(if $(filter tmem,$(1)),$(HANDOFF_DIR)/$(1)/$(1)_input_slew_$(2).tcl)
+handoff_input_checks = $(if $(filter tmem,$(1)),$(HANDOFF_DIR)/$(1)/$(1)_input_checks_$(2).txt)
 define handoff_liberty
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).lib $(HANDOFF_DIR)/$(1)/$(1)_$(2)_min.lib &: $(HANDOFF_DIR)/$(1)/source/6_final.odb \
     $(HANDOFF_DIR)/$(1)/$(1).spef scripts/handoff_views.tcl constraints/$(1).sdc $(call handoff_input_slew,$(1),$(2))
 	HANDOFF_TASK=liberty HANDOFF_MODE=func HANDOFF_CORNER=$(2) HANDOFF_INPUT_SLEW=$(call handoff_input_slew,$(1),$(2)) \
-	  $(call handoff_session,$(1),$(2))
+	  HANDOFF_INPUT_CHECKS=$(call handoff_input_checks,$(1),$(2)) $(call handoff_session,$(1),$(2))
 endef
 
 define handoff_input_slew_rule
-$(HANDOFF_DIR)/tmem/tmem_input_slew_$(1).tcl: $(HANDOFF_DIR)/tmem/source/6_final.odb $(HANDOFF_DIR)/tmem/tmem.spef \
-    scripts/handoff_views.tcl constraints/tmem.sdc
-	HANDOFF_TASK=input_slew HANDOFF_MODE=func HANDOFF_CORNER=$(1) HANDOFF_INPUT_SLEW_OUT=$$@ $(call handoff_session,tmem,$(1))
+$(HANDOFF_DIR)/tmem/tmem_input_slew_$(1).tcl $(HANDOFF_DIR)/tmem/tmem_input_checks_$(1).txt &: \
+    $(HANDOFF_DIR)/tmem/source/6_final.odb $(HANDOFF_DIR)/tmem/tmem.spef scripts/handoff_views.tcl constraints/tmem.sdc
+	HANDOFF_TASK=input_slew HANDOFF_MODE=func HANDOFF_CORNER=$(1) HANDOFF_INPUT_SLEW_OUT=$(HANDOFF_DIR)/tmem/tmem_input_slew_$(1).tcl \
+	  HANDOFF_INPUT_CHECKS_OUT=$(HANDOFF_DIR)/tmem/tmem_input_checks_$(1).txt $(call handoff_session,tmem,$(1))
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_input_slew_rule,$(corner))))
 

@@ -67,6 +67,42 @@ if {[info exists ::env(HANDOFF_MODE)]} {
 }
 set sdc $::env(HANDOFF_SDC)
 
+# CHECKS FROM THE INPUTS
+# The worst setup and hold slack from each input, with no clock uncertainty, less the port's arrival.
+# Behind a driving cell, each check is counted from the arrivals at the first loads of the data and
+# clock nets instead, where the next level's drivers take over.
+proc input_margins {behind_drivers} {
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+  set period [get_property [lindex [all_clocks] 0] period]
+  set margins {}
+  foreach port [all_inputs -no_clocks] {
+    foreach rf {rise fall} {
+      foreach {check delay} {setup max hold min} {
+        set path [lindex [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path eq ""} {
+          continue
+        }
+        set points [get_property $path points]
+        set start [get_property [lindex $points 0] arrival]
+        set slack [get_property $path slack]
+        set margin [expr {$check eq "setup" ? $period - $start - $slack : $start - $slack}]
+        if {$behind_drivers} {
+          set data_drive [expr {[get_property [lindex $points 1] arrival] - $start}]
+          set clock_load [lindex [[$path target_clk_path] pins] end-1]
+          set clock_drive [get_property $clock_load [expr {$check eq "setup" ? "arrival_min_rise" : "arrival_max_rise"}]]
+          if {$data_drive <= 0 || $clock_drive eq "" || $clock_drive <= 0} {
+            error "handoff_views.tcl: no driver delay on the $check path from [get_full_name $port] ($rf)"
+          }
+          set margin [expr {$check eq "setup" ? $margin + $clock_drive - $data_drive : $margin - $clock_drive + $data_drive}]
+        }
+        dict set margins [get_full_name $port],$check,$rf [format %.5f $margin]
+      }
+    }
+  }
+  return $margins
+}
+
 # SLEW AT THE INPUTS
 # The view's arcs and checks are tables of the output load only, so they keep the input slews of the
 # session that writes them, and a driver that the next level sets on the view's pins changes none of
@@ -106,6 +142,22 @@ if {$task eq "input_slew"} {
     }
   }
   puts "handoff_views: slews of $ports inputs of $level at $corner written"
+
+  # Without a driver, sta gives an input's routed first net a delay and a slew of its own, far more
+  # than behind a driving cell, which takes the net into its own delay: the top's view read input
+  # setup 8.3 ps pessimistic on req_op[4] at SS (run t13f). The input checks are therefore measured
+  # here as well, behind the SDC's drivers, for the Liberty task (HANDOFF_INPUT_CHECKS_OUT).
+  if {[info exists ::env(HANDOFF_INPUT_CHECKS_OUT)]} {
+    set_clock_latency -source 0 [all_clocks]
+    set margins [input_margins 1]
+    set file [open $::env(HANDOFF_INPUT_CHECKS_OUT).partial w]
+    dict for {key margin} $margins {
+      puts $file "$key $margin"
+    }
+    close $file
+    puts "handoff_views: [dict size $margins] input checks of $level at $corner measured behind the SDC's drivers"
+    file rename -force $::env(HANDOFF_INPUT_CHECKS_OUT).partial $::env(HANDOFF_INPUT_CHECKS_OUT)
+  }
   file rename -force $::env(HANDOFF_INPUT_SLEW_OUT).partial $::env(HANDOFF_INPUT_SLEW_OUT)
   exit 0
 }
@@ -144,25 +196,25 @@ if {$task eq "liberty"} {
   # OCV ON THE INPUT CHECKS
   # write_timing_model sets the SDC's derates aside, and at the next level the derates reach the
   # view's delay arcs but not its setup and hold values. Each input's checks are therefore measured
-  # again with the derates on and written over the model's: the worst setup and hold slack from the
-  # port, with no clock uncertainty, less the port's arrival.
-  set_clock_uncertainty -setup 0 [all_clocks]
-  set_clock_uncertainty -hold 0 [all_clocks]
-  set period [get_property [lindex [all_clocks] 0] period]
-  set margins {}
-  foreach port [all_inputs -no_clocks] {
-    foreach rf {rise fall} {
-      foreach {check delay} {setup max hold min} {
-        set path [lindex [find_timing_paths -${rf}_from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] 0]
-        if {$path eq ""} {
-          continue
-        }
-        set start [get_property [lindex [get_property $path points] 0] arrival]
-        set slack [get_property $path slack]
-        set margin [expr {$check eq "setup" ? $period - $start - $slack : $start - $slack}]
-        dict set margins [get_full_name $port],$check,$rf [format %.5f $margin]
+  # again with the derates on and written over the model's. With HANDOFF_INPUT_CHECKS they are those
+  # that the input_slew task measured behind the SDC's drivers.
+  set margins [input_margins 0]
+  if {[info exists ::env(HANDOFF_INPUT_CHECKS)] && $::env(HANDOFF_INPUT_CHECKS) ne ""} {
+    set file [open $::env(HANDOFF_INPUT_CHECKS)]
+    set measured {}
+    foreach line [split [string trim [read $file]] \n] {
+      lassign $line key margin
+      if {![dict exists $margins $key]} {
+        error "handoff_views.tcl: $key in [file tail $::env(HANDOFF_INPUT_CHECKS)] has no path in this session"
       }
+      dict set measured $key $margin
     }
+    close $file
+    if {[dict size $measured] != [dict size $margins]} {
+      error "handoff_views.tcl: [file tail $::env(HANDOFF_INPUT_CHECKS)] has [dict size $measured] input checks, this session [dict size $margins]"
+    }
+    set margins $measured
+    puts "handoff_views: input checks of $level from [file tail $::env(HANDOFF_INPUT_CHECKS)]"
   }
 
   # CLOCK TO OUTPUT AT THE BUDGET'S LOAD
