@@ -159,3 +159,4 @@ endif
 include flow/signoff.mk
 include ci.mk
 include flow/handoff.mk
+include formal/formal.mk
