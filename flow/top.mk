@@ -14,7 +14,7 @@ top_abstract = $(if $(filter placeholder,$(BANK_ABSTRACT)),$(BANK_PLACEHOLDER_DI
 VT_LEVELS += tmem
 
 .PHONY: top-eco top-variant top synth-top top-floorplan top-place top-place-repair top-grt top-cts top-route top-finish \
-        top-route-check top-timing bank-views bank-placeholder top-image signoff-early-top clean-top
+        top-route-check top-timing bank-views bank-placeholder top-image top-plan-image signoff-early-top clean-top
 
 top: $(PLATFORM_STAMP) $(top_abstract)
 	$(call top_orfs,$(TOP_STAGE))
@@ -83,6 +83,16 @@ TOP_IMAGE_DB ?= $(TOP_RESULTS)/3_place.odb
 top-image: $(PLATFORM_STAMP)
 	IMAGE_DB=$(TOP_IMAGE_DB) IMAGE_PNG=runs/tmem_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/tmem/image.tcl
+
+# FLOORPLAN PICTURE
+# Banks, fences, regions and pin groups of a top database, drawn without cells or wires. Labels need
+# a GUI session.
+TOP_PLAN_DB ?= $(TOP_RESULTS)/6_final.odb
+TOP_PLAN_PNG ?= runs/tmem_plan.png
+
+top-plan-image: $(PLATFORM_STAMP)
+	IMAGE_DB=$(TOP_PLAN_DB) IMAGE_PNG=$(TOP_PLAN_PNG) TMEM_BANK_LEF=$(BANK_VIEW_DIR)/tmem_bank.lef QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -gui -no_init -exit -threads 2 flow/tmem/plan_image.tcl
 
 # EARLY SIGN-OFF
 TOP_EARLY_INPUT ?= $(TOP_RESULTS)/3_place.odb
