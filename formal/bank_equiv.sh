@@ -2,8 +2,14 @@
 # Sequential equivalence of the bank partition with a copy that has one mutant patched in.
 set -uo pipefail
 
+scan_low=0
+if [ "${1:-}" = "--scan-low" ]; then
+  scan_low=1
+  shift
+fi
+
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
-  echo "usage: formal/bank_equiv.sh MUTANT.patch [BUILD_DIR]" >&2
+  echo "usage: formal/bank_equiv.sh [--scan-low] MUTANT.patch [BUILD_DIR]" >&2
   exit 2
 fi
 
@@ -12,6 +18,11 @@ patch_file=$(realpath "$1")
 name=$(basename "$patch_file" .patch)
 build=$(realpath -m "${2:-$root/build/formal}")
 work=$build/$name
+verdict="at the bank ports and the macro pins"
+if [ $scan_low -eq 1 ]; then
+  work=$build/${name}_scan_low
+  verdict="$verdict, with scan_en low"
+fi
 
 # DESIGN AND MUTANT COPIES
 rm -rf "$work"
@@ -20,6 +31,9 @@ cp -r "$root/rtl" "$work/design/"
 cp -r "$root/rtl" "$work/mutant/"
 cp "$root"/formal/*.sv "$work/proof/"
 cp "$root/formal/tmem_bank_equiv.sby" "$work/"
+if [ $scan_low -eq 1 ]; then
+  sed -i 's/^read_slang --top tmem_bank_miter /&-G SCAN_HELD_LOW=1 /' "$work/tmem_bank_equiv.sby"
+fi
 
 if ! patch -s -p1 -d "$work/mutant" < "$patch_file"; then
   echo "bank_equiv: $name: the patch does not apply" >&2
@@ -45,7 +59,7 @@ grep -E "summary:|Property proved|was asserted|DONE" sby.log
 
 # Exit status 0 is a proof, 1 a counterexample and 2 anything else (error, time-out, undecided)
 if [ $status -eq 0 ] && grep -q "DONE (PASS, rc=0)" sby.log; then
-  echo "bank_equiv: $name: PROVED EQUAL at the bank ports and the macro pins"
+  echo "bank_equiv: $name: PROVED EQUAL $verdict"
   exit 0
 fi
 if grep -q "DONE (FAIL" sby.log; then

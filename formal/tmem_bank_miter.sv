@@ -1,6 +1,9 @@
 // Two bank partitions on the same inputs, the second built from the mutated RTL.
 module tmem_bank_miter
   import tmem_pkg::*;
+#(
+  parameter bit SCAN_HELD_LOW = 1'b0
+)
 (
   input logic                  rst_n,
   input logic                  scan_en,
@@ -25,6 +28,15 @@ module tmem_bank_miter
 
   always @(posedge formal_step) begin
     clk <= ~clk;
+  end
+
+  // FUNCTIONAL MODE
+  // The RTL does not model the scan chains, which the flow stitches, and a shift must be followed by a
+  // reset, so a mutant that shows only while scan_en is high is proved with scan_en held low.
+  if (SCAN_HELD_LOW) begin : g_scan_held_low
+    always_comb begin
+      assume (!scan_en);
+    end
   end
 
   // BANKS

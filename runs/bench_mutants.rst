@@ -230,3 +230,240 @@ Not checked
   pins. Its figures above are therefore unchanged.
 - No testbench section was added, so the bench time is unchanged. The proofs
   take about 13 min each and are not part of CI.
+
+Bank sign-off draw
+------------------
+
+The bank's whole sign-off run in a ``make signoff`` of commit 358c265
+(``signoff run signoff/tmem_bank.toml``, signoff 1.6d, default seed) draws its
+mutants in ``tmem_bank`` and tests them through the top bench, where the bank
+stands as ``dut.u_bank_0``. It passed with 26 of 30 (all) and 14 of 20
+(control), and none of its ten survivors was settled by the check's own
+proofs:
+
+.. code-block:: text
+
+   all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control: 70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+   note: survivor 29 (all): rtl/tmem_fp32_to_fp16.sv:27: g_lane[0].u_field_conv.u_fp32_to_fp16.subnormal_aligned[18]
+     stuck at 0 (Yosys's $shr, pin Y, bit 18 of 34)
+   note: survivor 97 (control): rtl/tmem_bank.sv:248: g_lane[3].u_gate_a4_control.enable stuck at 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutant
+     - settled by
+     - result
+   * - 29 (all)
+     - bit 18 of ``subnormal_aligned`` in lane 0 stuck at 0
+     - new section of the ``formats`` run
+     - caught
+   * - 11 (all)
+     - write enable of ``u_sram_1_0`` without its mask OR
+     - ``formal/mutants/write_enable_1_0_without_mask.patch``
+     - proved equal
+   * - 107 (control)
+     - write enable of ``u_sram_0_1`` without its mask OR
+     - ``formal/mutants/write_enable_0_1_without_mask.patch``
+     - proved equal
+   * - 109 (control)
+     - write enable of ``u_sram_1_1`` without its mask OR
+     - ``formal/mutants/write_enable_1_1_without_mask.patch``
+     - proved equal
+   * - 97 (control)
+     - ``u_gate_a4_control`` of lane 3 always open
+     - ``formal/mutants/gate_a4_control_lane_3_always_on.patch``
+     - proved equal with ``scan_en`` low
+   * - 95 (control)
+     - ``rsp_valid`` set in reset
+     - ``tests/cases/bank_equiv_response_valid_set_in_reset.patch``
+     - not equal at the bank, weakness
+   * - 92 (control)
+     - ``a4_reader`` stuck at 1
+     - ``tests/cases/bank_equiv_a4_reader_stuck_high.patch``
+     - not equal at the bank, weakness
+   * - 8 (all)
+     - output register of lane 2 loaded in every cycle
+     - ``tests/cases/bank_equiv_output_gate_lane_2_always_on.patch``
+     - not equal at the bank, weakness
+   * - 102 (control)
+     - every live request reads the macros
+     - ``tests/cases/bank_equiv_every_request_reads.patch``
+     - not equal at the bank, weakness
+   * - 28 (all)
+     - lane 3 loads format code 3 as unorm8
+     - ``tests/cases/bank_equiv_lane_3_format_3_loads_unorm8.patch``
+     - not equal at the bank, weakness
+
+Rounding test
+~~~~~~~~~~~~~
+
+Bit 18 of ``subnormal_aligned`` reaches the result only through the sticky OR
+of a subnormal fp16 result. It decides the rounding when the guard bit is set,
+the kept result is even and no other sticky bit is set, which the random
+subnormal stores of the ``formats`` run almost never give. We added a section
+to that run, written from the rounding rule in the Ruian-TMEM interface
+specification, section Conversions. For every exponent from 102 to 112 and
+every sticky bit of that exponent, a value with only the guard bit and that
+sticky bit set is stored as fp16 in every lane of every bank and read back
+through an fp32 field, and the correct result rounds up by one unit. Exponent
+103 is left out, because its kept result is the implicit bit and always odd.
+That gives 176 values and 2,816 requests.
+
+With the bit cleared in a copy of the RTL, the run fails, and it passes
+without the change:
+
+.. code-block:: text
+
+   ERROR cycle 527 test formats: port 0 rsp_data 00008200000082000000020000008200, expected
+     00008201000082010000020100008201 (known bits 0000ffff0000ffff0000ffff0000ffff), op 0 format 0 accepted in cycle 520
+   BENCH FAIL
+
+The ``formats`` run grows from 600 to 1,311 cycles and from 2,104 to 4,920
+checked responses, and its simulation from 0.017 s to 0.048 s.
+
+Proofs
+~~~~~~
+
+Each proof ran with ``make -f formal/formal.mk formal-proof-NAME
+FORMAL_BUILD=/var/cache/tmem-mutants2/formal``, three at a time on three cores
+beside a layout run, in 14 to 26 min and about 240 MB each.
+
+.. code-block:: text
+
+   engine_0: Property proved.  Time =   821.56 sec
+   bank_equiv: write_enable_1_0_without_mask: PROVED EQUAL at the bank ports and the macro pins
+   engine_0: Property proved.  Time =  1443.18 sec
+   bank_equiv: write_enable_0_1_without_mask: PROVED EQUAL at the bank ports and the macro pins
+   engine_0: Property proved.  Time =  1197.34 sec
+   bank_equiv: write_enable_1_1_without_mask: PROVED EQUAL at the bank ports and the macro pins
+   engine_0: Property proved.  Time =  1528.99 sec
+   bank_equiv: gate_a4_control_lane_3_always_on: PROVED EQUAL at the bank ports and the macro pins, with scan_en low
+
+The three write enable mutants drop the whole mask OR of one macro, so its
+enable follows the pair select alone. Outside a write the mask is all zero and
+the macro model writes no bit, as for the single stuck input above.
+
+The lane 3 gate mutant loads that lane's a4 operation, format and component in
+every cycle. They are read only when a4 holds a reader or a writer, and then
+both banks loaded them on the same edge. With ``scan_en`` free the proof ends
+in a counterexample at step 13 after 6 min, in which ``scan_en`` opens every clock gate and
+the output registers load a conversion outside a response. The RTL does not
+model the chains, which the flow stitches, and the interface specification,
+section Scan and clock gating, requires a reset after a shift. The mutants
+check itself holds ``scan_en`` at 0 (the ``[[inserted]]`` table of the bank's
+sign-off configuration) and sets aside a mutant that shows only when a clock
+gate's test pin rises. We therefore prove this one in functional mode:
+
+- ``tmem_bank_miter`` has a parameter ``SCAN_HELD_LOW`` that assumes
+  ``scan_en`` low in every step.
+- ``formal/bank_equiv.sh --scan-low PATCH`` sets it, works in its own folder
+  and says "with scan_en low" in its verdict.
+- ``formal.mk`` lists the patches proved so in ``FORMAL_SCAN_LOW``, and
+  ``formal-selftest`` also runs the ``u_gate_a4_control`` bad input with
+  ``scan_en`` low, which still ends in a counterexample (``rsp_data``, step 17,
+  79 s), so the assumption leaves a functional fault visible.
+
+Weaknesses
+~~~~~~~~~~
+
+The other five end in counterexamples, and their patches are bad inputs of
+``formal-selftest``. Lines 86 and 87 of the miter are ``rsp_valid`` and
+``rsp_data``, and line 26 of ``tmem_macro_match`` is a macro's read enable.
+
+.. code-block:: text
+
+   bank_equiv_response_valid_set_in_reset: failed assertion proof/tmem_bank_miter.sv:86.5-86.51 step 1 (10 s)
+   bank_equiv_a4_reader_stuck_high: failed assertion proof/tmem_bank_miter.sv:86.5-86.51 step 5 (14 s)
+   bank_equiv_output_gate_lane_2_always_on: failed assertion proof/tmem_bank_miter.sv:87.5-87.49 step 5 (140 s)
+   bank_equiv_every_request_reads: failed assertion proof/tmem_macro_match.sv:26.5-26.55 step 1 (10 s)
+   bank_equiv_lane_3_format_3_loads_unorm8: failed assertion proof/tmem_bank_miter.sv:87.5-87.49 step 13 (426 s)
+
+Each mutant changes only something that the top does not look at in that
+cycle, so no test at the top's ports can fail on it:
+
+- 95 and 92 change the bank's ``rsp_valid``. The top does not use it, because
+  its return crossbar carries each response's port, bank and tag from a1
+  (interface specification, section Partition ports). In reset the top's
+  ``rsp_valid`` comes from that crossbar's own valid register and is low from
+  cycle t+1 (section Reset).
+- 8 and 92 also load output registers between responses. The top captures a
+  bank's ``rsp_data`` only at a6 of a load or atomic that it sent there, and
+  both banks load the output register for that request. The lane 2 case also
+  fails with ``scan_en`` held low (``formal/bank_equiv.sh --scan-low``, step
+  13, 108 s), where a load voided by the bank's reset loads the mutant's
+  register, so the difference is functional at the bank.
+- 102 makes a store read the macros and raise ``rsp_valid``. A read changes no
+  contents, the response is not used, and the store's acknowledgement comes
+  from the return crossbar alone (section Store acknowledgement).
+- 28 differs only for format code 3, which the top never sends to a bank
+  (section Format codes), because the configuration decodes the reserved field
+  code to ``RAW``. The counterexample is a load with ``req_format`` 3.
+
+They stay as weaknesses with the bank reset register above. Only a bench of
+the bank alone could catch them, and the bank's sign-off runs the top bench.
+
+Rerun
+~~~~~
+
+.. code-block:: text
+
+   signoff run signoff/tmem_bank.toml --only lock,design,bench,coverage,mutants -j 3 \
+     --out /var/cache/tmem-mutants2/after_bank
+
+The rerun used the working tree of commit 5ab8da6 with the new test section.
+Its RTL, bench configuration and sign-off files are those of 358c265.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - mutants, all
+     - 26 of 30
+     - 27 of 30
+   * - mutants, control
+     - 14 of 20
+     - 14 of 20
+   * - survivors proved equal by ``formal/``
+     - none
+     - 11, 107, 109, 97 (with ``scan_en`` low)
+   * - survivors kept as weaknesses
+     - none
+     - 8, 28, 92, 95, 102
+   * - coverage
+     - 141 of 141 lines, 71 of 71 branches
+     - unchanged
+
+.. code-block:: text
+
+   PASS  bench        14 of 14 items passed, 92 s
+   PASS  mutants      2 of 2 items passed, 112 s
+   all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   29,all,caught,test=formats,"rtl/tmem_fp32_to_fp16.sv:27: g_lane[0].u_field_conv.u_fp32_to_fp16.subnormal_aligned[18] ..."
+   SIGNOFF PARTIAL tmem_bank (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+With the scripts in their final form, the older proofs and every bad input
+were run again with ``make -f formal/formal.mk -j 3 -k
+formal-proof-gate_a4_without_reader formal-proof-write_enable_mask_bit_stuck
+formal-selftest``, which passed in 20 min 29 s. Both older proofs were equal
+again (1,180 s and 975 s in the engine). Each of the eight bad inputs, and the
+``u_gate_a4_control`` one once more with ``scan_en`` low, ended in a
+counterexample.
+
+The draw is the same fifty mutants with the same verdicts apart from 29. The
+check still counts the four proved mutants as survivors, since its own proofs
+do not settle them within their time.
+
+Not checked here
+~~~~~~~~~~~~~~~~
+
+- No proof was made at the top's ports. The five weaknesses rest on the top's
+  RTL and the interface specification.
+- The local check of the rounding test cleared bit 18 in every lane of every
+  bank. The drawn mutant was checked by the rerun above.
+- The proofs take the macro model and a start of zeros, as above, and are not
+  part of CI.

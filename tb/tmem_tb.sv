@@ -1123,6 +1123,7 @@ module tmem_tb;
     logic [31:0] to_half [40];
     logic [31:0] to_byte [28];
     logic [127:0] data;
+    logic [31:0] value;
     int addr;
     int port;
     int count;
@@ -1231,6 +1232,26 @@ module tmem_tb;
       bench.load(port, addr, 1, bench.random_below(4));
     end
     wait_idle();
+
+    // fp16 stores with a subnormal result decided by one sticky bit, in every lane of every bank
+    // The guard bit is set and the kept result is even, so a lost sticky bit rounds down as a tie.
+    // Exponent 103 is left out because its kept result is always odd.
+    count = 0;
+    for (int shift = 0; shift < 11; shift++) begin
+      if (shift == 9) continue;
+      for (int sticky = 0; sticky < 13 + shift && sticky < 23; sticky++) begin
+        value = {1'b0, 8'(112 - shift), 23'(1 << sticky)};
+        if (shift < 9) value[13 + shift] = 1'b1;
+        for (int b = 0; b < BANKS; b++) begin
+          for (int lane = 0; lane < 4; lane++) data[32 * lane +: 32] = value | (bench.random32() & 32'h8000_0000);
+          addr = (100 + count % 16) * 8 + b;
+          bench.store(b % 4, addr, data, 16'hFFFF, count % 2 == 0 ? 1 : 4, count % 2);
+          bench.load(b % 4, addr, 0, 0);
+        end
+        count++;
+      end
+    end
+    wait_idle(1000);
 
     // unorm8 stores: clamping, ties, NaN, negatives, subnormals
     count = 0;
