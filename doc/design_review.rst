@@ -42,7 +42,7 @@ The plan was reviewed against the requirements before design work began, by work
      - At ``SB_DEPTH`` 40, the row-empty test, an oldest-first pick of two by 16-bit sequence compare, the tag select and 480 to 600 um of wire to the east register take 940 to 1,120 ps against a 1,111 ps period.
      - serious
      - An age matrix is written at allocation. Grants are registered at the scoreboard on the edge that sets their granted flags, and the east register only retimes the crossing. The grant takes one more cycle, and the match stays in one cycle.
-     - ``ordering`` (oldest-first case), scoreboard synthesis at ``SB_DEPTH`` 40 (unplaced), top placement timing (not yet run)
+     - ``ordering`` (oldest-first case), scoreboard synthesis at ``SB_DEPTH`` 40 (unplaced); sign-off timing of top run t17 at SS, where the scoreboard's worst path, ``ord_valid[1]`` into ``u_order_sb/ready_q``, has +9.3 ps of slack (setup at SS, ``func``) (``runs/top_t17.rst``)
    * - M1
      - A load with its handshake in cycle 0 has ``rsp_valid`` in cycle 7, not 6. Counting from the capture edge showed three spare stages where there are two.
      - minor
@@ -62,32 +62,32 @@ The plan was reviewed against the requirements before design work began, by work
      - The scan inputs reach the scan flops' SI pins in functional mode too, where a half-shift-period budget of 5 ns cannot be met with a 1.111 ns clock.
      - minor
      - The scan ports carry half the functional period (555 ps) in ``func`` and half the shift period in ``shift``.
-     - bank early sign-off, top early sign-off (not yet run)
+     - early sign-off of the bank and the top in every CI run (``make ci``); sign-off timing of bank run r17 and top run t17 in ``func`` and ``shift`` at SS, TT and FF
    * - M5
      - The strips were sized on every M2, M4 and M6 track. After the 0.25 global-route adjustment, the supply via stacks and M2 kept for the repeaters' pin access, the 644 bits at the worst cut need 35 um, not 32.
      - minor
      - Strips of 36 um, sized by global route before RTL freeze. The metadata pipeline and the grants run in the channel between the rows.
-     - top global route (not yet run)
+     - global route of every top run since t9; in top run t17 no overflow on any layer (21.5% of the resources used) and a routed database without router violations
    * - M6
      - The top is flop-heavy at about 0.18 um2 a cell. Splitting the 48 um of end width evenly gives the west region 24 um, where its 3,200 um2 of cells reach 56% before repair.
      - minor
      - 30 um west and 18 um east in the plan. Re-derived from the first top synthesis, the west region is now 48 um (about 4,830 um2 of cells filled to about half).
-     - top placement (not yet run)
+     - placement of every top run since t9, with the west region at 90.24 um (Ruian-TMEM integration notes, section Outline); in top run t17 placement is legal (sign-off ``placement``). No check measures the fill of the west region.
    * - M7
      - The longest return crossing, from bank 0 through the south strip to the east region, is about 570 um, not 420 um.
      - minor
      - None needed. The budget still holds, and the crossing figures are corrected.
-     - top placement timing (not yet run)
+     - sign-off timing of top run t17, where the return group's outputs (``rsp_*``) have +325.7 ps of setup slack at SS (full run of the boundary comparison; the top's worst output is ``grant_valid[1]`` at +32.1 ps), and flat timing of t17 with bank run r17
    * - M8
      - With each 50 um bump modelled as one source point, the top grid shows 2.7% drop at 1.6 W/mm2, which with the partition's own drop exceeds 3%.
      - minor
      - The limit is split 0.5% for the partition and 2.5% for the top, and each bump is modelled by the points where its 16 um pad covers the M9 straps.
-     - IR-drop analysis at sign-off (not yet run)
+     - sign-off IR-drop check of top run t17 with the bumps' pad points: 1.93% on VDD and 1.73% on VSS (T5)
    * - A1
      - Later change. With the synthesized bank (11,263 cells) in the first-cut outline, whose stacked macros set the height, the bank die is 65.77 x 76.68 um and the top 235.4 um tall. The banks, column channels and end regions span 341 um, so a 2:1 die is 471 um wide and 130 um of its width holds nothing, 43% of the top's area outside the banks.
      - serious
      - The four macros stand in one row along the bank's south edge, ``u_sram_0_0`` and ``u_sram_1_1`` at the side edges and ``u_sram_1_0`` and ``u_sram_0_1`` back to back at the centre, with the logic in two 18.5 um channels and the full width above. The outline is re-derived for the 2:1 top, an 82.89 x 61.56 um bank die and a 409.6 x 205.1 um top.
-     - bank placement timing and routing (run r6), bank floorplan check, top placement (not yet run)
+     - bank placement timing and routing (run r6), the bank floorplan check in every CI run, and the outline check of ``make signoff`` on top run t17
 
 Row A1 comes from later work that changed the architecture. It has not had an independent review yet. The smaller die also raises the planned power density of the array from about 1.6 to about 2.5 W/mm2, so finding M8 must be checked again at that density.
 
@@ -196,7 +196,7 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - The tree builder puts the eight banks on a tree of their own and delays the register tree to match the banks' insertion delay. In top run t10 that put 13 delay buffers (330 ps at SS) ahead of the register tree's root, and the register leaves reached 840 to 920 ps at SS after the tree, against about 690 ps in top run t9. The root stands at the die's centre, so the west fences are reached over the centre and back.
      - serious
      - The tree is built with ``-no_insertion_delay``, and the branch balance brings the banks (at their pin arrival plus insertion delay) and every other branch to one target, filling 70% of each deficit in its first pass. Replayed on the t10 placement: target 670 ps, branch means 655.5 to 680.6 ps. Hanging the banks' pins higher on the register tree was tried in the same replay and gave 1,005 ps, because their long wires loaded the root net. The root and trunk as the specification plans them are open.
-     - tree stage replayed on the t10 placement (``runs/top_t10.rst``); next top run
+     - tree stage replayed on the t10 placement (``runs/top_t10.rst``); top runs t13 to t17, whose sign-off runs pass port skew (17.1 ps in t17)
    * - T11
      - The global router keeps only non-leaf clock nets on the clock layers (M5 to M7) and routes leaf clock nets, which drive registers and clock gates, with the signals on M2 to M4, while the placement estimate prices every clock wire as M5. Long horizontal trunk nets go on M6, which has less resistance than the estimate. In top run t10 the branches moved by -41 to +10 ps between the tree stage and extraction, and the spread grew from 59.7 to 96.3 ps.
      - serious
@@ -206,12 +206,12 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - The tree builder roots the top's tree at the die's centre and routes its levels across the banks, where only M7 may cross at the top. In top run t11 the clock of bank 2's request gate at x = 82 um went east to x = 360 um, across bank 2 and back west along the south strip, about 560 um of wire, and arrived 45 ps later at global route than estimated.
      - serious
      - The trunk as the specification's clocking section plans it (``CLOCK_TRUNK``, ``flow/tmem/clock_trunk.tcl``): from the west-edge port along the channel between the rows to the centre, split in a balanced binary tree to eight taps in the channel, each sink on the tap of its slice, the builder making trees below the taps and clock gates only. Replayed on the t11 placement: target 726.6 ps with 790 balance buffers and 35.3 ps of spread at the estimate (t11: 764.0 ps, 1,568, 46.7 ps). In the flow (top run t12): target 721.1 ps, 807 balance buffers, 42.2 ps at the estimate and 49.8 ps with the global router's parasitics. Not yet routed.
-     - tree stage replayed on the t11 placement; top run t12 to global route (``runs/top_t12.rst``)
+     - tree stage replayed on the t11 placement; top run t12 to global route (``runs/top_t12.rst``); routed from top run t13 on, and signed off in t16 and t17
    * - T13
      - The banks' clock pins sit on the register tree, where they arrive with the registers, so every register branch is delayed by the bank's insertion delay (194 ps at SS) to meet the banks' registers. In t11 that cost 1,568 balance buffers and a target of 764 ps.
      - moderate
      - Each bank's clock pin is taken off before the tree and hung on a tree net ahead of every clock gate that arrives one insertion delay early (``BANK_CLOCK_TAPS``, ``flow/tmem/bank_clock_tap.tcl``). The first replay could pick a net behind a clock gate, which would gate a bank's clock, so only nets reached from the port through buffers qualify now. Replayed on t11's placement: target 710 ps, 1,250 balance buffers, 37.2 ps at the estimate.
-     - tree stage replayed on the t11 placement; next top run
+     - tree stage replayed on the t11 placement; top runs t13 to t17 (``runs/top_t13.rst``, ``runs/top_t17.rst``)
    * - T14
      - The timing ECO with only the touched nets rerouted stopped with DRT-1231 on an untouched pin, and once that net was rerouted as well (bank test e3), the router left 209 violations on kept clock wires at the bank's clock gates and wrote the database without an error.
      - serious
@@ -241,11 +241,11 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - The top's Liberty view read the clock 10 to 12 ps early at SS against the full layout (t13: 14 of 36 port groups outside 5 ps). The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that writes them, and that session reads the SDC without its driving cells (T9): every input, ``clk`` among them, had an ideal edge, while the SDC's ``BUFx4`` gives ``clk`` 54.7 ps of slew at SS into the trunk's first buffer.
      - moderate
      - A session of its own times the top with the SDC as it stands and writes each input's slew, which the Liberty session sets on the inputs before it writes the view (``scripts/handoff_views.tcl``, task ``input_slew``). The clock's slew alone moved the output groups into 3.3 ps and the input groups 7 to 12 ps the other way; with every input's slew 35 of 36 groups are within 5 ps. Input setup of ``req`` at SS stays 5.4 ps pessimistic in the view (open). Timed point by point on ``req_op[4]``: without a driver the first input net gets 9.0 ps of delay and 75.7 ps of slew at the first buffer against 0.0 ps and 58.3 ps behind the SDC's ``BUFx4``, so the check is 8.3 ps pessimistic, and the ``BUFx4`` into the view's lumped 11.7 fF is 3.0 ps faster than into the routed nets (``runs/handoff_boundary.rst``).
-     - hand-off set of top run t13f, ``make handoff-boundary`` (``runs/handoff_boundary.rst``)
+     - hand-off set of top run t13f, ``make handoff-boundary`` (``runs/handoff_boundary.rst``); with the input checks measured behind the SDC's drivers, the release set of t17: 35 of 36 groups, ``req`` setup at SS 0.5 ps, at FF 6.3 ps optimistic on ``req_valid[1]``, whose long first net the view keeps only as a lumped load (open)
    * - T20
      - The ECO's detailed route keeps every untouched wire, but its first two passes visit every worker of the die: 20 minutes each in t13f for 283 nets, as long as for 1,410 in t13e. ``make signoff`` now runs one ECO round after the top's GDS, which adds about an hour, and has not run as one command with it; t13f needed two rounds, the second for a 2.4 ps setup miss behind a new hold buffer and for the spread step.
      - moderate
-     - One round with the 10 ps margins on a fresh copy of t13 (t13g, as ``make signoff``'s step runs it) gave SIGNOFF PASS (30 passed). ``make signoff`` then ran as one command (top run t14, 3 h 9 min) and failed at the top (T21 to T23). It now runs two ECO rounds. Open: a whole run with the fixes of T21 to T23; restrict the router's first passes to the workers that hold a net without wires.
+     - One round with the 10 ps margins on a fresh copy of t13 (t13g, as ``make signoff``'s step runs it) gave SIGNOFF PASS (30 passed). ``make signoff`` then ran as one command (top run t14, 3 h 9 min) and failed at the top (T21 to T23). It now runs two ECO rounds. Whole runs with the fixes of T21 to T23 (t16, t17) pass. Open: restrict the router's first passes to the workers that hold a net without wires.
      - ECO rounds t13e, t13f and t13g (``runs/top_t13e.rst``), top run t14 (``runs/top_t14.rst``)
    * - T21
      - The top's layout is not repeatable from the clock tree on. Top run t14, the same flow as t13 from an empty build folder, gave byte-identical databases up to detailed placement and the same tree builder log, but its clock balance put 224 buffers in pass 2 where t13 put 226, and the routed spread was 89.7 ps at SS against 63.5 ps. The balance placed each chain at the first of its pins after ``lsort -unique`` over odb handles, whose order is that of their addresses.
@@ -256,14 +256,14 @@ The first top run to routed GDS (top run t9), its sign-off run and the bank rebu
      - The ECO's spread step took out the last buffer of a balance chain, the one that drives the registers. In top run t14 the 24 registers of ``u_req_xbar/gen_port[2].write_slot``'s branch, which span 59 um, moved to the buffer above, their leaf net was routed again, and 8 clock pins read 77.9 ps of slew at TT against 60 ps. The step also stopped at its limit of 40 removals with the spread at 70.8 ps.
      - serious
      - Only chain links that drive one pin are taken out, so no register changes its leaf net, and up to 200 may be taken out. A second round on a copy of t14 (t14b) then took out 23 buffers and left the spread at 68.2 ps: the latest registers sit behind a bank request gate whose chain carries the gate's module in its name, which the step's ``clock_balance*`` match missed. The step now matches the last part of the name, works on the latest register only, and ends when that one has nothing to take out. With it, a second round on a fresh copy of t14 (t14c) brought the spread in its session from 68.2 to 51.3 ps.
-     - t14b and t14c (``runs/top_t14.rst``); next whole run
+     - t14b and t14c (``runs/top_t14.rst``); whole runs t16 and t17: spread 55.3 ps at SS after the ECO (``runs/top_t16.rst``, ``runs/top_t17.rst``)
    * - T23
      - ``make signoff`` as one command with one ECO round (top run t14) gave a different layout from t13 (T21), and that round's unpriced slew buffer on ``rst_n`` (T16) left setup at -82.5 ps. One round had passed only on t13's layout (t13g).
      - serious
      - ``make signoff`` runs two ECO rounds (``TOP_ECO_ROUNDS``), the second on the extraction of the first, as t13e and t13f did by hand.
-     - next whole run. The second round on a copy of t14 (t14b, ``runs/top_t14.rst``) first stopped on a clock-split name that round one had used (names now skip those in use), and then its detailed route stayed at 187 violations for 24 passes, many on the clock gates' root nets with the non-default rule. t14c's route stayed at 213 in the same way; the cause is T24.
+     - whole runs t16 and t17, two rounds each, SIGNOFF PASS (``runs/top_t16.rst``, ``runs/top_t17.rst``). The second round on a copy of t14 (t14b, ``runs/top_t14.rst``) first stopped on a clock-split name that round one had used (names now skip those in use), and then its detailed route stayed at 187 violations for 24 passes, many on the clock gates' root nets with the non-default rule. t14c's route stayed at 213 in the same way; the cause is T24.
    * - T24
      - The ECO's detailed route, started again in the same session after DRT-1231 (a pin without an access point on an untouched net), began with the markers of the pass that had stopped and never removed them: t14b stopped in pass 0 at 187 violations and then read 187 for 24 passes, t14c 213 and 213 (both on ``u_order_sb/age_q[254]$_DFF_P_/SE``). Rounds that met no DRT-1231 (t14 round one, t13e, t13f) converged.
      - serious
      - The ECO ends after its edits with the touched nets' wires removed (``6_0_eco_unrouted.odb``); the detailed route and fill run in a session of their own (``flow/common/eco_route.tcl``), and after DRT-1231 a new session starts, at most four in all.
-     - t14b and t14c logs (``runs/top_t14.rst``); the new stage routed a copy of bank r13 with 40 nets' wires removed in three passes; in top run t15 (``runs/top_t15.rst``) round one's route ran in a session of its own and converged in six passes with no DRT-1231; a DRT-1231 in a run is still to be met
+     - t14b and t14c logs (``runs/top_t14.rst``); the new stage routed a copy of bank r13 with 40 nets' wires removed in three passes; in top run t15 (``runs/top_t15.rst``) round one's route ran in a session of its own and converged in six passes with no DRT-1231; whole runs t16 and t17 met no DRT-1231 either, so the path through a new session after one is still to be met in a run

@@ -439,6 +439,166 @@ place and subtracting the driver's delay as the next level computes it
 into the view's pin capacitance would remove the first part. The gap is
 pessimistic, so the view stays safe for integration as written.
 
+Input checks behind the drivers
+-------------------------------
+
+The ``input_slew`` task of ``scripts/handoff_views.tcl``, which times the
+top with the SDC as it stands, now also measures each input's setup and
+hold check there, behind the SDC's ``BUFx4`` drivers, and the Liberty task
+of the top writes those values over the model's. OpenSTA puts a driving
+cell's delay and the first net's delay together on the arc from the port
+to its first loads, so each check is counted from the arrivals at the first
+loads of the data net and of ``clk``:
+
+- setup: the margin from the port (period, less the port's arrival and
+  the slack, as before), plus the clock's early arrival at its first load,
+  less the data's delay from the port to its first load on the path;
+- hold: the margin from the port, less the clock's late arrival at its
+  first load, plus the data's delay to its first load.
+
+The next level adds its own drivers' delays into the view's pins to both
+sides, so what remains is the difference between a driver into the view's
+lumped pin capacitance and into the routed net (3.0 ps optimistic on
+``req_op[4]`` at SS in t13f). The bank's views, which the top's flow
+reads, are written as before: on bank run r17's database the new script
+wrote ``tmem_bank_slow.lib`` and its min view byte for byte as the flow's
+``bank-views`` step did.
+
+The method was tried first on the bank, whose SDC drives its inputs with
+the same ``BUFx4``. Bank run r17's views of ``func`` mode at SS and FF were
+written both ways (with the drivers' slews and no drivers, as the top's
+views were written before, and behind the drivers), one thread a session,
+and compared with
+``BOUNDARY_LEVEL=tmem_bank scripts/boundary_check.sh``:
+
+.. list-table:: Bank run r17, input groups: view less full run (ps)
+   :header-rows: 1
+
+   * - group
+     - SS, slews only
+     - SS, behind drivers
+     - FF, slews only
+     - FF, behind drivers
+   * - ``req`` setup
+     - +1.4
+     - -0.1
+     - +0.8
+     - -0.6
+   * - ``req`` hold
+     - -0.6
+     - +1.3
+     - -0.5
+     - +1.2
+   * - ``rst`` setup
+     - +1.3
+     - +0.6
+     - +0.8
+     - +0.1
+   * - ``rst`` hold
+     - -0.3
+     - +0.6
+     - -0.4
+     - +0.4
+   * - ``scan`` in setup
+     - +1.3
+     - +0.2
+     - +0.7
+     - -0.4
+   * - ``scan`` in hold
+     - -0.6
+     - +1.3
+     - -0.6
+     - +1.2
+
+Both sets pass (20 port groups within 5 ps); the output groups are the
+same in both (within 1.5 ps). The bank's first nets are short, so the
+method changes little there. Its effect on the top is given with the
+release set of t17 and r17 below.
+
+Release set of t17 and r17
+--------------------------
+
+The release set was written from the final databases that ``make signoff``
+left (top run t17, bank run r17), in the clone at commit 7a1f304, which holds
+the input checks behind the drivers, and compared:
+
+.. code-block:: text
+
+   make -j5 handoff HANDOFF_RUN=t17 HANDOFF_BANK_RUN=r17 HANDOFF_THREADS=1
+   make handoff-boundary HANDOFF_THREADS=2
+
+``make handoff`` took 15.0 min and ``make handoff-boundary`` 1.4 min:
+
+.. code-block:: text
+
+   handoff_views: clock port clk of tmem at slow: 55.9 ps rising
+   handoff_views: 3300 input checks of tmem at fast measured behind the SDC's drivers
+   handoff: build/handoff/tmem/tmem.gds: 8 tmem_bank references, a cell of 169440 instances and 4 macros
+   HANDOFF PASS: 36 files of runs tmem=t17, tmem_bank=r17 at 7a1f304d776a0f631041ee23e49f40a3bd2163f2 in build/handoff/manifest.tsv
+
+.. list-table:: Manifest excerpt (``build/handoff/manifest.tsv``, sha256 shortened)
+   :header-rows: 1
+
+   * - file
+     - run
+     - bytes
+     - sha256
+   * - ``tmem/tmem.gds``
+     - t17
+     - 110,509,382
+     - f3fbfdcd64a2...
+   * - ``tmem/tmem_slow.lib``
+     - t17
+     - 1,153,325
+     - 10a5660d9ed3...
+   * - ``tmem_bank/tmem_bank.gds``
+     - r17
+     - 19,916,698
+     - 436ae57b9f94...
+   * - ``tmem_bank/tmem_bank_slow.lib``
+     - r17
+     - 241,591
+     - 10bfebdbe8f5...
+
+The comparison, all 36 groups (view less full run):
+
+.. code-block:: text
+
+   corner check group  dir        full       view      gap  worst port (full)
+   fast   setup ord    in        264.0      261.0     -3.0  ord_valid[1]
+   fast   hold  ord    in         17.5       21.2     +3.7  ord_sequence[9]
+   fast   setup req    in        258.1      264.4     +6.3  req_valid[1]  FAIL: view optimistic
+   fast   hold  req    in         14.6       15.6     +1.0  req_data[426]
+   fast   setup rst    in        250.7      247.7     -3.0  rst_n
+   fast   hold  rst    in         27.0       30.8     +3.8  rst_n
+   slow   setup ord    in          9.2        6.4     -2.8  ord_valid[1]
+   slow   hold  ord    in         62.1       66.3     +4.2  ord_sequence[9]
+   slow   setup req    in          5.2        4.7     -0.5  req_op[8]
+   slow   hold  req    in         38.6       36.3     -2.3  req_data[135]
+   slow   setup rsp    out       325.7      322.6     -3.1  rsp_valid[3]
+   BOUNDARY FAIL: 1 of 36 port groups outside +5/-5 ps
+
+(Eleven of the 36 lines; every output group is within 3.2 ps at SS and
+2.7 ps at FF, every scan group within 4.1 ps.) Input setup of ``req`` at SS,
+5.4 ps pessimistic on t13f's set, now reads 0.5 ps pessimistic. Input setup
+of ``req`` at FF reads 6.3 ps optimistic on ``req_valid[1]``, where the other
+input groups read 2.8 to 3.0 ps pessimistic.
+
+``req_valid[1]`` was timed at FF behind the SDC's driver on t17's hand-off
+database (``report_checks -rise_from req_valid[1] -format full_clock_expanded
+-fields {slew cap fanout}``). Its first net is long: 16.47 fF up to
+``input792``, against 11.7 fF on ``req_op[4]``, and the driver and the wire
+take 23.1 ps to that buffer with 34.1 ps of slew there. The view keeps only
+the net's capacitance on its pin, so the next level's ``BUFx4`` drives a
+lumped load with no wire behind it. The check counted from the first load
+then leaves out the wire's own delay, which the lumped load does not give
+back. That explains the sign and the port, and fits the size, but the driver
+delay into the lumped 16.47 fF was not measured, so the 6.3 ps is not yet
+broken down. A fix would count each check from the driver's delay into the
+view's lumped pin load, as the next level computes it, rather than from the
+arrival at the first load. It was not made in this release, and the
+``handoff-boundary`` row stays in ``signoff/pending`` with this figure.
+
 Not checked in the t9 sets
 --------------------------
 

@@ -90,3 +90,10 @@ tmem_bank,r16,final,0.084,,0.013,,0,,13423,"make signoff of 4a0b833 (flow of 52c
 tmem,t16,route,,,,,0,,,"14 threads: flow's final setup -18.5 ps SS, hold -15.6 ps FF, as t15; 53.9 min to GDS"
 tmem,t16,eco,,,,,0,,,"two ECO rounds, 82.7 min: round one as t15's; round two spread 54.9 ps, no removal, 6 slew and 24 hold buffers, 303 nets routed again 683 / 248 / 2 / 0; final setup +12.6 ps SS, hold +7.9 ps FF"
 tmem,t16,final,0.005,,0.009,,0,,,"whole sign-off run SIGNOFF PASS (29 passed, recorded), --release SIGNOFF PASS (30 passed): setup +5.2 ps SS, hold +8.8 ps FF; clock slew 49.4 ps TT; port skew 17.1 ps; spread 55.3 ps SS, 43.9 ps FF; flat timing passes; IR 1.93%; 279.1 mW; make signoff 3 h 41 min"
+tmem_bank,r16n,final,0.084,,0.013,,0,,,"repeat of the release run: make signoff on a clean clone of 358c265 (flow of 52cdf20) with an empty build folder, run as a new user would from the README; bank SIGNOFF PASS (28 passed); Vt counts 9,601 RVT, 3,822 LVT, 0 SLVT; bank spread 19.0 ps SS, 13.0 ps FF"
+tmem,t16n,final,0.005,,0.009,,0,,39492,"top of the same repeat, 3 h 44 min (13,470 s) on 15 cores, every step PASS; top SIGNOFF PASS (29 passed); setup +5.183 ps SS, hold +8.778 ps FF, clock slew 49.4 ps TT, port skew 17.1 ps, spread 55.3 ps SS, 43.9 ps FF, IR 1.93%, 279.13 mW, global route +20.07 / +9.71 ps, route -18.50 / -20.71 / -15.61 ps, all equal to t16; Vt counts 26,428 RVT, 13,064 LVT, 0 SLVT"
+tmem_bank,r17,final,0.084,,0.013,,0,,13423,"release 1.3: make signoff SIGNOFF_RECORD=1 of 358c265 (flow of 52cdf20) from an empty build folder, 4 threads, 26.2 min to GDS; whole sign-off run SIGNOFF PASS (28 passed, recorded), --release SIGNOFF PASS (29 passed) at 7a1f304; every figure equals r16"
+tmem,t17,grt,0.020,,0.010,0,,,38913,"10 threads, 35.0 min; no overflow, 21.46% of resources used; figures after the repair at global route, as t16"
+tmem,t17,route,,,,,0,,,"14 threads: flow's final setup -18.50 ps SS, hold -20.71 ps SS, -15.61 ps FF, as t16; 63.2 min to GDS"
+tmem,t17,eco,,,,,0,,,"two ECO rounds, 99.4 min, no DRT-1231; round two routed 683 / 248 / 2 / 0; final setup +12.6 ps SS, hold +7.9 ps FF, as t16"
+tmem,t17,final,0.005,,0.009,,0,,39492,"release 1.3: whole sign-off run SIGNOFF PASS (29 passed, recorded): setup +5.2 ps SS, hold +8.8 ps FF; clock slew 49.4 ps TT; port skew 17.1 ps; spread 55.3 ps SS, 43.9 ps FF; flat timing passes; IR 1.93% VDD, 1.73% VSS; 279.1 mW; make signoff 4 h 9 min; hand-off set written from this database"
