@@ -119,7 +119,7 @@ With the clone brought to commit 7a1f304, which holds the new testbench,
 .. code-block:: text
 
    SIGNOFF PASS tmem_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   @RELEASE_TOP@
+   SIGNOFF PASS tmem: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Not checked
 -----------

@@ -6,7 +6,7 @@ Ruian-TMEM is the tile memory and raster-order scoreboard of a mobile GPU shader
 
 ## Targets and results
 
-Release 1.3 is signed off from one `make signoff SIGNOFF_RECORD=1` on a clean clone of commit 358c265 (flow of commit 52cdf20) from an empty build folder: top run t17 and bank run r17 (`runs/top_t17.rst`). Every figure below comes from that run, from its whole sign-off run of each level or from the project's checks on its final databases, unless the row says otherwise. The hand-off set for chip integration was written from the same two databases (`make handoff HANDOFF_RUN=t17 HANDOFF_BANK_RUN=r17`), and `runs/signoff.csv` holds the figures that both sign-off runs recorded. Figures that involve the SRAM macros rest on their typical-only Liberty view with a 10% derate, so they are estimates.
+Release 1.3 is signed off from one `make signoff SIGNOFF_RECORD=1` on a clean clone of commit 358c265 (flow of commit 52cdf20) from an empty build folder: top run t17 and bank run r17 (`runs/top_t17.rst`); with the release commit's testbench, `signoff run --release` on the same databases passes at both levels (bank 29, top 30 passed). Every figure below comes from that run, from its whole sign-off run of each level or from the project's checks on its final databases, unless the row says otherwise. The hand-off set for chip integration was written from the same two databases (`make handoff HANDOFF_RUN=t17 HANDOFF_BANK_RUN=r17`), and `runs/signoff.csv` holds the figures that both sign-off runs recorded. Figures that involve the SRAM macros rest on their typical-only Liberty view with a 10% derate, so they are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -111,7 +111,7 @@ One `make signoff SIGNOFF_RECORD=1` on a clean clone of commit 358c265 with an e
 
 `make handoff` writes the views that chip integration receives, for the bank and the top, from each level's final database, whose database, SPEF and GDS are copied first. Under `build/handoff/LEVEL/` it writes the GDS (the top's holds the eight banks), an abstract LEF, Liberty views at SS, TT and FF with a `_min` view of each for hold (read with `read_liberty -max` and `-min`), the netlist with and without fill, tap and decap cells, the SPEF (one extraction rule set serves all three corners), and the SDC of each mode at each corner. `build/handoff/manifest.tsv` lists every file with its level, kind, run, commit and sha256; `HANDOFF_RUN` and `HANDOFF_BANK_RUN` name the runs. The target fails on a missing or empty input or view (`make handoff-selftest`). `make handoff-boundary` times the top's view as a black box with the func-mode port budgets and fails when a port group differs from the full layout by more than 5 ps (`make handoff-boundary-selftest`, `runs/handoff_boundary.rst`). The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that writes them. The top's views are therefore written with the slew that the SDC's driver (`BUFx4_ASAP7_75t_R`) gives each input, and their input checks are measured behind those drivers, both in a session of their own before the Liberty session; an integration that drives the top otherwise should expect its boundary to move by the change in the first stage's delay. On the release set of t17 and r17 (36 files in 15 min, five sessions side by side) 35 of 36 port groups are within 5 ps; input setup of `req` at SS, 5.4 ps pessimistic on t13f's set, reads 0.5 ps, and input setup of `req` at FF reads 6.3 ps optimistic on `req_valid[1]` (**open**, `signoff/pending`, `runs/handoff_boundary.rst`).
 
-`.ci/run` runs `make ci` on a clean checkout; on a clean clone of commit 905dc14 with an empty HOME it took 6 min 31 s on 8 cores. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
+`.ci/run` runs `make ci` on a clean checkout; on a clean clone of commit 8a964b2 with an empty HOME it took 6 min 30 s on 8 cores and passed. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
 
 ## Layout of the repository
 
