@@ -2,9 +2,9 @@
 # The test command of the README. Each signoff run has its own output folder.
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-own ci-top-early
+.PHONY: ci ci-function ci-own ci-bench-depth ci-top-early
 
-ci: ci-function ci-own ci-bank ci-top-early
+ci: ci-function ci-own ci-bench-depth ci-bank ci-top-early
 
 ci-function:
 	signoff run signoff/tmem.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tmem_function
@@ -13,6 +13,25 @@ ci-function:
 ci-own: platform-selftest route-times-selftest
 	scripts/reset_x.sh
 	scripts/reset_x_selftest.sh
+
+# Sign-off benches the built depth of 40. The other accepted depths get a short bench of their own.
+ci-bench-depth: bench-depth-selftest
+	scripts/bench_depth.sh 24
+	scripts/bench_depth.sh 32
+
+# The depth bench refuses a depth out of range, and fails at depth 32 on a copy whose unreserved
+# count is one bit short there
+.PHONY: bench-depth-selftest
+bench-depth-selftest:
+	scripts/bench_depth.sh 23 | grep -q 'outside the accepted range'
+	scripts/bench_depth.sh 41 | grep -q 'outside the accepted range'
+	rm -rf build/bench_depth_selftest
+	mkdir -p build/bench_depth_selftest
+	cp -r rtl tb tests scripts design.json build/bench_depth_selftest/
+	patch -s -d build/bench_depth_selftest -p1 < tests/cases/bench_depth_count_width.patch
+	! build/bench_depth_selftest/scripts/bench_depth.sh 32 >build/bench_depth_selftest/run.log 2>&1
+	grep -q '^FAIL  test=workload .*ord_ready' build/bench_depth_selftest/run.log
+	@echo "bench_depth selftest: PASS (depths 23 and 41 refused, broken count fails at depth 32)"
 
 # The router-time summary on a good log, and failing on a line it can't parse and on a log without
 # worker lines

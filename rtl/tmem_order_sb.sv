@@ -97,7 +97,7 @@ module tmem_order_sb
   logic [GROUP_WIDTH-1:0]    check_group [ORDER_LANES][COPIES];
   logic [TAG_WIDTH-1:0]      check_tag [ORDER_LANES][COPIES];
   logic [ORDER_LANES-1:0]    release_valid_q;
-  logic [ENTRY_WIDTH-1:0]    release_id [ORDER_LANES];
+  logic [DEPTH-1:0]          release_entry [ORDER_LANES];
 
   assign check_accept = ord_valid & {ORDER_LANES{ord_ready}};
 
@@ -112,13 +112,16 @@ module tmem_order_sb
   end
 
   for (genvar lane = 0; lane < ORDER_LANES; lane++) begin : g_west
-    logic [ENTRY_WIDTH-1:0] release_id_q;
+    logic [DEPTH-1:0] release_entry_q;
 
+    // The id is decoded ahead of the register, because each freed entry clears a column of every row
     always_ff @(posedge clk) begin
-      release_id_q <= ord_release_id[lane*ENTRY_WIDTH +: ENTRY_WIDTH];
+      for (int k = 0; k < DEPTH; k++) begin
+        release_entry_q[k] <= ord_release_id[lane*ENTRY_WIDTH +: ENTRY_WIDTH] == ENTRY_WIDTH'(k);
+      end
     end
 
-    assign release_id[lane] = release_id_q;
+    assign release_entry[lane] = release_entry_q;
 
     // Each copy feeds the compare and the field write of one half of the entries. The copies
     // sit behind their own clock gates, so synthesis keeps them apart.
@@ -160,37 +163,48 @@ module tmem_order_sb
 
   // RELEASES
 
-  logic [SLOTS-1:0]       granted_slot;
   logic [ORDER_LANES-1:0] release_hit;
   logic [1:0]             freed_count;
   logic [DEPTH-1:0]       freed;
 
-  // A granted entry is always valid, so the granted flag alone qualifies a release.
-  assign granted_slot = SLOTS'(granted_q);
-
-  assign release_hit[0] = release_valid_q[0] & granted_slot[release_id[0]];
-  assign release_hit[1] = release_valid_q[1] & granted_slot[release_id[1]]
-                        & ~(release_valid_q[0] & (release_id[0] == release_id[1]));
+  // A granted entry is always valid, so the granted flag alone qualifies a release. An id at or
+  // above the depth decodes to no entry and frees nothing.
+  assign release_hit[0] = release_valid_q[0] & (|(granted_q & release_entry[0]));
+  assign release_hit[1] = release_valid_q[1] & (|(granted_q & release_entry[1]))
+                        & ~(release_valid_q[0] & (|(release_entry[0] & release_entry[1])));
   assign freed_count = {1'b0, release_hit[0]} + {1'b0, release_hit[1]};
 
-  for (genvar k = 0; k < DEPTH; k++) begin : g_release
-    assign freed[k] = granted_q[k] & ((release_valid_q[0] & (release_id[0] == ENTRY_WIDTH'(k)))
-                                    | (release_valid_q[1] & (release_id[1] == ENTRY_WIDTH'(k))));
-  end
+  assign freed = granted_q & (({DEPTH{release_valid_q[0]}} & release_entry[0])
+                            | ({DEPTH{release_valid_q[1]}} & release_entry[1]));
 
   // ALLOCATION
 
+  logic [DEPTH-1:0] valid_next;
   logic [DEPTH-1:0] first_free;
   logic [DEPTH-1:0] second_free;
+  logic [DEPTH-1:0] first_free_next;
+  logic [DEPTH-1:0] second_free_next;
   logic [DEPTH-1:0] allocate [ORDER_LANES];
   logic [DEPTH-1:0] allocate_any;
 
+  // The two lowest free entries are found from the next valid flags and registered, so the
+  // search is off the compare cycle. They always equal the lowest free entries of valid_q.
   for (genvar k = 0; k < DEPTH; k++) begin : g_free
     logic [1:0] free_below;
 
-    assign free_below = tally(~valid_q & ~({DEPTH{1'b1}} << k));
-    assign first_free[k] = ~valid_q[k] & ~free_below[0];
-    assign second_free[k] = ~valid_q[k] & free_below[0] & ~free_below[1];
+    assign free_below = tally(~valid_next & ~({DEPTH{1'b1}} << k));
+    assign first_free_next[k] = ~valid_next[k] & ~free_below[0];
+    assign second_free_next[k] = ~valid_next[k] & free_below[0] & ~free_below[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_free <= DEPTH'(1);
+      second_free <= DEPTH'(2);
+    end else begin
+      first_free <= first_free_next;
+      second_free <= second_free_next;
+    end
   end
 
   assign allocate[0] = check_valid_q[0] ? first_free : '0;
@@ -255,21 +269,31 @@ module tmem_order_sb
 
   // DEPENDENCY ROWS
 
-  logic [DEPTH-1:0] new_row [ORDER_LANES];
-  logic [DEPTH-1:0] depend_next [DEPTH];
+  logic [DEPTH-1:0]       new_row [ORDER_LANES];
+  logic [ORDER_LANES-1:0] new_row_empty;
+  logic [DEPTH-1:0]       depend_next [DEPTH];
+  logic [DEPTH-1:0]       row_empty_next;
+  logic [DEPTH-1:0]       row_empty_q;
 
   // Mask with this cycle's releases, because the column clear cannot reach a row written now.
+  // A lane's row is only written when that lane allocates, and lane_after_other already holds
+  // the other lane's valid, so the other lane's entry is taken straight from the free registers.
   always_comb begin
+    new_row[0] = entry_match[0] | (lane_after_other[0] ? second_free : '0);
+    new_row[1] = entry_match[1] | (lane_after_other[1] ? first_free : '0);
     for (int lane = 0; lane < ORDER_LANES; lane++) begin
-      new_row[lane] = entry_match[lane] | (lane_after_other[lane] ? allocate[1-lane] : '0);
+      new_row_empty[lane] = ~(|new_row[lane]);
     end
     for (int k = 0; k < DEPTH; k++) begin
       if (allocate[0][k]) begin
         depend_next[k] = new_row[0];
+        row_empty_next[k] = new_row_empty[0];
       end else if (allocate[1][k]) begin
         depend_next[k] = new_row[1];
+        row_empty_next[k] = new_row_empty[1];
       end else begin
         depend_next[k] = depend_q[k] & ~freed;
+        row_empty_next[k] = ~(|(depend_q[k] & ~freed & ~(DEPTH'(1) << k)));
       end
       depend_next[k][k] = 1'b0;
     end
@@ -281,6 +305,7 @@ module tmem_order_sb
     for (int k = 0; k < DEPTH; k++) begin
       depend_q[k] <= depend_next[k];
     end
+    row_empty_q <= row_empty_next;
   end
 
   // AGE MATRIX
@@ -312,7 +337,7 @@ module tmem_order_sb
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      grantable[k] = valid_q[k] & ~granted_q[k] & ~(|depend_q[k]);
+      grantable[k] = valid_q[k] & ~granted_q[k] & row_empty_q[k];
     end
   end
 
@@ -339,12 +364,14 @@ module tmem_order_sb
 
   // ENTRY FLAGS
 
+  assign valid_next = (valid_q & ~freed) | allocate_any;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
       granted_q <= '0;
     end else begin
-      valid_q <= (valid_q & ~freed) | allocate_any;
+      valid_q <= valid_next;
       granted_q <= (granted_q | pick_first | pick_second) & ~freed;
     end
   end
@@ -469,6 +496,10 @@ module tmem_order_sb
         else $error("granted entry is not valid");
       assert (count_q <= COUNT_WIDTH'(DEPTH))
         else $error("unreserved count above depth");
+      for (int k = 0; k < DEPTH; k++) begin
+        assert (!valid_q[k] || (row_empty_q[k] == ~(|depend_q[k])))
+          else $error("row empty flag of entry %0d disagrees with its row", k);
+      end
     end
   end
 `endif

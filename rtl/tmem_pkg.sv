@@ -15,7 +15,13 @@ package tmem_pkg;
   localparam int SPLIT_MAX = 2048;
 
   // ORDERING
-  localparam int SB_DEPTH = 24;           // accepted range 24 to 40, smallest for area
+  // The depth is 40, the accepted depth nearest the planned size. Benches of the other accepted
+  // depths set TMEM_SB_DEPTH.
+`ifdef TMEM_SB_DEPTH
+  localparam int SB_DEPTH = `TMEM_SB_DEPTH;
+`else
+  localparam int SB_DEPTH = 40;
+`endif
   localparam int ORDER_LANES = 2;
   localparam int POSITION_WIDTH = 12;
   localparam int SEQUENCE_WIDTH = 16;

@@ -76,9 +76,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own eight chains are swapped and stitched by location after floorplan, and the bank chains pass through the bank ports"
-
-# The grant id keeps the 6 bits of the largest accepted depth, 40 entries
-[[allow]]
-what = "constant_output"
-names = ["grant_id[5]", "grant_id[11]"]
-reason = "the top bit of each grant lane's 6-bit id is always 0 at SB_DEPTH = 24; the port is sized for the accepted depths of 24 to 40 and does not change with the depth (interface specification, section Top ports)"

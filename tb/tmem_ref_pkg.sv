@@ -54,6 +54,8 @@ package tmem_ref_pkg;
     check_t check;
     bit [SB_DEPTH-1:0] depends;
     longint age;
+    longint accept_cycle;
+    bit unobstructed;   // no dependency and fewer than two older grantable entries in its first pick cycle
   } entry_t;
 
   // ROUNDING
@@ -294,6 +296,8 @@ package tmem_ref_pkg;
         entry[j].check = '0;
         entry[j].depends = '0;
         entry[j].age = 0;
+        entry[j].accept_cycle = 0;
+        entry[j].unobstructed = 1'b0;
       end
       age_counter = 0;
       input_valid = 2'b00;
@@ -577,12 +581,24 @@ package tmem_ref_pkg;
       int second;
       int freed_count;
       int accepted;
+      int older;
 
       // RELEASES APPLIED
       freed = '0;
       for (int i = 0; i < ORDER_LANES; i++) begin
         if (release_reg_valid[i] && int'(release_reg_id[i]) < SB_DEPTH) begin
           if (entry[release_reg_id[i]].valid && entry[release_reg_id[i]].granted) freed[release_reg_id[i]] = 1'b1;
+        end
+      end
+
+      // CHECKS IN THEIR FIRST PICK CYCLE
+      for (int j = 0; j < SB_DEPTH; j++) begin
+        if (entry[j].valid && !entry[j].granted && entry[j].accept_cycle + 2 == cycle) begin
+          older = 0;
+          for (int k = 0; k < SB_DEPTH; k++) begin
+            if (entry[k].valid && !entry[k].granted && entry[k].depends == '0 && entry[k].age < entry[j].age) older++;
+          end
+          entry[j].unobstructed = (entry[j].depends == '0) && (older < 2);
         end
       end
 
@@ -659,6 +675,8 @@ package tmem_ref_pkg;
           entry[slot[i]].check = input_check[i];
           entry[slot[i]].depends = row[i];
           entry[slot[i]].age = age_counter;
+          entry[slot[i]].accept_cycle = cycle - 1;
+          entry[slot[i]].unobstructed = 1'b0;
           age_counter++;
         end
       end

@@ -39,7 +39,7 @@ package tmem_bench_pkg;
     bit applied_rst_n = 1'b0;
     string test_name = "";
     longint cycle = 0;
-    longint max_cycles = 20000;
+    longint max_cycles = 60000;       // the ordering run takes about 40,500 cycles at SB_DEPTH 40
     int error_count = 0;
     bit checking = 1'b0;
     bit rst_drive = 1'b0;
@@ -90,6 +90,9 @@ package tmem_bench_pkg;
     int latency_min = 1000;
     int latency_max = 0;
     longint latency_count = 0;
+    int grant_latency_min = 1000;
+    int grant_latency_max = 0;
+    longint grant_latency_count = 0;
     longint responses_checked = 0;
     longint grants_checked = 0;
 
@@ -268,6 +271,20 @@ package tmem_bench_pkg;
           if (latency > latency_max) latency_max = latency;
           latency_count++;
           if (latency_exact && latency != 7) fail($sformatf("conflict-free load on port %0d took %0d cycles", p, latency));
+        end
+      end
+
+      // Grant latency of checks that met no dependency and no two older grantable entries, from the ports' grant id
+      for (int i = 0; i < ORDER_LANES && checking; i++) begin
+        if (outputs.grant_valid[i] === 1'b1) begin
+          id = int'(outputs.grant_id[6 * i +: 6]);
+          if (id < SB_DEPTH && model.entry[id].valid && model.entry[id].unobstructed) begin
+            latency = int'(cycle - model.entry[id].accept_cycle);
+            if (latency < grant_latency_min) grant_latency_min = latency;
+            if (latency > grant_latency_max) grant_latency_max = latency;
+            grant_latency_count++;
+            if (latency != 4) fail($sformatf("check in entry %0d without dependency granted after %0d cycles", id, latency));
+          end
         end
       end
 
@@ -829,13 +846,18 @@ module tmem_tb;
     $display("FIGURE load_latency %0d", bench.latency_max);
     $display("FIGURE min_load_latency %0d", bench.latency_min);
     $display("FIGURE max_load_latency %0d", bench.latency_max);
+    $display("FIGURE grant_latency %0d", bench.grant_latency_max);
+    $display("FIGURE min_grant_latency %0d", bench.grant_latency_min);
+    $display("FIGURE max_grant_latency %0d", bench.grant_latency_max);
     $display("FIGURE window_start_ns %0.1f", window_start_ns);
     $display("FIGURE window_end_ns %0.1f", window_end_ns);
-    $display("workload: %0d cycles measured, %0d accesses, %0d checks, %0d loads timed, %0d responses and %0d grants checked",
-             bench.window_cycles, bench.window_accesses, bench.window_checks, bench.latency_count, bench.responses_checked, bench.grants_checked);
+    $display("workload: %0d cycles measured, %0d accesses, %0d checks, %0d loads and %0d grants timed, %0d responses and %0d grants checked",
+             bench.window_cycles, bench.window_accesses, bench.window_checks, bench.latency_count, bench.grant_latency_count,
+             bench.responses_checked, bench.grants_checked);
     bench.expect_true(access_rate >= 4.0, "four accesses per cycle sustained");
     bench.expect_true(order_rate >= 2.0, "two ordering checks per cycle sustained");
     bench.expect_true(bench.latency_count > 1000, "loads timed in the workload");
+    bench.expect_true(bench.grant_latency_count > 1000, "grants timed in the workload");
   endtask
 
   // CONFLICTS
@@ -1666,25 +1688,25 @@ module tmem_tb;
     int tag_d;
     int tag_x;
     int tags [8];
-    int held [40];
+    int held [SB_DEPTH];
     logic [15:0] table_entry [5] = '{16'hFFF0, 16'h0005, 16'h1234, 16'h0010, 16'h0010};
     logic [15:0] table_check [5] = '{16'h0005, 16'hFFF0, 16'h1234, 16'h8010, 16'h8011};
-    int blocked [40];
+    int blocked [SB_DEPTH];
     int fill;
     int pairs;
     int x_entry;
     int limit;
-    int filler_position [40];
+    int filler_position [SB_DEPTH];
     int next_position;
     int j;
     int x;
     int z;
     int refill [4];
     int j2;
-    logic [15:0] sweep_value [20];
+    logic [15:0] sweep_value [SB_DEPTH / 2];
     logic [15:0] next_value;
     logic [15:0] above;
-    int sweep_tags [20];
+    int sweep_tags [SB_DEPTH / 2];
     int sweep_bit;
     bit sweep_wrap;
     bit sweep_flip;
@@ -1692,14 +1714,14 @@ module tmem_tb;
     bit next_wrap;
     bit next_flip;
     int entry;
-    int order [40];
+    int order [SB_DEPTH];
     int other;
     int swap;
     int base;
     int distance;
     int first_sequence [8];
     int bit_index;
-    int fillers [20];
+    int fillers [SB_DEPTH / 2];
     logic [15:0] entry_value;
     int second_sequence [8];
     int waiter;
@@ -2162,10 +2184,10 @@ module tmem_tb;
     bench.auto_release = 1'b0;
     bench.exempt_sender_rules = 1'b0;
 
-    // Dependency decided at each bit, in every entry and lane. Every round sends one younger check to each of twelve
-    // held positions, so the checks wait in the free half of the scoreboard, and they become the held checks of the
-    // next round once the older ones are released. The younger check keeps the bits above the deciding bit and
-    // either keeps bit 15 and sets the deciding bit, or flips bit 15 and clears it.
+    // Dependency decided at each bit, in every entry and lane. Every round sends one younger check to each of the
+    // SB_DEPTH / 2 held positions, so the checks wait in the free half of the scoreboard, and they become the held
+    // checks of the next round once the older ones are released. The younger check keeps the bits above the deciding
+    // bit and either keeps bit 15 and sets the deciding bit, or flips bit 15 and clears it.
     bench.exempt_sender_rules = 1'b1;
     for (int k = 0; k < SB_DEPTH / 2; k++) begin
       sweep_value[k] = 16'(bench.random32()) & 16'hBFFF;
@@ -2666,6 +2688,7 @@ module tmem_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     bench = new(test_name, seed);
+    $display("scoreboard depth %0d", SB_DEPTH);
 
     // Reset at start, held for cycles 0 to 3
     bench.rst_drive = 1'b0;

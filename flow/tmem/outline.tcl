@@ -29,7 +29,7 @@ set array_height [expr {$row_pitch + $bank_height}]
 # that takes its grants east. Both are filled to about half, which leaves room for repair and for
 # the wide buses.
 set request_cell_area 1710.0
-set order_cell_area 1980.0
+set order_cell_area 4062.0
 set west_fill 0.5
 set port_band 3.0                   ;# along each side edge, outside the fences, for port buffers
 set fence_gap 2.0                   ;# between fences, and between a fence and a bank's row halo

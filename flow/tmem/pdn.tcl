@@ -7,13 +7,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # M1 and M2 rails serve the top's own rows in the strips, the channel and the end regions, and
 # are joined to the M7 straps by via stacks. The M7 offset puts a VSS-VDD pair just inside the
-# west rows' end, 2 um short of bank 0, where a rail fed from one side only sets the rows' drop.
+# west rows' end, which stop 2 um short of bank 0, because a rail fed from one side only sets the
+# rows' drop there. The pair starts 4.778 um west of bank 0, as on the 24-entry outline.
 # M8 and M9 carry nothing but this mesh, at 5.4 um so that every bump pad covers three straps
 # of its net.
+set bank_lef $::env(TMEM_BANK_LEF)
+source $::env(TMEM_FLOW)/outline.tcl
+set m7_pitch 10.8
+set m7_offset [expr {fmod($west_width - 4.778, $m7_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.736 -pitch 10.8 -offset 9.856
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.736 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
