@@ -410,17 +410,6 @@ module tmem_order_sb
 
   logic [ORDER_LANES-1:0] grant_valid_q;
   logic [ENTRY_WIDTH-1:0] grant_id_q [ORDER_LANES];
-  logic [TAG_WIDTH-1:0]   grant_tag_q [ORDER_LANES];
-  logic [TAG_WIDTH-1:0]   pick_tag [ORDER_LANES];
-
-  always_comb begin
-    pick_tag[0] = '0;
-    pick_tag[1] = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      pick_tag[0] = pick_tag[0] | (entry_tag[k] & {TAG_WIDTH{pick_first[k]}});
-      pick_tag[1] = pick_tag[1] | (entry_tag[k] & {TAG_WIDTH{pick_second[k]}});
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -433,8 +422,20 @@ module tmem_order_sb
   always_ff @(posedge clk) begin
     grant_id_q[0] <= encode(pick_first);
     grant_id_q[1] <= encode(pick_second);
-    grant_tag_q[0] <= pick_tag[0];
-    grant_tag_q[1] <= pick_tag[1];
+  end
+
+  // The tag is read by id in the cycle after the pick, on the way east, to keep it off the pick.
+  // The granted entry still holds it then: an entry stays valid until the edge after its release,
+  // and its fields are written again only when it is allocated after that.
+  logic [TAG_WIDTH-1:0] grant_tag_read [ORDER_LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < ORDER_LANES; lane++) begin
+      grant_tag_read[lane] = '0;
+      for (int k = 0; k < DEPTH; k++) begin
+        grant_tag_read[lane] = grant_tag_read[lane] | (entry_tag[k] & {TAG_WIDTH{grant_id_q[lane] == ENTRY_WIDTH'(k)}});
+      end
+    end
   end
 
   // EAST RESET COPY
@@ -466,7 +467,7 @@ module tmem_order_sb
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < ORDER_LANES; lane++) begin
       east_id_q[lane] <= grant_id_q[lane];
-      east_tag_q[lane] <= grant_tag_q[lane];
+      east_tag_q[lane] <= grant_tag_read[lane];
     end
   end
 

@@ -27,9 +27,11 @@ set array_height [expr {$row_pitch + $bank_height}]
 # Cell areas after scan swap. The request crossbar and configuration stand in a strip against the
 # array over the full height, and the scoreboard in a square west of it, centred on the row channel
 # that takes its grants east. Both are filled to about half, which leaves room for repair and for
-# the wide buses.
+# the wide buses. The 40-entry scoreboard placed 4,418 um2 of cells in its fence, against 1,944 um2
+# at 24 entries (run t17), so its area is scaled from the 24-entry figure of 1,980 um2 to keep the
+# fill at which that fence closed.
 set request_cell_area 1710.0
-set order_cell_area 4062.0
+set order_cell_area 4499.0
 set west_fill 0.5
 set port_band 3.0                   ;# along each side edge, outside the fences, for port buffers
 set fence_gap 2.0                   ;# between fences, and between a fence and a bank's row halo
