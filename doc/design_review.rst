@@ -88,6 +88,11 @@ The plan was reviewed against the requirements before design work began, by work
      - serious
      - The four macros stand in one row along the bank's south edge, ``u_sram_0_0`` and ``u_sram_1_1`` at the side edges and ``u_sram_1_0`` and ``u_sram_0_1`` back to back at the centre, with the logic in two 18.5 um channels and the full width above. The outline is re-derived for the 2:1 top, an 82.89 x 61.56 um bank die and a 409.6 x 205.1 um top.
      - bank placement timing and routing (run r6), the bank floorplan check in every CI run, and the outline check of ``make signoff`` on top run t17
+   * - A2
+     - Later change. Release 1.3 places 146,893 cells (eight banks of 13,423, a top of 39,509) against a plan of about 200,000, with ``SB_DEPTH`` at 24, the smallest accepted depth. The depth is the one parameter that moves the size and is to be set, within 24 to 40, nearest the plan, which is 40. At 40 the one-cycle match fans each check out to 40 entries, the rows are 40 x 40 and the pick counts 39 older entries: the 24-entry structure placed at 40 misses setup at SS by 717.5 ps before repair, in the free-entry search feeding the row write, and by 330 ps in the pick.
+     - serious
+     - ``SB_DEPTH`` is 40. The free-entry search is registered from the next valid flags, each row's empty flag is registered, release ids are decoded ahead of their registers, a lane's row takes the other lane's entry from the free registers and the grant tag is read after the pick. The match, the hold decision and the 4-cycle grant latency stay as they were. The west region and die are derived again from the scoreboard's placed area (specification, section RTL freeze at 40 entries).
+     - the sign-off bench at 40 and the depth benches at 24 and 32 in CI (rates, load latency 7, grant latency 4); placement trials d40, d40b and d40d (``runs/top_t18.rst``); ``make signoff`` run t18 with bank run r18
 
 Row A1 comes from later work that changed the architecture. It has not had an independent review yet. The smaller die also raises the planned power density of the array from about 1.6 to about 2.5 W/mm2, so finding M8 must be checked again at that density.
 

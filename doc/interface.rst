@@ -174,7 +174,7 @@ Top ports
 
 Budgets are external delays against ``clk``. Inputs are driven by ``BUFx4_ASAP7_75t_R``, outputs load 4 fF, setup uncertainty is 33 ps and hold uncertainty 8 ps. How the remaining time is used inside the block is given in the Ruian-TMEM specification, section Timing budgets.
 
-``grant_id`` and ``ord_release_id`` are 6 bits a lane for every accepted depth. Entries are numbered 0 to ``SB_DEPTH`` - 1, and the largest accepted depth, 40, needs 6 bits, so the ports do not change when the depth is set anywhere from 24 to 40. At the built depth of 24 the top bit of each grant lane's id (``grant_id[5]`` and ``grant_id[11]``) is always 0, and both outputs are tied to 0 in the final netlist. The sign-off configuration lists the two as allowed constant outputs for this reason. This paragraph was added after RTL freeze because the sign-off report of top run t9 flagged the two constant outputs. The RTL and the ports are unchanged.
+``grant_id`` and ``ord_release_id`` are 6 bits a lane for every accepted depth. Entries are numbered 0 to ``SB_DEPTH`` - 1, and the largest accepted depth, 40, needs 6 bits, so the ports do not change when the depth is set anywhere from 24 to 40. At the built depth of 40 every bit of ``grant_id`` is used. At 24 and 32 the top bit of each lane's id is always 0.
 
 Partition ports
 ===============
@@ -526,7 +526,7 @@ Visible state
      - empty
      - at the pick edge and one cycle later
 
-The dependency row and age bits of a free entry are never read, so they have no reset and may be unknown after power-up. ``SB_DEPTH`` is 24, and may be set from 24 to 40. Entries are numbered 0 to ``SB_DEPTH`` - 1, and ``grant_id`` and ``ord_release_id`` name them.
+The dependency row and age bits of a free entry are never read, so they have no reset and may be unknown after power-up. ``SB_DEPTH`` is 40, and may be set from 24 to 40. Entries are numbered 0 to ``SB_DEPTH`` - 1, and ``grant_id`` and ``ord_release_id`` name them.
 
 Checks and allocation
 ---------------------
@@ -913,15 +913,15 @@ Scoreboard full
 
    * - Case
      - ``ord_ready``
-   * - 22 of 24 entries reserved (count 2), two checks accepted in cycle h
+   * - ``SB_DEPTH`` - 2 entries reserved (count 2), two checks accepted in cycle h
      - low from h+1
    * - as above, and one entry freed by a release applied in h
      - low from h+1 (count 1)
    * - as above, and two entries freed in h
      - high in h+1 (count 2)
-   * - 23 reserved (count 1), no release
+   * - ``SB_DEPTH`` - 1 reserved (count 1), no release
      - low, a single check is not accepted either
-   * - 23 reserved, both release lanes name one entry, applied in cycle u
+   * - ``SB_DEPTH`` - 1 reserved, both release lanes name one entry, applied in cycle u
      - high from u+1 (count 2)
    * - count 2, one check accepted in h
      - low from h+1 (count 1)

@@ -165,7 +165,7 @@ A check that meets no dependency and no older grantable entry has ``grant_valid`
 Ordering scoreboard
 ===================
 
-The scoreboard keeps ``SB_DEPTH`` entries, set to 24 (32 planned, 24 to 40 accepted, see Sizes from first synthesis). An entry holds position (12 bits), sequence (16), group (2), tag (8), a valid and a granted flag, and one dependency bit for every other entry. The age matrix holds N(N-1)/2 bits. The state that sets the size is then:
+The scoreboard keeps ``SB_DEPTH`` entries, set to 40 (32 planned, 24 to 40 accepted, see Sizes from first synthesis). An entry holds position (12 bits), sequence (16), group (2), tag (8), a valid and a granted flag, and one dependency bit for every other entry. The age matrix holds N(N-1)/2 bits. The state that sets the size is then:
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +190,16 @@ The scoreboard keeps ``SB_DEPTH`` entries, set to 24 (32 planned, 24 to 40 accep
 
 In the compare cycle, each of the two checks is compared with every valid entry and with the other check, so each incoming position bit fans out to every entry's comparator. The match and the hold decision are made in that one cycle. The grant pick reads only the valid and granted flags, the row-empty test and the age matrix, and its result is registered at the scoreboard on the edge that sets the granted flags. The east register then only retimes the grant across the die.
 
+At 40 entries the first placement of the 24-entry structure missed setup at SS by 717.5 ps before repair, in the search for free entries, and by about 330 ps in the pick. Five changes take that logic out of the compare and pick cycles without changing any port's behaviour or latency:
+
+- The two lowest free entries are found from the next cycle's valid flags and held as one-hot registers, so allocation in the compare cycle is one AND with the check's valid.
+- Each entry's row-empty flag is registered beside its row. It is written from the new row's OR when the entry is allocated and from the masked row otherwise, so the pick no longer ORs 40 row bits.
+- Release ids are decoded into one-hot entry registers at the west edge, so a release clears its column straight from a register.
+- A lane's new row takes the other lane's entry straight from the free registers. A row is only written when its own lane allocates, and the compare of the two checks already includes the other lane's valid.
+- The grant tag is read by the registered grant id in the cycle after the pick, on the way east. The granted entry still holds its tag then, because it stays valid until the edge after its release and its fields are written again only at a later allocation.
+
+These add 172 flip-flops. The top's flip-flops then fill its eight chains to 987 each, so a further copy of the check registers (152 flip-flops for four copies) would break the 1,000-flop chain limit. The check registers stay at two copies, each feeding 20 entries.
+
 The scoreboard orders grants, not the memory accesses of the granted quads. A quad's store can still wait in its skid buffer behind the other ports (up to 7 cycles with all four on one bank) when the quad is released, and the next quad at the position, granted four cycles after the release, can load the word on a free port and reach the bank first. Every store is therefore acknowledged on its own port, in the response slot a load would use, with zero data and the store's tag. The sender releases a quad only after all its stores are acknowledged, and passes a compute barrier only after the workgroup's stores are acknowledged. A load or atomic accepted in the cycle of an acknowledgement or later, on any port, sees the store. The acknowledgement takes no bank cycle and uses response slots that stores left empty. The rule is in the interface specification, section Store acknowledgement.
 
 Two rules keep the tables consistent when a release and a check meet. The new row is masked with the releases applied in the same cycle, because the column clear cannot reach a row that is being written. An entry freed in one cycle is allocatable only from the next. Flow control uses a count of unreserved entries that falls when a check is accepted and rises once for each entry that a release frees, and ``ord_ready`` is high when the count after the edge is at least two. The exact rules are in the interface specification, section Ordering scoreboard.
@@ -197,7 +207,7 @@ Two rules keep the tables consistent when a release and a check meet. The new ro
 These points are settled as well:
 
 - ``ord_ready`` is one bit for both lanes and needs two unreserved entries, so with one entry left even a lone check waits.
-- The dependency rows and the age matrix have no reset. The row and age bits of a free entry are never read, because only a valid entry is grantable, and they are written in full at allocation. This keeps the reset off about 830 flops at depth 24.
+- The dependency rows and the age matrix have no reset. The row and age bits of a free entry are never read, because only a valid entry is grantable, and they are written in full at allocation. This keeps the reset off 2,340 flops at depth 40.
 - ``grant_id`` and ``grant_tag`` are loaded in every cycle and are meaningful only in a lane whose ``grant_valid`` is high.
 - Equal sequences are not dependencies, so two quads of one position and group with one sequence can be granted together.
 - The sender sends the checks of one position and group in sequence order (the two checks of one cycle may come in either order). Only the new entry's row is written, so an entry already held never waits for a later check.
@@ -211,7 +221,7 @@ Clocks, reset and test
 - If ``rst_n`` is first low in cycle t, the readies shown in cycle t were set before the reset, so transfers still take place in cycle t. Everything taken in cycle t or before is voided (no response, no grant, and a store may or may not be written). ``req_ready``, ``ord_ready`` and ``ord_release_ready`` are gated combinationally by the top's reset register and its second stage, so they fall in cycle t+1 and rise again in the second cycle after ``rst_n`` returns high, when the banks have left reset.
 - ``rsp_valid`` and ``grant_valid`` are also low from cycle t+1. They are gated by a copy of the top's reset register kept at the east edge in each of ``tmem_ret_xbar`` and ``tmem_order_sb``, sampled from ``rst_n`` on the same edge as the west register. Gated from the west register, the path crossed the die and failed setup after the first clock tree.
 - Register groups with an enable are clock gated through ``tmem_clock_gate``, whose test enable is ``scan_en``. A gated group that has a reset value takes its level's reset register into the gate enable (enable or reset), so the synchronous reset always gets an edge.
-- Scan is full scan with mux-D flip-flops (``SDFH``, whose output inverts), stitched by location. Each bank has four chains and the top has eight, 40 in all, and no chain is longer than 1,000 flops. The bank's 955 flops give chains of about 240. The top has about 5,500 flops at ``SB_DEPTH`` 24 (about 4,700 in the west region and 800 in the row channel and the east region), so its chains are about 700 long.
+- Scan is full scan with mux-D flip-flops (``SDFH``, whose output inverts), stitched by location. Each bank has four chains and the top has eight, 40 in all, and no chain is longer than 1,000 flops. The bank's 955 flops give chains of about 240. The top had 5,566 flops at ``SB_DEPTH`` 24, in chains of about 700. At 40 it has 7,894 (placement trial d40d), so its eight chains are 987 long, 13 short of the limit. The scoreboard's timing registers were chosen with that margin in view (Ordering scoreboard).
 - The SRAM write enables are forced off while ``scan_en`` is high, so a shift never writes a macro.
 
 Library
@@ -253,6 +263,9 @@ Sizes from first synthesis
    * - ``tmem`` at ``SB_DEPTH`` 24
      - 18,000
      - 29,176 cells (top runs t9 and t13)
+   * - ``tmem`` at ``SB_DEPTH`` 40
+     - 18,000
+     - 43,547 cells with the 24-entry scoreboard structure, of which the scoreboard is 29,021. 46,002 cells with the timing registers of the 40-entry scoreboard, of which the scoreboard is 31,339 (placement trial d40d)
 
 The top exceeds its planned 18,000 cells. It synthesized to about 32,200 cells at ``SB_DEPTH`` 32, and to 29,176 at 24 in top run t9. The excess is the scoreboard. Each incoming check is compared with every entry (2 x N compares of position, group and a 16-bit modulo sequence), the dependency rows are an N x N matrix with a column clear on every release, and the pick counts the older grantable entries of every entry, again N x N. Unplaced synthesis gives these scoreboard sizes (estimates):
 
@@ -273,7 +286,7 @@ The top exceeds its planned 18,000 cells. It synthesized to about 32,200 cells a
      - 27,913
      - 4,175
 
-We set ``SB_DEPTH`` to 24, the smallest depth accepted, because the top is over its plan. The stated rates hold at that depth. The remaining excess of about 11,000 cells is accepted, and the west region is sized from the real area below.
+Release 1.3 set ``SB_DEPTH`` to 24, the smallest depth accepted, because the top was over its plan. It places 146,893 cells (eight banks of 13,423 and a top of 39,509), well short of the planned total of about 200,000, because the bank is under its estimate with its full function. The depth is the one parameter that moves the size, and it is set within its range to come nearest the planned total, so it is now 40 (Ruian-TMEM design review, finding A2). At 40 the top synthesizes to 46,002 cells, within the sign-off ceiling of 54,000 (one and a half times the top's 36,000-cell ceiling). The stated rates hold at 24, 32 and 40 (Verification), and the west region is sized from the real area (RTL freeze at 40 entries).
 
 The bank is under its planned 23,000 cells with its full function. We correct the planned size and the outline here and add no logic to reach the estimate.
 
@@ -401,6 +414,29 @@ The RTL is frozen from the commit that carries this section, after the store ack
      - eight banks in two rows of four, 4.05 um column channels, 10.26 um between the rows, 90.2 um west region, 18 um east region
 
 The top's flow derives its die from the bank's LEF and the strip and region widths. The west region came out at 90.2 um rather than the planned 48 um because the top is over its planned cell count (see Sizes from first synthesis), and the die grew to 451.98 um to keep 2:1. From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and the outlines change only with the RTL.
+
+RTL freeze at 40 entries
+------------------------
+
+Release 1.3 was built and signed off at ``SB_DEPTH`` 24 with the outlines above. The depth was then set to 40, the accepted depth nearest the planned size (Ruian-TMEM design review, finding A2), and the scoreboard's compare and pick cycles were restructured for that depth (Ordering scoreboard). The RTL is frozen again at 40 entries from the commit that carries this section, with these outlines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Level
+     - Die
+     - Core
+   * - ``tmem_bank``
+     - 82.89 x 61.56 um, as released
+     - 80.73 x 57.24 um, as released
+   * - ``tmem``
+     - 483.84 x 241.92 um (117,051 um2), 2:1
+     - 481.68 x 239.76 um; eight banks in two rows of four, 4.05 um column channels, 10.26 um between the rows, 122.09 um west region with a 95.04 um square scoreboard fence and a 14.31 um request fence, 18 um east region, strips of 54.27 um
+
+The west region is sized from the scoreboard's real area. In the 40-entry placement trial d40b, with the timing registers above, the scoreboard placed 4,418 um2 of cells in its fence, against 1,944 um2 in top run t17 at 24 entries, whose fence closed. Its cell area in the outline therefore scales from 1,980 to 4,499 um2, and the fence keeps the 24-entry fill. The west region grows by 31.9 um, and the die grows to 483.84 um to keep 2:1, so the die height and the strips grow with it. Global route of the top at 24 entries had no overflow with 46 um strips, so the 54 um strips are not the limit.
+
+These scripts find their objects by query and follow the new outline without a change of their own: the pins (``flow/tmem/pins.tcl``), fences (``regions.tcl``), global-route capacities (``fastroute.tcl``), the bank origins (``banks.tcl``), the clock trunk, which runs from the west clock port along the channel between the rows to the die's centre, the clock balance, the scan chains, stitched by location, and the bump feed points (``scripts/bump_sources.py``), which cover the larger die on the same 50 um array. The top grid's M7 offset was a fixed number that put a VSS-VDD pair just inside the west rows' end. It is now derived from the west region's width, so the pair keeps its place against bank 0.
 
 Top as built
 ------------
@@ -823,7 +859,7 @@ The interface specification and a reference model come before the RTL. The top-l
    * - Run
      - Content
    * - ``workload``
-     - sustained conflict-free traffic, four accesses and two checks per cycle with releases. Prints ``FIGURE access_rate``, ``FIGURE order_rate`` and ``FIGURE load_latency``, and gives the activity for power. Passes at 4.0 accesses and 2.0 checks per cycle with all conflict-free loads at 7 cycles
+     - sustained conflict-free traffic, four accesses and two checks per cycle with releases. Prints ``FIGURE access_rate``, ``FIGURE order_rate``, ``FIGURE load_latency`` and ``FIGURE grant_latency`` with their minimum and maximum, and gives the activity for power. Passes at 4.0 accesses and 2.0 checks per cycle with all conflict-free loads at 7 cycles and more than 1,000 grants timed at 4 cycles
    * - ``conflicts``
      - ports meeting on one bank, round-robin order and the latency added by waiting
    * - ``hazards``
@@ -846,6 +882,10 @@ The interface specification and a reference model come before the RTL. The top-l
      - the testbench's sender rule checks (sequence order, sequence span, release of a held grant), each of which must catch one breach made on purpose, and the block's outcome of each breach. Passes only when every check has fired exactly once
 
 The sign-off goals take ``access_rate`` at least 4.0, ``order_rate`` at least 2.0, the largest ``load_latency`` over the runs at most 9, and the spread of ``load_latency`` over the runs at zero.
+
+Every run times the grants of checks that met no dependency and had fewer than two older grantable entries in their first pick cycle, from the handshake cycle to ``grant_valid``, and fails on any such grant that does not take 4 cycles.
+
+The sign-off bench runs at the built depth of 40. The other accepted depths get a short bench in CI: ``scripts/bench_depth.sh`` builds the same testbench with ``TMEM_SB_DEPTH`` set to 24 or 32 and runs ``workload``, ``ordering``, ``release_race``, ``reset``, ``sender_rules`` and one ``random`` seed. It passes only with 4.000 accesses and 2.000 checks per cycle, loads at exactly 7 cycles and grants at exactly 4. A selftest shows it failing at depth 32 on a copy whose unreserved count is one bit too narrow there, a fault that neither 24 nor 40 shows. The workload's releases follow their grants closely, so it holds about 14 entries at every depth, and no run sustains two checks per cycle with the scoreboard near full.
 
 Beside the testbench the project runs a four-state simulation in Icarus in which no control output is unknown after reset, a scan shift simulation through every chain, flat timing across both levels, the Vt count, and a CI check of the placed design against the floorplan and scan targets.
 
