@@ -97,3 +97,7 @@ tmem,t17,grt,0.020,,0.010,0,,,38913,"10 threads, 35.0 min; no overflow, 21.46% o
 tmem,t17,route,,,,,0,,,"14 threads: flow's final setup -18.50 ps SS, hold -20.71 ps SS, -15.61 ps FF, as t16; 63.2 min to GDS"
 tmem,t17,eco,,,,,0,,,"two ECO rounds, 99.4 min, no DRT-1231; round two routed 683 / 248 / 2 / 0; final setup +12.6 ps SS, hold +7.9 ps FF, as t16"
 tmem,t17,final,0.005,,0.009,,0,,39492,"release 1.3: whole sign-off run SIGNOFF PASS (29 passed, recorded): setup +5.2 ps SS, hold +8.8 ps FF; clock slew 49.4 ps TT; port skew 17.1 ps; spread 55.3 ps SS, 43.9 ps FF; flat timing passes; IR 1.93% VDD, 1.73% VSS; 279.1 mW; make signoff 4 h 9 min; hand-off set written from this database"
+tmem,d40,place,-0.718,-672.715,0.027,,,,,"placement trial at SB_DEPTH 40 with the 24-entry scoreboard structure (43,547 cells synthesized, 7,723 flops), 8 threads, west fence 3,908 um2 of cells: SS timing of the placement before setup repair, worst path valid_q through the free-entry search to the dependency rows"
+tmem,d40b,place,-0.451,-202.831,,,,,,"placement trial with the free-entry search, row-empty flags and release decode registered (7,910 flops): worst path the pick, row_empty_q to grant_id_q; scoreboard placed 4,418 um2 in its fence, from which the 40-entry outline is derived"
+tmem,d40d,place,-0.242,-64.011,,,,,,"placement trial of the frozen 40-entry RTL (commit d3b98fe, 46,002 cells synthesized, 7,894 flops) on the 483.84 x 241.92 um outline, 6 threads, before setup repair"
+tmem,d40d,place_repair,-0.003,-0.024,0.031,,,,,"the same after the flow's setup repair at placement (repair_timing, 136 s): SS with scan flops, clock gates, 5% OCV and 33 ps uncertainty, ideal clocks; worst depend_q -3.3 ps, grant_id_q -2.0 ps; within 5% of the period"
