@@ -6,6 +6,8 @@ Ruian-TMEM (``tmem``) is a hard block of one shader core, placed with the load-s
 
 Release 1.3 is signed off from one ``make signoff SIGNOFF_RECORD=1`` on a clean clone of commit 358c265 (flow of commit 52cdf20), started from an empty build folder. That one command built bank run r17 and top run t17, repaired the top with two rounds of its timing ECO, and ran both sign-off runs and the project's checks. Both sign-off runs ended in SIGNOFF PASS (bank 28 passed, top 29 passed), and every project check passed. t17 repeats top run t16 of release 1.2 (commit 4a0b833) in every figure, and r17 repeats bank run r16. Each figure below names the run that gave it. A few were only measured on older runs, and those keep their run's name with the reason they still hold. The run table in ``runs/`` lists every run.
 
+These notes describe release 1.3, whose scoreboard has 24 entries (commit c96f7f1, tag ``release-1.3``). The main line now carries a derivative with 40 entries on a 483.84 x 241.92 um die, which is not signed off. Its ports and their budgets are the same, and only its outline, its size and the use of ``grant_id[5]`` and ``grant_id[11]`` differ.
+
 Neighbours
 ==========
 

@@ -29,6 +29,15 @@ switched on and passes without it.
 Line and branch coverage stay at 100%, and the eleven runs take 1.65 s of
 simulation (the bench check about 106 s with its build).
 
+At ``SB_DEPTH`` 40 (commit d3b98fe) the default draw catches 30 of 30 mutants over all modules and 19 of 20 in
+control logic, with line and branch coverage at 100% (406 of 406 lines, 138 of 138 branches). The
+survivor is the bank's ``a3_reader`` stuck at 0 in the enable of ``u_gate_a4``, which the bank's
+equivalence proof shows equal at the bank's ports and macro pins (``make formal``, mutant
+``gate_a4_without_reader``). The bank is unchanged, so that proof was not run again. The
+``ordering`` run needed 40,527 cycles at 40 entries against 17,742 at 24, so the bench's cycle limit
+went from 20,000 to 60,000, and its arrays of held and blocked checks now take their size from the
+depth. All twelve runs take 1.95 s of simulation at 40.
+
 That draw left three survivors in the bank, which we took to change nothing
 at the ports: the enable of ``u_gate_a4`` without ``a3_reader`` (seed 1), a
 macro's write enable OR-reduce with one input stuck at 1 (seed 3), and the
