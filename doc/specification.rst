@@ -578,6 +578,8 @@ Clocking
 
 The clock enters on the west edge and its trunk runs east along the channel between the rows. Branches run north and south through the 4 um column channels to the strips, where each partition has its clock pin on its pin edge, and to the west and east regions. Clock buffers and clock gates are LVT. Within each partition the clock tree is built by the partition's flow, and the top balances to the partitions' clock pins through their Liberty views. Skew at the port registers is part of sign-off.
 
+On the 40-entry outline the trunk is 483.84 um long from the west port to the east end, the row channel being unchanged. In run t18, before any ECO, the top's 7,902 sinks arrive from 806.7 to 906.2 ps at SS, a spread of 99.5 ps against 55.6 ps at 24 entries in t17. The check registers of the scoreboard, behind their own clock gates, are among the latest.
+
 Timing budgets
 ==============
 
@@ -656,6 +658,8 @@ Power
 - The top is fed at bumps on a 50 um array per rail. Each bump is modelled as the points where its 16 um pad covers the M9 straps, because one source point per bump concentrates the current and overstates the drop.
 
 The static IR-drop limit of 3% per rail is split into **0.5%** for the partition, fed at its supply pins, and **2.5%** (17.5 mV at 0.7 V) for the top. The shares add because each level is analyzed alone. A cell in a partition sees the top's drop at the partition's pins plus the partition's own drop from those pins. The partition is small and fed over its whole area from M7, so its drop path is short, and the top carries the die's whole current from the bumps and takes the larger share. Bank run r13 signs off at 0.29% on each rail (2.04 mV on VDD at ``u_sram_1_1``, 2.02 mV on VSS). Top run t13 signs off at 1.93% on VDD (13.5 mV at ``u_bank_6``) and 1.73% on VSS (12.1 mV at ``u_bank_4``), fed at 104 points on each rail. Together the two levels stay within the 3% limit.
+
+On the 40-entry outline (run t18, before any ECO) the same bump array covers the larger die, and the top reads 2.06% on VDD (14.4 mV) and 1.87% on VSS (13.1 mV), fed at 104 points on each rail.
 
 Power is analyzed with 2 mW per SRAM macro at full load, added to the power of the macro's typical Liberty view, so the 32 macros of the eight partitions carry 64 mW more than their views give (estimate). The array was planned at about 1.6 W/mm2, about 114 mW over the first-cut array of 0.071 mm2 (estimate). The row floorplan puts the same logic in an array of 0.046 mm2, so at the same power the density is about 2.5 W/mm2. The sign-off of top run t9 counts 278.9 mW, with each partition at bank run r11's 31.57 mW, so the partitions alone put 252.5 mW on the array, about 5.5 W/mm2. At that load the first top grid failed the top's share, and the grid below is sized from that run. The sign-off of top run t13 counts 279.1 mW, 252.47 mW of it in the partitions at bank run r13's 31.56 mW. The standard-cell activity comes from the workload run of the testbench.
 

@@ -2,9 +2,35 @@
 
 Ruian-TMEM is the tile memory and raster-order scoreboard of a mobile GPU shader core. It holds the current tile's per-pixel multisample data as programmable image-block fields (fp32, fp16x2, unorm8x4) and serves the same 32 KB as workgroup memory for compute. Four quad accesses and two ordering checks are accepted every cycle. The block is built as eight identical bank partitions (`tmem_bank`, four 128x64 SRAM macros each) under a top level (`tmem`) that holds the request and return crossbars, the configuration registers and the ordering scoreboard. It targets ASAP7 at 900 MHz without SLVT cells.
 
-![Floorplan of release 1.3, top run t17: banks, fences, regions and pin groups, drawn from the final database](runs/tmem_plan.png)
+![Floorplan of the 40-entry top, run t18: banks, fences, regions and pin groups, drawn from its global-route database](runs/tmem_plan_t18.png)
+
+Release 1.3 is the signed-off release. Its scoreboard has 24 entries, and it is built from commit c96f7f1 (tag `release-1.3`): a clone of that commit, then `make signoff`, rebuilds it with the RTL and flow of runs t17 and r17. Main holds the 40-entry derivative, the accepted depth nearest the planned size of about 200,000 cells. Its RTL is frozen at 40 entries with a 483.84 x 241.92 um die, and its first full pass (runs t18 and r18, commit d3b98fe) is **not signed off**. What it leaves open is listed under Status.
 
 ## Targets and results
+
+### Main, 40 entries: first full pass, not signed off
+
+Run t18 with bank run r18 is `make signoff` on a clean clone of commit d3b98fe from an empty build folder, through GDS without the top's ECO, which was stopped for time; the project's checks, flat timing and the top's sign-off run were then run on its database (`runs/top_t18.rst`). The bank is as released and r18 repeats r17's figures.
+
+| target | specification | measured at 40 entries | source |
+|---|---|---|---|
+| access and check rates | 4 and 2 per cycle at 24 to 40 entries | 4.000 and 2.000 at 24, 32 and 40 | sign-off `bench` at 40, `scripts/bench_depth.sh` at 24 and 32 in CI |
+| load and grant latency | load at most 9 cycles, fixed; grant 4 cycles | loads 7 and grants 4 in every run at 24, 32 and 40 | the same |
+| placed timing of the frozen RTL | within about 5% of the period at SS | -3.3 ps at SS after the flow's setup repair (-717.5 ps for the 24-entry structure at 40, before repair) | `make top-timing`, placement trials d40d and d40 |
+| core clock, top | 1.111 ns at SS | setup -174.3 ps at SS in `func`, 346 endpoints (**open**) | sign-off `slack`, t18 |
+| hold, top | met at FF | -20.8 ps at FF, -28.0 ps at SS (**open**) | sign-off `slack`, t18 |
+| slew | 0.32 ns | 65 pins over at SS, worst 0.770 ns (**open**) | sign-off `electrical`, t18 |
+| clock slew, port skew, spread | 60 ps, 55.55 ps, 55.6 ps | 159.8 ps on 11 leaves, 63.5 ps, 99.5 ps at SS (**open**) | sign-off `clocks`, `scripts/clock_report.tcl`, t18 |
+| flat timing | met | fails with the top's own misses; inside the banks flat equals alone | `scripts/flat_timing.sh`, t18 with r18 |
+| SLVT instances | none | 0; top netlist 40,985 RVT and 18,832 LVT | `make vt-count`, t18 |
+| top outline | 2:1, long west to east | 483.84 x 241.92 um, 2.0000 (the locked die area is the 24-entry one, `signoff/pending`) | `scripts/check_outline.py`, t18 |
+| static IR drop, top | 2.5% | 2.06% VDD (14.4 mV), 1.87% VSS (13.1 mV) | sign-off `ir`, t18 |
+| cells, top | 36,000 ceiling, 54,000 at synthesis | 46,002 synthesized, 59,817 at the end of global route | sign-off `size`, flow logs, t18 |
+| scan | chains of at most 1,000 flops | top chains of 987; all 15,534 flops shifted | `scripts/scan_shift.sh`, t18 |
+| reset | no control output unknown after reset | passes on the RTL and the final netlists | `scripts/reset_x.sh`, t18 |
+| `make signoff` | about five hours | 4 h 46 min through GDS with the ECO stopped; the sign-off steps after it took about 30 min | t18 |
+
+### Release 1.3, 24 entries: signed off
 
 Release 1.3 is signed off from one `make signoff SIGNOFF_RECORD=1` on a clean clone of commit 358c265 (flow of commit 52cdf20) from an empty build folder: top run t17 and bank run r17 (`runs/top_t17.rst`); with the release commit's testbench, `signoff run --release` on the same databases passes at both levels (bank 29, top 30 passed). Every figure below comes from that run, from its whole sign-off run of each level or from the project's checks on its final databases, unless the row says otherwise. The hand-off set for chip integration was written from the same two databases (`make handoff HANDOFF_RUN=t17 HANDOFF_BANK_RUN=r17`), and `runs/signoff.csv` holds the figures that both sign-off runs recorded. Figures that involve the SRAM macros rest on their typical-only Liberty view with a 10% derate, so they are estimates.
 
@@ -48,15 +74,22 @@ Run t17 repeats t16 in every stage and sign-off figure, as did a repeat of the r
 
 ## Status
 
-Release 1.3: both levels are signed off from one `make signoff` (runs t17 and r17), and the hand-off set, the README, the run records and `runs/signoff.csv` name those runs. The RTL is frozen (specification, section RTL freeze) with the outlines fixed: the bank is an 82.89 x 61.56 um die (80.73 x 57.24 um core), the top a 451.98 x 225.99 um die.
+Release 1.3 (24 entries, commit c96f7f1): both levels are signed off from one `make signoff` (runs t17 and r17), and its hand-off set, run records and `runs/signoff.csv` name those runs. Its outlines are an 82.89 x 61.56 um bank (80.73 x 57.24 um core) and a 451.98 x 225.99 um top.
 
-What is open or known to be weak:
+Main (40 entries): the RTL is frozen at 40 entries with a 483.84 x 241.92 um top die (specification, section RTL freeze at 40 entries), and the bank is as released. The bench passes at 24, 32 and 40 entries with 4 accesses and 2 checks per cycle, loads at 7 cycles and grants at 4, and the frozen RTL places at -3.3 ps at SS after the flow's setup repair (placement trial d40d, within 5% of the period). The first full pass, run t18 with bank run r18, is described in `runs/top_t18.rst`. What is open on main:
+
+- Timing of the top before any ECO (run t18): setup -174.3 ps at SS on 346 endpoints, hold -20.8 ps at FF, 65 slew pins, clock slew on 11 leaves, port skew 63.5 ps and a spread of 99.5 ps, so flat timing fails too (`signoff/pending`). The worst setup paths are compares whose new-row bit runs about 700 ps of repeated wire to a far row of the dependency matrix, launched from gated check registers whose clock arrives about 110 ps late. Placement read -3.3 ps after repair, and global route -196 ps on 35 endpoints.
+- The top's ECO step was stopped as it started, for time, so no ECO round has run at 40 entries and `make signoff` has not yet run whole at this size (`top-eco` in `signoff/pending`). The detailed route to GDS took 1 h 57 min and peaked at 44.3 GB of the machine's 47 GB, so an ECO round on 14 threads may need fewer threads.
+- The locked die-area goal holds the 24-entry outline (`tmem:goals:die_area_um2`), and `runs/signoff.csv` holds release 1.3's figures (`tmem:record`, `tmem_bank:record`) until a release at 40 entries is locked and recorded.
+
+What is open or known to be weak in both:
 
 - The top's Liberty view against the full layout (`make handoff-boundary` on the hand-off set of t17 and r17): 35 of 36 port groups within 5 ps. Input setup of `req` at FF reads 6.3 ps optimistic on `req_valid[1]`, whose 16.47 fF first net the view carries only as a lumped pin load; the checks are counted from the first loads, which leaves out that wire's delay (`signoff/pending`, `runs/handoff_boundary.rst`).
 - The ECO's detailed route visits every worker of the die in its first passes however few nets it routes, and new nets are priced by no parasitics until the final extraction (design review T16), which is why it runs with 10 ps margins. The path through a new session after DRT-1231 has not yet been met in a run (t16 and t17 met none).
-- Survivors of the mutants checks (`runs/bench_mutants.rst`): six are proved equal to the design at the bank's ports and macro pins (`make formal`), one more is caught by a new test, and six stay listed as weaknesses. Each of those six changes only what the bank shows at its own ports in cases that the top never reads (the bank's reset register stuck inactive, the bank's `rsp_valid` set in reset, output registers loaded between responses, a read on every store, format code 3, which the top never sends), so no test of the top's ports can catch them, and no bench of the bank alone exists.
+- Survivors of the mutants checks (`runs/bench_mutants.rst`): six are proved equal to the design at the bank's ports and macro pins (`make formal`), one more is caught by a new test, and six stay listed as weaknesses. Each of those six changes only what the bank shows at its own ports in cases that the top never reads (the bank's reset register stuck inactive, the bank's `rsp_valid` set in reset, output registers loaded between responses, a read on every store, format code 3, which the top never sends), so no test of the top's ports can catch them, and no bench of the bank alone exists. At 40 entries the default draw leaves one survivor, the first of the equal ones.
+- The workload's releases follow their grants closely, so it holds about 14 scoreboard entries at every depth, and no run sustains two checks per cycle with the scoreboard near full.
 - The hand-off views model the SDC's `BUFx4_ASAP7_75t_R` drivers on the top's inputs. A driver into the view's lumped pin load differs from one into the routed net (3.0 ps on `req_op[4]` at SS in t13f), and an integration that drives the inputs with another cell moves the boundary by the change in the first stage's delay (Ruian-TMEM integration notes, section Port budgets and timing views).
-- The block's limiting path is an input into an early clock gate: `req_op[8]` into the enable of `u_req_xbar/gen_port[2].gen_slot[0].u_entry_gate/u_icg` at +5.2 ps at SS, the gate's clock arriving about 161 ps before the registers' reference (integration notes, same section).
+- Release 1.3's limiting path is an input into an early clock gate: `req_op[8]` into the enable of `u_req_xbar/gen_port[2].gen_slot[0].u_entry_gate/u_icg` at +5.2 ps at SS, the gate's clock arriving about 161 ps before the registers' reference (integration notes, same section).
 
 ## Building
 
@@ -64,8 +97,8 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 
 From a fresh clone, in this order:
 
-1. `make ci` runs the test command (about 7 minutes on 8 cores) and builds the platform on the way.
-2. `make signoff` rebuilds both levels from an empty build folder, repairs the top's last timing misses with two rounds of its ECO and runs every sign-off step (4 h 9 min in run t17, see below). `build/` may be a link to a larger disk.
+1. `make ci` runs the test command (about 11 minutes on 8 cores beside a top run) and builds the platform on the way.
+2. `make signoff` rebuilds both levels from an empty build folder, repairs the top's last timing misses with two rounds of its ECO and runs every sign-off step (4 h 9 min in run t17 at 24 entries, see below; at 40 entries run t18 reached GDS in 4 h 46 min before the ECO). `build/` may be a link to a larger disk.
 3. `make handoff HANDOFF_RUN=t17 HANDOFF_BANK_RUN=r17` writes the views for chip integration from the final databases that `make signoff` left (the release's runs are t17 and r17; `TOP_VARIANT` stays at its default, `base`, since the ECO rounds of `make signoff` write the top's final database there), and `make handoff-boundary` compares the top's view with the full layout.
 4. `make model` checks the protocol models (needs rumur), and `make formal` proves the bank equal with and without each mutant in `formal/mutants/` (about 15 minutes a proof on one core; `make formal-selftest` shows the proof failing on the observable mutants in `tests/cases/`).
 
@@ -73,7 +106,7 @@ From a fresh clone, in this order:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of design, bench, coverage and mutants, the four-state reset check, the platform check, the bank flow through global placement with the floorplan check and early sign-off, and the top synthesis with early sign-off |
+| `make ci` | the test command: sign-off checks of design, bench, coverage and mutants at 40 entries, short benches at 24 and 32 entries (`scripts/bench_depth.sh`) with their selftest, the four-state reset check, the platform check, the bank flow through global placement with the floorplan check and early sign-off, and the top synthesis with early sign-off |
 | `make model` | the Murphi models of the ordering protocol and the bank pipeline (outside CI, about two minutes) |
 | `make platform` | the SLVT-free ASAP7 platform |
 | `make bank BANK_STAGE=finish NUM_CORES=4` | the bank partition to GDS; the layout repeats only on the same thread count |
