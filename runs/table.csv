@@ -101,3 +101,7 @@ tmem,d40,place,-0.718,-672.715,0.027,,,,,"placement trial at SB_DEPTH 40 with th
 tmem,d40b,place,-0.451,-202.831,,,,,,"placement trial with the free-entry search, row-empty flags and release decode registered (7,910 flops): worst path the pick, row_empty_q to grant_id_q; scoreboard placed 4,418 um2 in its fence, from which the 40-entry outline is derived"
 tmem,d40d,place,-0.242,-64.011,,,,,,"placement trial of the frozen 40-entry RTL (commit d3b98fe, 46,002 cells synthesized, 7,894 flops) on the 483.84 x 241.92 um outline, 6 threads, before setup repair"
 tmem,d40d,place_repair,-0.003,-0.024,0.031,,,,,"the same after the flow's setup repair at placement (repair_timing, 136 s): SS with scan flops, clock gates, 5% OCV and 33 ps uncertainty, ideal clocks; worst depend_q -3.3 ps, grant_id_q -2.0 ps; within 5% of the period"
+tmem_bank,r18,final,0.084,0.000,0.013,,0,,13423,"bank of run t18, as r17 in every figure; sign-off run fails only on record (three new bench figures)"
+tmem,t18,grt,-0.196,,0.002,0,,,59817,"40 entries, commit d3b98fe, 10 threads, 140.3 min; no overflow, 23.84% of resources; -888.4 ps before the repair at global route, -196.0 ps on 35 dependency-row endpoints after it"
+tmem,t18,route,-0.174,,-0.025,,0,,,"14 threads, 116.6 min to GDS; router 22,356 then 2,854 violations, 0 at the end, peak 44.3 GB; flow's final setup -174.3 ps SS, hold -24.9 ps SS, -19.0 ps FF"
+tmem,t18,final,-0.174,,-0.021,,,,,"first full pass at 40 entries, ECO stopped for time: sign-off setup -174.3 ps SS (346 endpoints), hold -20.8 ps FF; 65 slew pins; clock slew 159.8 ps; port skew 63.5 ps; spread 99.5 ps SS; IR 2.06% VDD, 1.87% VSS; no SLVT"
