@@ -191,12 +191,14 @@ three steps run by hand.
      - FAIL at SS and FF in both modes with the top's own misses; inside the banks flat equals alone
    * - top sign-off run, by hand
      - ``-j 8``
-     - see below
-     - FAIL: ``slack``, ``electrical``, ``clocks``, ``goals`` (die area) and ``record``
+     - about 35 min
+     - SIGNOFF FAIL, 24 passed; failed ``slack``, ``clocks``, ``electrical``, ``levels``, ``goals``
+       (die area) and ``record``
 
 The top's sign-off run passes design, bench, coverage, mutants (30 of 30 and 19 of 20), gatesim,
 size, structure (without the allowance for ``grant_id[5]`` and ``grant_id[11]``, which are now used),
-equiv, rtl, crossings, placement, grid, macros, parasitics, corners, power, LVS, IR drop
+equiv, rtl, crossings, placement, grid, macros, parasitics, corners, power, routing, DRC (on 245 of the
+die's 1,225 windows), LVS, IR drop
 (2.06% VDD at 14.4 mV, 1.87% VSS at 13.1 mV, against 2.5%), sdc, constrained and exceptions. Its
 misses, all before any ECO:
 
@@ -204,7 +206,9 @@ misses, all before any ECO:
 - hold -20.8 ps at FF and -28.0 ps at SS, from ``req_data[417]`` into a skid entry, 299 endpoints at FF
 - 65 pins over the slew limit at SS, worst ``u_req_xbar/_13032_/A`` at 0.770 ns
 - clock slew 159.8 ps at TT on 11 leaf pins, and one port register 63.5 ps from the mean
-- the locked die area, which is still the 24-entry outline's
+- the locked die area, which is still the 24-entry outline's (117,050 um2 against at most 102,245 um2)
+- ``levels``, because the bank's report fails on ``record``, and ``record`` itself, since
+  ``runs/signoff.csv`` holds release 1.3's figures
 
 The top's ECO rounds repaired clock leaves, slew, setup and hold of this kind at 24 entries
 (t17: -18.5 ps to +5.2 ps setup). At 40 the setup miss is ten times larger and lies in the

@@ -28,7 +28,7 @@ Run t18 with bank run r18 is `make signoff` on a clean clone of commit d3b98fe f
 | cells, top | 36,000 ceiling, 54,000 at synthesis | 46,002 synthesized, 59,817 at the end of global route | sign-off `size`, flow logs, t18 |
 | scan | chains of at most 1,000 flops | top chains of 987; all 15,534 flops shifted | `scripts/scan_shift.sh`, t18 |
 | reset | no control output unknown after reset | passes on the RTL and the final netlists | `scripts/reset_x.sh`, t18 |
-| `make signoff` | about five hours | 4 h 46 min through GDS with the ECO stopped; the sign-off steps after it took about 30 min | t18 |
+| `make signoff` | about five hours | 4 h 46 min through GDS with the ECO stopped; the sign-off steps after it took about 35 min, and the top's sign-off run ends in SIGNOFF FAIL (24 passed) | t18 |
 
 ### Release 1.3, 24 entries: signed off
 
@@ -97,7 +97,7 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 
 From a fresh clone, in this order:
 
-1. `make ci` runs the test command (about 11 minutes on 8 cores beside a top run) and builds the platform on the way.
+1. `make ci` runs the test command (8 min 40 s on a clean clone of this branch with an empty HOME, on 8 cores beside a sign-off run) and builds the platform on the way.
 2. `make signoff` rebuilds both levels from an empty build folder, repairs the top's last timing misses with two rounds of its ECO and runs every sign-off step (4 h 9 min in run t17 at 24 entries, see below; at 40 entries run t18 reached GDS in 4 h 46 min before the ECO). `build/` may be a link to a larger disk.
 3. `make handoff HANDOFF_RUN=t17 HANDOFF_BANK_RUN=r17` writes the views for chip integration from the final databases that `make signoff` left (the release's runs are t17 and r17; `TOP_VARIANT` stays at its default, `base`, since the ECO rounds of `make signoff` write the top's final database there), and `make handoff-boundary` compares the top's view with the full layout.
 4. `make model` checks the protocol models (needs rumur), and `make formal` proves the bank equal with and without each mutant in `formal/mutants/` (about 15 minutes a proof on one core; `make formal-selftest` shows the proof failing on the observable mutants in `tests/cases/`).
