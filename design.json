@@ -51,8 +51,8 @@
       "+test=release_race",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=sender_rules"
+        "+test=sender_rules",
+      "+test=full"
     ]
   },
   "spec": "doc/specification.rst",

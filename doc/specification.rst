@@ -884,12 +884,14 @@ The interface specification and a reference model come before the RTL. The top-l
      - a random mix of all ops, checks and releases on all ports, against the model
    * - ``sender_rules``
      - the testbench's sender rule checks (sequence order, sequence span, release of a held grant), each of which must catch one breach made on purpose, and the block's outcome of each breach. Passes only when every check has fired exactly once
+   * - ``full``
+     - the scoreboard filled by checks in pairs with no releases (``ord_ready`` must fall after ``SB_DEPTH``/2 pairs with every entry held), two releases of one entry at full, 400 cycles within six entries of full with checks offered whenever ``ord_ready`` allows and up to two releases a cycle, then a drain to empty. ``ord_ready`` is checked every cycle against the unreserved count from the handshakes. Prints ``FIGURE full_check_rate`` and the largest, mean and smallest occupancy in the near-full phase
 
 The sign-off goals take ``access_rate`` at least 4.0, ``order_rate`` at least 2.0, the largest ``load_latency`` over the runs at most 9, and the spread of ``load_latency`` over the runs at zero.
 
 Every run times the grants of checks that met no dependency and had fewer than two older grantable entries in their first pick cycle, from the handshake cycle to ``grant_valid``, and fails on any such grant that does not take 4 cycles.
 
-The sign-off bench runs at the built depth of 40. The other accepted depths get a short bench in CI: ``scripts/bench_depth.sh`` builds the same testbench with ``TMEM_SB_DEPTH`` set to 24 or 32 and runs ``workload``, ``ordering``, ``release_race``, ``reset``, ``sender_rules`` and one ``random`` seed. It passes only with 4.000 accesses and 2.000 checks per cycle, loads at exactly 7 cycles and grants at exactly 4. A selftest shows it failing at depth 32 on a copy whose unreserved count is one bit too narrow there, a fault that neither 24 nor 40 shows. The workload's releases follow their grants closely, so it holds about 14 entries at every depth, and no run sustains two checks per cycle with the scoreboard near full.
+The sign-off bench runs at the built depth of 40. The other accepted depths get a short bench in CI: ``scripts/bench_depth.sh`` builds the same testbench with ``TMEM_SB_DEPTH`` set to 24 or 32 and runs ``workload``, ``ordering``, ``release_race``, ``reset``, ``sender_rules``, ``full`` and one ``random`` seed. It passes only with 4.000 accesses and 2.000 checks per cycle, loads at exactly 7 cycles and grants at exactly 4. A selftest shows it failing at depth 32 on a copy whose unreserved count is one bit too narrow there, a fault that neither 24 nor 40 shows. The workload's releases follow their grants closely, so it holds about 14 entries at every depth. The ``full`` run holds the scoreboard within six entries of full at every depth, at about 1.3 checks per cycle because its sender often lets the unreserved count fall to one, so no run sustains two checks per cycle with the scoreboard near full.
 
 Beside the testbench the project runs a four-state simulation in Icarus in which no control output is unknown after reset, a scan shift simulation through every chain, flat timing across both levels, the Vt count, and a CI check of the placed design against the floorplan and scan targets.
 

@@ -49,7 +49,7 @@ verilator --binary --timing -j "$jobs" --timescale 1ns/1ps \
 [ -x "$out/obj/bench" ] || fail "build at depth $depth left no executable"
 
 # RUNS
-runs=("+test=workload" "+test=ordering" "+test=release_race" "+test=reset" "+test=sender_rules"
+runs=("+test=workload" "+test=ordering" "+test=release_race" "+test=reset" "+test=sender_rules" "+test=full"
       "+test=random +seed=1")
 failed=()
 

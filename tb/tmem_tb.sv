@@ -2585,6 +2585,372 @@ module tmem_tb;
     bench.breaches_caught = 0;
   endtask
 
+  // SCOREBOARD FULL
+  // The full test follows the unreserved count, the entries held and the grant order from the port handshakes,
+  // by check tag, beside the reference model.
+  typedef enum int {QUAD_NONE, QUAD_WAITING, QUAD_GRANTED, QUAD_RELEASED} quad_state_t;
+
+  quad_state_t quad_state [256];
+  logic [11:0] quad_position [256];
+  logic [1:0] quad_group [256];
+  logic [15:0] quad_sequence [256];
+  longint quad_accept_cycle [256];
+  longint quad_grant_cycle [256];
+  longint quad_release_due [256];
+  longint quad_release_cycle [256];
+  bit quad_waited [256];          // an older check at its position and group was unreleased when it was taken
+  int tag_in_entry [64];          // granted quad in each entry, or -1
+
+  int unreserved_count;           // after the last edge
+  int entries_held;               // valid at the start of the cycle
+  int written_at_edge;            // checks taken last cycle
+  int freed_at_edge;              // entries released last cycle
+  int checks_taken;
+  int grants_shown;
+  int releases_taken;
+  int waiting_grants;             // grants of checks that waited for an older one
+
+  bit full_measuring;
+  longint full_cycles;
+  longint full_checks;
+  longint full_entry_sum;
+  int full_entry_max;
+  int full_entry_min;
+  int full_refusals_one;          // check offered with one unreserved entry
+  int full_refusals_none;         // check offered with no unreserved entry
+
+  task automatic full_start();
+    for (int tag = 0; tag < 256; tag++) quad_state[tag] = QUAD_NONE;
+    for (int id = 0; id < 64; id++) tag_in_entry[id] = -1;
+    unreserved_count = SB_DEPTH;
+    entries_held = 0;
+    written_at_edge = 0;
+    freed_at_edge = 0;
+    checks_taken = 0;
+    grants_shown = 0;
+    releases_taken = 0;
+    waiting_grants = 0;
+    full_measuring = 1'b0;
+    full_cycles = 0;
+    full_checks = 0;
+    full_entry_sum = 0;
+    full_entry_max = 0;
+    full_entry_min = SB_DEPTH;
+    full_refusals_one = 0;
+    full_refusals_none = 0;
+  endtask
+
+  // About a third of the checks go to twelve shared positions and groups, so that some wait
+  task automatic full_place(output int position, output int group);
+    if (bench.random_below(100) < 35) begin
+      position = 3000 + bench.random_below(6);
+      group = bench.random_below(2);
+    end else begin
+      position = bench.random_below(4096);
+      group = bench.random_below(4);
+    end
+  endtask
+
+  task automatic full_offer(int lone_percent);
+    int position;
+    int group;
+    int first;
+    int tag;
+    first = bench.random_below(2);
+    full_place(position, group);
+    tag = bench.push_next_check(first, position, group);
+    if (bench.random_below(100) >= lone_percent) begin
+      // One pair in six shares its position and group
+      if (bench.random_below(6) != 0) full_place(position, group);
+      tag = bench.push_next_check(1 - first, position, group);
+    end
+  endtask
+
+  // Grants shown in this cycle, against the order rule, the latency from the handshake and the entries in use.
+  // An older check at the position and group, released in cycle t, allows the grant from t+4.
+  task automatic full_grants();
+    int tag;
+    int id;
+    for (int i = 0; i < ORDER_LANES; i++) begin
+      if (grant_valid[i] === 1'b1) begin
+        tag = int'(grant_tag[8 * i +: 8]);
+        id = int'(grant_id[6 * i +: 6]);
+        grants_shown++;
+        if (quad_state[tag] != QUAD_WAITING) begin
+          bench.fail($sformatf("grant lane %0d tag %0d entry %0d, which has no check waiting", i, tag, id));
+        end else begin
+          if (id >= SB_DEPTH || tag_in_entry[id] >= 0)
+            bench.fail($sformatf("grant of tag %0d names entry %0d, which is beyond the depth or held by a granted quad", tag, id));
+          if (bench.cycle < quad_accept_cycle[tag] + 4)
+            bench.fail($sformatf("tag %0d granted %0d cycles after its handshake", tag, bench.cycle - quad_accept_cycle[tag]));
+          for (int other = 0; other < 256; other++) begin
+            if (other != tag && quad_state[other] != QUAD_NONE && quad_position[other] == quad_position[tag]
+                && quad_group[other] == quad_group[tag] && sequence_older(quad_sequence[other], quad_sequence[tag])
+                && (quad_state[other] != QUAD_RELEASED || quad_release_cycle[other] + 4 > bench.cycle))
+              bench.fail($sformatf("tag %0d (sequence %h) granted before older tag %0d (sequence %h) at position %0d group %0d was released in time",
+                                   tag, quad_sequence[tag], other, quad_sequence[other], quad_position[tag], quad_group[tag]));
+          end
+          if (quad_waited[tag]) waiting_grants++;
+          quad_state[tag] = QUAD_GRANTED;
+          quad_grant_cycle[tag] = bench.cycle;
+          quad_release_due[tag] = bench.cycle + bench.random_below(4);
+          tag_in_entry[id] = tag;
+        end
+      end
+    end
+  endtask
+
+  // One cycle: ports against the count, grants, a new offer once both lanes are taken, up to release_limit releases
+  // of granted quads that are due, then the edge
+  task automatic full_cycle(bit send, int lone_percent, int release_limit, bit keep_full = 1'b0);
+    longint now;
+    logic ready;
+    logic release_ready;
+    bit [1:0] check_offered;
+    bit [1:0] release_offered;
+    check_t offered_check [ORDER_LANES];
+    int offered_release [ORDER_LANES];
+    int picked [ORDER_LANES];
+    int offered;
+    int following;
+    int wanted;
+    int accepted;
+    int freed;
+    int tag;
+    int id;
+
+    // Ports against the count
+    now = bench.cycle;
+    ready = ord_ready;
+    release_ready = ord_release_ready;
+    if (ready !== (unreserved_count >= 2))
+      bench.fail($sformatf("ord_ready %b, expected %b from an unreserved count of %0d after the last edge", ready,
+                           unreserved_count >= 2, unreserved_count));
+    if (release_ready !== 1'b1) bench.fail("ord_release_ready low out of reset");
+    if (entries_held != bench.model.held_entries() || unreserved_count != bench.model.unreserved)
+      bench.fail($sformatf("%0d entries held and %0d unreserved by the handshakes, %0d and %0d in the reference model",
+                           entries_held, unreserved_count, bench.model.held_entries(), bench.model.unreserved));
+
+    full_grants();
+
+    if (send && bench.check_queue[0].size() == 0 && bench.check_queue[1].size() == 0) full_offer(lone_percent);
+    offered = 0;
+    for (int i = 0; i < ORDER_LANES; i++) if (bench.check_queue[i].size() > 0) offered++;
+
+    // Releases, oldest grant first. Kept full, the sender releases only enough to leave one to three unreserved
+    // entries once this cycle's releases are applied and the next pair is taken. The count after this cycle's
+    // edge is already known, and ord_ready in the next cycle follows from it.
+    wanted = release_limit;
+    if (keep_full) begin
+      following = unreserved_count - (ready === 1'b1 ? offered : 0) + freed_at_edge;
+      wanted = 1 + bench.random_below(3) - (following >= 2 ? following - 2 : following);
+      if (wanted > release_limit) wanted = release_limit;
+    end
+    for (int n = 0; n < wanted; n++) begin
+      picked[n] = -1;
+      for (int j = 0; j < SB_DEPTH; j++) begin
+        tag = tag_in_entry[j];
+        if (tag >= 0 && quad_release_due[tag] <= now && !(n == 1 && picked[0] == j)
+            && (picked[n] < 0 || quad_grant_cycle[tag] < quad_grant_cycle[tag_in_entry[picked[n]]])) picked[n] = j;
+      end
+      if (picked[n] >= 0 && bench.release_queue[n].size() == 0) bench.push_release(n, picked[n]);
+    end
+
+    // Offers of this cycle
+    for (int i = 0; i < ORDER_LANES; i++) begin
+      check_offered[i] = bench.check_queue[i].size() > 0;
+      offered_check[i] = check_offered[i] ? bench.check_queue[i][0] : '0;
+      release_offered[i] = bench.release_queue[i].size() > 0;
+      offered_release[i] = release_offered[i] ? int'(bench.release_queue[i][0].id) : -1;
+    end
+    if (full_measuring) begin
+      full_cycles++;
+      full_entry_sum += entries_held;
+      if (entries_held > full_entry_max) full_entry_max = entries_held;
+      if (entries_held < full_entry_min) full_entry_min = entries_held;
+      if (check_offered != 2'b00 && unreserved_count == 1) full_refusals_one++;
+      if (check_offered != 2'b00 && unreserved_count == 0) full_refusals_none++;
+    end
+
+    tick();
+
+    // Checks taken, each compared with the unreleased checks and with the other lane
+    accepted = 0;
+    for (int i = 0; i < ORDER_LANES; i++) begin
+      if (check_offered[i] && ready) begin
+        tag = int'(offered_check[i].tag);
+        quad_waited[tag] = check_offered[1 - i] && offered_check[1 - i].position == offered_check[i].position
+                           && offered_check[1 - i].group == offered_check[i].group
+                           && sequence_older(offered_check[1 - i].sequence_number, offered_check[i].sequence_number);
+        for (int other = 0; other < 256; other++) begin
+          if ((quad_state[other] == QUAD_WAITING || quad_state[other] == QUAD_GRANTED)
+              && quad_position[other] == offered_check[i].position && quad_group[other] == offered_check[i].group
+              && sequence_older(quad_sequence[other], offered_check[i].sequence_number)) quad_waited[tag] = 1'b1;
+        end
+      end
+    end
+    for (int i = 0; i < ORDER_LANES; i++) begin
+      if (check_offered[i] && ready) begin
+        tag = int'(offered_check[i].tag);
+        if (quad_state[tag] == QUAD_WAITING || quad_state[tag] == QUAD_GRANTED)
+          bench.fail($sformatf("tag %0d reused while its quad is in flight", tag));
+        quad_state[tag] = QUAD_WAITING;
+        quad_position[tag] = offered_check[i].position;
+        quad_group[tag] = offered_check[i].group;
+        quad_sequence[tag] = offered_check[i].sequence_number;
+        quad_accept_cycle[tag] = now;
+        accepted++;
+      end
+    end
+
+    // Releases taken, a duplicate counted once
+    freed = 0;
+    for (int i = 0; i < ORDER_LANES; i++) begin
+      if (release_offered[i] && !release_ready) bench.fail($sformatf("release of entry %0d not taken", offered_release[i]));
+      if (release_offered[i] && release_ready) begin
+        releases_taken++;
+        id = offered_release[i];
+        tag = tag_in_entry[id];
+        if (tag >= 0) begin
+          quad_state[tag] = QUAD_RELEASED;
+          quad_release_cycle[tag] = now;
+          tag_in_entry[id] = -1;
+          freed++;
+        end
+      end
+    end
+
+    // Count and entries over the edge that ended the cycle
+    checks_taken += accepted;
+    if (full_measuring) full_checks += accepted;
+    unreserved_count = unreserved_count - accepted + freed_at_edge;
+    entries_held = entries_held + written_at_edge - freed_at_edge;
+    written_at_edge = accepted;
+    freed_at_edge = freed;
+  endtask
+
+  task automatic test_full();
+    longint fill_start;
+    longint first_low;
+    longint release_cycle;
+    longint take_cycle;
+    int expected_checks;
+    int granted;
+    int waiting;
+    int release_first;
+    int release_second;
+    int taken_before;
+    int waited;
+    real check_rate;
+    real entry_mean;
+
+    bench.expect_true(bench.model.held_entries() == 0 && bench.model.unreserved == SB_DEPTH && bench.model.idle(),
+                      "scoreboard empty at the start");
+    full_start();
+
+    // FILL
+    // Pairs in every cycle and no release. From SB_DEPTH unreserved entries SB_DEPTH / 2 pairs are taken, and
+    // ord_ready is low from the cycle after the last one.
+    fill_start = bench.cycle;
+    first_low = -1;
+    for (int n = 0; n < SB_DEPTH / 2 + 12; n++) begin
+      if (first_low < 0 && ord_ready !== 1'b1) first_low = bench.cycle;
+      full_cycle(1'b1, 0, 0);
+    end
+    expected_checks = 2 * (SB_DEPTH / 2);
+    if (first_low != fill_start + SB_DEPTH / 2)
+      bench.fail($sformatf("ord_ready fell %0d cycles after the first pair, expected %0d", first_low - fill_start, SB_DEPTH / 2));
+    if (checks_taken != expected_checks)
+      bench.fail($sformatf("%0d checks taken by the fill, expected %0d", checks_taken, expected_checks));
+    bench.expect_true(entries_held == SB_DEPTH && bench.model.held_entries() == SB_DEPTH && unreserved_count == 0,
+                      "every entry held after the fill");
+
+    // Without releases exactly the checks with no older one at their position and group are granted
+    granted = 0;
+    waiting = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      if (quad_state[tag] == QUAD_GRANTED) granted++;
+      if (quad_state[tag] == QUAD_WAITING) waiting++;
+      if (quad_state[tag] != QUAD_NONE && (quad_state[tag] == QUAD_GRANTED) == quad_waited[tag])
+        bench.fail($sformatf("tag %0d %s after the fill", tag, quad_waited[tag] ? "granted before an older check" : "not granted"));
+    end
+    bench.expect_true(granted >= 2 && waiting > 0 && granted + waiting == SB_DEPTH, "granted and waiting entries fill the scoreboard");
+    $display("full: %0d checks taken by the fill, ord_ready low %0d cycles after the first pair, %0d entries granted and %0d waiting", checks_taken,
+             first_low - fill_start, granted, waiting);
+
+    // A DUPLICATE RELEASE AT FULL
+    // One entry named on both lanes frees one entry, so the waiting pair stays out
+    release_first = -1;
+    release_second = -1;
+    for (int id = 0; id < SB_DEPTH; id++) begin
+      if (tag_in_entry[id] >= 0 && release_first < 0) release_first = id;
+      else if (tag_in_entry[id] >= 0 && release_second < 0) release_second = id;
+    end
+    bench.push_release(0, release_first);
+    bench.push_release(1, release_first);
+    taken_before = checks_taken;
+    for (int n = 0; n < 6; n++) full_cycle(1'b1, 0, 0);
+    bench.expect_true(checks_taken == taken_before && unreserved_count == 1 && ord_ready === 1'b0 && bench.check_queue[0].size() > 0,
+                      "pair waits with one unreserved entry");
+
+    // A second entry lets the pair in, in the second cycle after its release
+    bench.push_release(1, release_second);
+    release_cycle = bench.cycle;
+    take_cycle = -1;
+    for (int n = 0; n < 6; n++) begin
+      taken_before = checks_taken;
+      full_cycle(1'b1, 0, 0);
+      if (checks_taken != taken_before && take_cycle < 0) take_cycle = bench.cycle - 1;
+    end
+    if (take_cycle != release_cycle + 2)
+      bench.fail($sformatf("pair taken %0d cycles after the second release, expected 2", take_cycle - release_cycle));
+
+    // NEAR FULL
+    // Checks whenever ord_ready allows, one in eight alone, and up to two releases a cycle of quads granted zero to
+    // three cycles before or earlier
+    bench.grant_latency_min = 1000;
+    bench.grant_latency_max = 0;
+    bench.grant_latency_count = 0;
+    waiting_grants = 0;
+    full_measuring = 1'b1;
+    for (int n = 0; n < 400; n++) full_cycle(1'b1, 12, 2, 1'b1);
+    full_measuring = 1'b0;
+
+    check_rate = real'(full_checks) / real'(full_cycles);
+    entry_mean = real'(full_entry_sum) / real'(full_cycles);
+    $display("FIGURE full_check_rate %0.3f", check_rate);
+    $display("FIGURE full_max_entries %0d", full_entry_max);
+    $display("FIGURE full_mean_entries %0.3f", entry_mean);
+    $display("FIGURE full_min_entries %0d", full_entry_min);
+    $display("full: %0d cycles near full, %0d checks, %0d waiting checks granted after a release, %0d grants timed at %0d to %0d cycles, checks refused with one and with no unreserved entry in %0d and %0d cycles",
+             full_cycles, full_checks, waiting_grants, bench.grant_latency_count, bench.grant_latency_min, bench.grant_latency_max,
+             full_refusals_one, full_refusals_none);
+    bench.expect_true(full_entry_max == SB_DEPTH && full_entry_min >= SB_DEPTH - 6, "occupancy kept within a few entries of full");
+    bench.expect_true(waiting_grants > 0, "waiting checks freed by releases near full");
+    bench.expect_true(bench.grant_latency_count > 0, "grants timed near full");
+    bench.expect_true(full_refusals_one > 0, "checks refused with one unreserved entry near full");
+
+    // DRAIN
+    // No new checks, and every grant released once due
+    waited = 0;
+    while (!(entries_held == 0 && unreserved_count == SB_DEPTH && bench.queues_empty() && bench.model.idle())) begin
+      full_cycle(1'b0, 0, 2);
+      waited++;
+      if (waited > 400) begin
+        bench.fail($sformatf("scoreboard did not drain, %0d entries held and %0d unreserved", entries_held, unreserved_count));
+        bench.finish_run();
+      end
+    end
+    for (int n = 0; n < 4; n++) full_cycle(1'b0, 0, 0);
+    for (int tag = 0; tag < 256; tag++) begin
+      if (quad_state[tag] == QUAD_WAITING || quad_state[tag] == QUAD_GRANTED)
+        bench.fail($sformatf("tag %0d still %s after the drain", tag, quad_state[tag] == QUAD_WAITING ? "waiting" : "granted"));
+    end
+    bench.expect_true(ord_ready === 1'b1 && bench.model.held_entries() == 0, "scoreboard empty and ord_ready high after the drain");
+    if (grants_shown != checks_taken || releases_taken != checks_taken + 1)
+      bench.fail($sformatf("%0d checks taken, %0d grants shown and %0d releases taken", checks_taken, grants_shown, releases_taken));
+  endtask
+
   task automatic test_random();
     int reset_at;
     int stale;
@@ -2709,6 +3075,7 @@ module tmem_tb;
       "reset": test_reset();
       "random": test_random();
       "sender_rules": test_sender_rules();
+      "full": test_full();
       default: bench.fail({"unknown test ", bench.test_name});
     endcase
     wait_idle();
