@@ -206,7 +206,7 @@ The chip must meet these external delays against ``clk``. Minimum delays are zer
    ``clk``                            in    west   none       none        ``BUFx4_ASAP7_75t_R``
    =================================  ====  =====  =========  ==========  =======================
 
-In shift mode the functional ports keep their interface's share of the 10 ns period, and the scan ports get half of it. In ``func`` case analysis holds ``scan_en`` at 0. In ``shift`` it holds the scan flip-flops' SE pins at 1 and leaves ``scan_en`` free, because a clock gate whose SE is held constant passes no clock edge in the timer and would leave every register behind it untimed. The shift-mode SDCs of the hand-off set carry the same case analysis. The bank's ports take 65% of the period from the top (722 ps in ``func``, 6.5 ns in ``shift``) on ``req_*``, ``rsp_*`` and ``rst_n``, and the same scan budgets as the top.
+In shift mode the functional ports keep their interface's share of the 10 ns period, and the scan ports get half of it. In ``func`` case analysis holds ``scan_en`` at 0. In ``shift`` it holds the scan flip-flops' SE pins at 1 and leaves ``scan_en`` free, because a clock gate whose SE is held constant passes no clock edge in the timer and would leave every register behind it untimed. Release 1.3's hand-off set was written before this rule, and its shift-mode SDCs hold ``scan_en`` at 1, so shift mode must be timed with ``constraints/`` of commit 9619a56 (branch ``release-1.4``) until release 1.4's hand-off set is written. The bank's ports take 65% of the period from the top (722 ps in ``func``, 6.5 ns in ``shift``) on ``req_*``, ``rsp_*`` and ``rst_n``, and the same scan budgets as the top.
 
 Timing at these budgets, from the whole sign-off run of each level:
 

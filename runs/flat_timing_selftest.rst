@@ -138,6 +138,10 @@ leaves the clock gates and the macro write enables free. Nothing is then
 unconstrained, setup is +3,217.4 ps (sign-off gives +3,219 ps) and hold is
 42.5 ps.
 
+The SDCs now hold the scan flops' SE pins themselves, so the script reads
+shift mode from them like every other setting and no longer moves the case
+analysis (run t19).
+
 Selftest
 --------
 

@@ -105,3 +105,6 @@ tmem_bank,r18,final,0.084,0.000,0.013,,0,,13423,"bank of run t18, as r17 in ever
 tmem,t18,grt,-0.196,,0.002,0,,,59817,"40 entries, commit d3b98fe, 10 threads, 140.3 min; no overflow, 23.84% of resources; -888.4 ps before the repair at global route, -196.0 ps on 35 dependency-row endpoints after it"
 tmem,t18,route,-0.174,,-0.025,,0,,,"14 threads, 116.6 min to GDS; router 22,356 then 2,854 violations, 0 at the end, peak 44.3 GB; flow's final setup -174.3 ps SS, hold -24.9 ps SS, -19.0 ps FF"
 tmem,t18,final,-0.174,,-0.021,,,,,"first full pass at 40 entries, ECO stopped for time: sign-off setup -174.3 ps SS (346 endpoints), hold -20.8 ps FF; 65 slew pins; clock slew 159.8 ps; port skew 63.5 ps; spread 99.5 ps SS; IR 2.06% VDD, 1.87% VSS; no SLVT"
+tmem_bank,r19,final,0.084,,0.013,,0,,13423,"release 1.4 run: make signoff SIGNOFF_RECORD=1 of 9619a56 (release 1.3 with the mended shift-mode SDCs) from an empty build folder, 4 threads, 54.4 min to GDS on a slower machine; whole sign-off run SIGNOFF PASS (27 passed, lock run apart and passed); shift setup +3,213.5 ps SS, hold as func; every stage figure equals r17"
+tmem,t19,grt,0.020,,0.010,0,,,,"10 threads, 77.1 min; no overflow, 21.46% of resources used; figures after the repair at global route, as t17"
+tmem,t19,route,,,,,0,,,"14 threads: flow's final setup -18.50 ps SS, hold -20.71 ps SS, -15.61 ps FF, as t17; 111.8 min to GDS (detailed route 96.4 min, 13824 / 1487 / 1055 / 38 / 6 / 5 / 4 / 4 / 0, peak 34.7 GB); ECO stopped as it started, for time"

@@ -6,6 +6,8 @@ Ruian-TMEM is the tile memory and raster-order scoreboard of a mobile GPU shader
 
 Release 1.3 is the signed-off release. Its scoreboard has 24 entries, and it is built from commit c96f7f1 (tag `release-1.3`): a clone of that commit, then `make signoff`, rebuilds it with the RTL and flow of runs t17 and r17. Main holds the 40-entry derivative, the accepted depth nearest the planned size of about 200,000 cells. Its RTL is frozen at 40 entries with a 483.84 x 241.92 um die, and its first full pass (runs t18 and r18, commit d3b98fe) is **not signed off**. What it leaves open is listed under Status.
 
+Release 1.3's shift-mode constraints held the `scan_en` port at 1. That port also drives every clock gate's SE pin, and the timer passes no clock edge through a gate whose SE is constant, so in shift mode every register behind a clock gate went untimed, in sign-off and in the `*_shift_*.sdc` files of its hand-off set. The constraints now hold the scan flops' SE pins instead (`constraints/`, checked by `scripts/shift_clocks.tcl`). Release 1.4 is release 1.3 with that mend and the interface rules of the current interface specification, on branch `release-1.4` (commit 9619a56). Its release run (t19 with bank r19) signed off the bank in both modes and was stopped after the top's GDS for time, so release 1.4 is **not yet signed off**, and shift mode of release 1.3 should be timed with the SDCs of commit 9619a56, not with its hand-off set's shift SDCs.
+
 ## Targets and results
 
 ### Main, 40 entries: first full pass, not signed off
@@ -62,6 +64,17 @@ Release 1.3 is signed off from one `make signoff SIGNOFF_RECORD=1` on a clean cl
 | `make signoff` | about five hours | 4 h 9 min (14,981 s) on 15 cores as one command with two ECO rounds; SIGNOFF PASS at both levels (bank 28, top 29 passed), every project check passes | t17 and r17 |
 | hand-off views against the full layout | within 5 ps a port group | 35 of 36 port groups within 5 ps at SS and FF; input setup of `req` at FF reads 6.3 ps optimistic in the view on `req_valid[1]`, whose first net is long (**open**, `signoff/pending`) | `make handoff-boundary` on the hand-off set of t17 and r17 |
 
+### Release 1.4 run, 24 entries: stopped before the top's ECO
+
+Run t19 with bank run r19 is `make signoff SIGNOFF_RECORD=1` on a clean clone of commit 9619a56 (branch `release-1.4`) from an empty build folder (`runs/top_t19.rst`). Every stage figure equals t17 and r17, since no RTL or flow file changed. This machine ran the flow about 2.1 times slower than t17's, so the run was stopped as the top's ECO started, and the project's checks, flat timing and the top's sign-off run were run by hand on the top's database from before the ECO.
+
+| check | result | source |
+|---|---|---|
+| bank sign-off, both modes | SIGNOFF PASS (27 passed; `lock` passed in a run of its own); shift setup +3,213.5 ps at SS, hold as in `func` (+13.5 ps at FF) | sign-off, r19 |
+| shift-mode clocks and checks | pass at both levels on the final databases and on the bank's hand-off shift SDCs at SS, TT and FF. With release 1.3's SDCs the same databases fail: 900 of 959 bank and 4,284 of 5,574 top register clock pins without a clock | `scripts/shift_clocks.tcl`, r19 and t19 |
+| top before the ECO | setup -18.5 ps at SS in `func` (13 endpoints); hold -13.6 ps at SS, -10.1 ps at FF, equal in both modes; 12,706 endpoints timed in `shift` against 12,579 in `func`; 19 slew pins, clock slew 61.4 ps on 5 leaves; the ECO that mends these in t17 was not run | sign-off, t19 |
+| scan, reset, Vt, outline, IR, LVS, routing | pass as in t17: all 13,206 flops shifted, no SLVT | project checks and sign-off, t19 |
+
 ### Earlier releases
 
 | release | runs | commit | outcome |
@@ -84,10 +97,11 @@ Main (40 entries): the RTL is frozen at 40 entries with a 483.84 x 241.92 um top
 
 What is open or known to be weak in both:
 
+- Release 1.4 is not yet signed off: its release run stopped before the top's ECO (`release-1.4` in `signoff/pending`). Release 1.3's hand-off shift SDCs leave every register behind a clock gate untimed in shift mode, so shift mode is timed with the constraints of commit 9619a56 until release 1.4's hand-off set is written.
 - The top's Liberty view against the full layout (`make handoff-boundary` on the hand-off set of t17 and r17): 35 of 36 port groups within 5 ps. Input setup of `req` at FF reads 6.3 ps optimistic on `req_valid[1]`, whose 16.47 fF first net the view carries only as a lumped pin load; the checks are counted from the first loads, which leaves out that wire's delay (`signoff/pending`, `runs/handoff_boundary.rst`).
 - The ECO's detailed route visits every worker of the die in its first passes however few nets it routes, and new nets are priced by no parasitics until the final extraction (design review T16), which is why it runs with 10 ps margins. The path through a new session after DRT-1231 has not yet been met in a run (t16 and t17 met none).
 - Survivors of the mutants checks (`runs/bench_mutants.rst`): six are proved equal to the design at the bank's ports and macro pins (`make formal`), one more is caught by a new test, and six stay listed as weaknesses. Each of those six changes only what the bank shows at its own ports in cases that the top never reads (the bank's reset register stuck inactive, the bank's `rsp_valid` set in reset, output registers loaded between responses, a read on every store, format code 3, which the top never sends), so no test of the top's ports can catch them, and no bench of the bank alone exists. At 40 entries the default draw leaves one survivor, the first of the equal ones.
-- The workload's releases follow their grants closely, so it holds about 14 scoreboard entries at every depth, and no run sustains two checks per cycle with the scoreboard near full.
+- The workload's releases follow their grants closely, so it holds about 14 scoreboard entries at every depth. The `full` run fills the scoreboard and holds it within six entries of full at about 1.3 checks per cycle (its sender often lets the unreserved count fall to one), so no run sustains two checks per cycle with the scoreboard near full. Release 1.3's bench has no `full` run.
 - The hand-off views model the SDC's `BUFx4_ASAP7_75t_R` drivers on the top's inputs. A driver into the view's lumped pin load differs from one into the routed net (3.0 ps on `req_op[4]` at SS in t13f), and an integration that drives the inputs with another cell moves the boundary by the change in the first stage's delay (Ruian-TMEM integration notes, section Port budgets and timing views).
 - Release 1.3's limiting path is an input into an early clock gate: `req_op[8]` into the enable of `u_req_xbar/gen_port[2].gen_slot[0].u_entry_gate/u_icg` at +5.2 ps at SS, the gate's clock arriving about 161 ps before the registers' reference (integration notes, same section).
 
@@ -97,9 +111,9 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 
 From a fresh clone, in this order:
 
-1. `make ci` runs the test command (8 min 40 s on a clean clone of this branch with an empty HOME, on 8 cores beside a sign-off run) and builds the platform on the way.
+1. `make ci` runs the test command (19 min 9 s on a clean clone of commit c703e4d with an empty HOME, on 8 cores beside a sign-off run, on a machine about 2.1 times slower than t17's) and builds the platform on the way.
 2. `make signoff` rebuilds both levels from an empty build folder, repairs the top's last timing misses with two rounds of its ECO and runs every sign-off step (4 h 9 min in run t17 at 24 entries, see below; at 40 entries run t18 reached GDS in 4 h 46 min before the ECO). `build/` may be a link to a larger disk.
-3. `make handoff HANDOFF_RUN=t17 HANDOFF_BANK_RUN=r17` writes the views for chip integration from the final databases that `make signoff` left (the release's runs are t17 and r17; `TOP_VARIANT` stays at its default, `base`, since the ECO rounds of `make signoff` write the top's final database there), and `make handoff-boundary` compares the top's view with the full layout.
+3. `make handoff HANDOFF_RUN=t17 HANDOFF_BANK_RUN=r17` writes the views for chip integration from the final databases that `make signoff` left, and fails unless every shift SDC it writes passes `scripts/shift_clocks.tcl` (the release's runs are t17 and r17; `TOP_VARIANT` stays at its default, `base`, since the ECO rounds of `make signoff` write the top's final database there), and `make handoff-boundary` compares the top's view with the full layout.
 4. `make model` checks the protocol models (needs rumur), and `make formal` proves the bank equal with and without each mutant in `formal/mutants/` (about 15 minutes a proof on one core; `make formal-selftest` shows the proof failing on the observable mutants in `tests/cases/`).
 
 `make platform` builds the run-time ASAP7 platform in `build/platform/asap7` from the flow's platform folder. It copies the kit's Liberty, LEF and GDS views, Yosys maps and config.mk, leaving out the SLVT and SRAM-Vt views and the SLVT macros of the multi-bit flip-flop LEFs, and the copied config.mk refuses SLVT in `ASAP7_USE_VT`. A digest of the kit and the script keeps it from being rebuilt when nothing has changed. Before it replaces the platform, the script searches every file it wrote for an SLVT cell and stops if it finds one. `scripts/platform_check.py DIR` runs the same search on any platform folder and also fails on a leftover SLVT or SRAM-Vt file and on a config.mk without the refusal; `make platform-selftest` shows it failing on each of these bad inputs (`runs/bank_platform.rst`). `make vt-count` then confirms that no SLVT cell reached a final netlist or GDS.
@@ -124,6 +138,7 @@ From a fresh clone, in this order:
 | `scripts/flat_timing.sh CORNER MODE` | flat timing of the top with its eight banks from both levels' final netlists and SPEFs, with the bank alone beside it |
 | `scripts/check_outline.py` | the top's outline, bank rows, channels and layers, and the bank's utilization |
 | `scripts/clock_report.tcl` | clock arrivals by branch, insertion delay and skew of a level |
+| `scripts/shift_clocks.tcl` | a level timed in shift mode with its SDC: fails on a register or macro clock pin without a clock edge or a data pin without setup and hold checks (`make shift-clocks-selftest`) |
 | `scripts/buffer_count.tcl` | a level's buffers and inverters by kind (strip repeaters, hold, clock tree, balance, repair, ports, synthesis) |
 
 `make signoff` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores. After the clean step it builds the platform and the bank to GDS on 4 threads, and then the bank's views (`BANK_ECO=1` runs the bank's timing ECO between the two). The top then runs to global route on 10 threads beside the bank's sign-off run (`-j 4`), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended, followed by two rounds of the top's timing ECO on 14 threads, the second on the extraction of the first (`TOP_ECO_ROUNDS`; `TOP_ECO=0` leaves the ECO out). After the ECO, the top's sign-off run (`-j 8`), which reads the bank's sign-off report, runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step. `build/signoff/summary.txt` lists every step with PASS, FAIL or OPEN, its figure and its start, end and wall seconds, and ends with the total wall time; the command fails unless every step passed. A release run adds `SIGNOFF_RECORD=1`, which writes both sign-off runs to `runs/signoff.csv`. The record holds the figures written by runs t17 and r17, which equal those of t16 and r16.
@@ -144,7 +159,7 @@ One `make signoff SIGNOFF_RECORD=1` on a clean clone of commit 358c265 with an e
 
 `make handoff` writes the views that chip integration receives, for the bank and the top, from each level's final database, whose database, SPEF and GDS are copied first. Under `build/handoff/LEVEL/` it writes the GDS (the top's holds the eight banks), an abstract LEF, Liberty views at SS, TT and FF with a `_min` view of each for hold (read with `read_liberty -max` and `-min`), the netlist with and without fill, tap and decap cells, the SPEF (one extraction rule set serves all three corners), and the SDC of each mode at each corner. `build/handoff/manifest.tsv` lists every file with its level, kind, run, commit and sha256; `HANDOFF_RUN` and `HANDOFF_BANK_RUN` name the runs. The target fails on a missing or empty input or view (`make handoff-selftest`). `make handoff-boundary` times the top's view as a black box with the func-mode port budgets and fails when a port group differs from the full layout by more than 5 ps (`make handoff-boundary-selftest`, `runs/handoff_boundary.rst`). The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that writes them. The top's views are therefore written with the slew that the SDC's driver (`BUFx4_ASAP7_75t_R`) gives each input, and their input checks are measured behind those drivers, both in a session of their own before the Liberty session; an integration that drives the top otherwise should expect its boundary to move by the change in the first stage's delay. On the release set of t17 and r17 (36 files in 15 min, five sessions side by side) 35 of 36 port groups are within 5 ps; input setup of `req` at SS, 5.4 ps pessimistic on t13f's set, reads 0.5 ps, and input setup of `req` at FF reads 6.3 ps optimistic on `req_valid[1]` (**open**, `signoff/pending`, `runs/handoff_boundary.rst`).
 
-`.ci/run` runs `make ci` on a clean checkout; on a clean clone of commit 8a964b2 with an empty HOME it took 6 min 30 s on 8 cores and passed. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
+`.ci/run` runs `make ci` on a clean checkout; on a clean clone of commit c703e4d with an empty HOME it took 19 min 9 s on 8 cores beside run t19 and passed. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
 
 ## Layout of the repository
 
