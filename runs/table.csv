@@ -108,3 +108,4 @@ tmem,t18,final,-0.174,,-0.021,,,,,"first full pass at 40 entries, ECO stopped fo
 tmem_bank,r19,final,0.084,,0.013,,0,,13423,"release 1.4 run: make signoff SIGNOFF_RECORD=1 of 9619a56 (release 1.3 with the mended shift-mode SDCs) from an empty build folder, 4 threads, 54.4 min to GDS on a slower machine; whole sign-off run SIGNOFF PASS (27 passed, lock run apart and passed); shift setup +3,213.5 ps SS, hold as func; every stage figure equals r17"
 tmem,t19,grt,0.020,,0.010,0,,,,"10 threads, 77.1 min; no overflow, 21.46% of resources used; figures after the repair at global route, as t17"
 tmem,t19,route,,,,,0,,,"14 threads: flow's final setup -18.50 ps SS, hold -20.71 ps SS, -15.61 ps FF, as t17; 111.8 min to GDS (detailed route 96.4 min, 13824 / 1487 / 1055 / 38 / 6 / 5 / 4 / 4 / 0, peak 34.7 GB); ECO stopped as it started, for time"
+tmem,t19,final,-0.019,,-0.014,,0,,,"before any ECO, checks by hand: sign-off SIGNOFF FAIL (26 passed; slack, clocks, electrical, record); setup -18.5 ps SS; hold -10.1 ps FF, shift hold as func over 12,706 endpoints; shift_clocks passes at both levels; DRC passes on 212 of 1,058 windows"

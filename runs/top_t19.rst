@@ -99,6 +99,11 @@ left out add no miss of their own. Shift setup passes.
    clock-top-slow         FAIL  all 5574 sinks: min 701.6 mean 727.4 max 766.8 ps, spread 65.2 ps (limit 55.6 ps)
    flat-shift-fast        FAIL  inside a bank: hold 13.5 ps flat (u_bank_0) against 13.5 ps alone, +0.0 ps; top: FLAT TIMING FAIL (1): hold slack -9.7 ps
 
+The top's sign-off run ended SIGNOFF FAIL with 26 passed. It failed slack,
+clocks and electrical as shown, and record on setup and hold against t17's
+recorded figures. DRC passed on 212 of the die's 1,058 windows, and LVS, IR,
+routing, power, gatesim, mutants, levels and goals passed.
+
 The spread at SS and flat timing's hold miss are the pre-ECO state that t17's
 ECO mended (its spread after the ECO was 55.3 ps).
 
@@ -134,7 +139,7 @@ was stopped after the top's GDS (see below).
      - 111.8 min
    * - project checks, flat timing and top sign-off run, by hand
      - 2, 2 and ``-j 8``
-     - 26 min, 15 min and (running)
+     - 26 min, 15 min and 52.5 min
 
 Not run
 -------

@@ -72,7 +72,7 @@ Run t19 with bank run r19 is `make signoff SIGNOFF_RECORD=1` on a clean clone of
 |---|---|---|
 | bank sign-off, both modes | SIGNOFF PASS (27 passed; `lock` passed in a run of its own); shift setup +3,213.5 ps at SS, hold as in `func` (+13.5 ps at FF) | sign-off, r19 |
 | shift-mode clocks and checks | pass at both levels on the final databases and on the bank's hand-off shift SDCs at SS, TT and FF. With release 1.3's SDCs the same databases fail: 900 of 959 bank and 4,284 of 5,574 top register clock pins without a clock | `scripts/shift_clocks.tcl`, r19 and t19 |
-| top before the ECO | setup -18.5 ps at SS in `func` (13 endpoints); hold -13.6 ps at SS, -10.1 ps at FF, equal in both modes; 12,706 endpoints timed in `shift` against 12,579 in `func`; 19 slew pins, clock slew 61.4 ps on 5 leaves; the ECO that mends these in t17 was not run | sign-off, t19 |
+| top before the ECO | setup -18.5 ps at SS in `func` (13 endpoints); hold -13.6 ps at SS, -10.1 ps at FF, equal in both modes; 12,706 endpoints timed in `shift` against 12,579 in `func`; 19 slew pins, clock slew 61.4 ps on 5 leaves; the ECO that mends these in t17 was not run; the top's sign-off run ends SIGNOFF FAIL (26 passed; slack, clocks, electrical, record) | sign-off, t19 |
 | scan, reset, Vt, outline, IR, LVS, routing | pass as in t17: all 13,206 flops shifted, no SLVT | project checks and sign-off, t19 |
 
 ### Earlier releases
