@@ -1,11 +1,47 @@
-Run t19: shift-mode constraints on the release 1.3 design
-=========================================================
+Run t19: the release run of release 1.4
+=======================================
 
 Run t19 with bank run r19 is ``make signoff SIGNOFF_RECORD=1`` on a clean
 clone of commit 9619a56 (branch ``release-1.4``) with an empty build folder.
 That commit is release 1.3 with the shift-mode constraints mended and the
 interface rules stated. No RTL or flow file differs from release 1.3, and the
 flow reads the SDCs in its own mode, whose lines did not change.
+
+The run was stopped after the top's GDS, because this machine runs the flow
+about twice as slowly as t17's and the whole command would have outlasted
+the working session. It was resumed in the same clone and build folder from
+the step that follows, the top's timing ECO, with the project checks, flat
+timing and the top's sign-off run after it, as ``make signoff`` orders them
+(``flow/signoff.mk``, ORDER OF THE STEPS). The steps are the recipes of
+``make signoff``, called from a make file outside the repository that includes
+the project's Makefile, so that the finished steps were not run again. Every
+step passed, both levels are signed off in both modes, and ``signoff run
+--release`` passes at both levels.
+
+The make file, run as ``make -f resume.mk resume SIGNOFF_RECORD=1`` from the
+clone's root (it lay outside the clone, and its path is shortened here), with the summary cut back to the lines up to ``top-gds`` and the
+logs and reports of the checks run by hand while stopped moved aside:
+
+.. code-block:: make
+
+   # Resumes make signoff after its top-gds step, in the same clone and build folder (outside the repository).
+   include Makefile
+   .PHONY: resume resume-eco resume-checks resume-flat resume-top
+   resume-eco:
+   	$(recipe_top-eco)
+   	@touch $(SIGNOFF_STAMPS)/top-eco
+   resume-checks: resume-eco
+   	$(recipe_signoff-checks)
+   	@touch $(SIGNOFF_STAMPS)/signoff-checks
+   resume-flat: resume-eco
+   	$(recipe_signoff-flat)
+   	@touch $(SIGNOFF_STAMPS)/signoff-flat
+   resume-top: resume-eco
+   	$(recipe_signoff-top)
+   	@touch $(SIGNOFF_STAMPS)/signoff-top
+   resume:
+   	-$(MAKE) -f resume.mk --no-print-directory --keep-going -j3 resume-checks resume-flat resume-top
+   	$(MAKE) -f resume.mk --no-print-directory signoff-summary
 
 Fault and fix
 -------------
@@ -58,6 +94,10 @@ lock in place passed.
 .. code-block:: text
 
    signoff-bank   PASS  SIGNOFF PASS tmem_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   --release      SIGNOFF PASS tmem_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The bank's record differs from release 1.3's in one figure: shift mode now
+times 5,343 endpoints where it timed 5,304 (``timed_endpoints``).
 
 In shift mode the bank's case analysis covers the 955 scan flops' SE pins.
 Setup is +3,213.5 ps at SS, +3,293.4 ps at TT and +3,334.9 ps at FF, and hold
@@ -73,48 +113,109 @@ the flow's final setup -18.50 ps at SS, hold -20.71 ps at SS and -15.61 ps at
 FF. Detailed route went 13,824 / 1,487 / 1,055 / 38 / 6 / 5 / 4 / 4 / 0 in
 96.4 min with a peak of 34.7 GB.
 
-The ECO was stopped as it started. The project checks, flat timing and the
-top's sign-off run (``-j 8``) were then run by hand on the same build, with
-the lock folder beside the clone. Before the ECO the top fails as t17 did
-before its ECO:
+Before the ECO
+~~~~~~~~~~~~~~
+
+While the run was stopped, the project checks, flat timing and the top's
+sign-off run were run on the database from before the ECO. They failed as t17
+did before its ECO: sign-off SIGNOFF FAIL with 26 passed (slack, clocks,
+electrical and record), setup -18.5 ps at SS on 13 endpoints, hold -13.6 ps at
+SS and -10.1 ps at FF, 19 slew pins, clock slew 61.4 ps on 5 leaves, and a
+spread of 65.2 ps at SS. Shift mode timed 12,706 endpoints against 12,579 in
+functional mode (the clock gates' SE pins and the paths from ``scan_en``), and
+its worst hold at each corner, and its set of missing endpoints, were the
+functional ones, so the registers that the old constraints left out added no
+miss of their own. DRC passed on 212 of the die's 1,058 windows.
+
+The ECO
+~~~~~~~
+
+The two rounds repeat t17's: round one split four clock leaves (10 of 5,574
+clock pins were over 55 ps at TT, worst 61.4 ps), took out no balance buffer
+(spread 53.0 ps by its estimate) and routed 1,458 nets again in 3,280 / 1,541
+/ 20 / 2 / 2 / 0 violations; round two routed 303 nets in 683 / 248 / 2 / 0.
+No DRT-1231 came up. The flow's final report read setup +12.58 ps at SS and
+hold +25.68 ps at SS and +7.88 ps at FF.
+
+Sign-off
+~~~~~~~~
 
 .. code-block:: text
 
-   fail setup/func/SS: -0.018501 ns (at least 0), u_req_xbar/gen_port[2].read_slot$_SDFF_PN0_/QN to u_req_xbar/bank_req_data[532]$_DFF_P_/D; 13 of 12579 endpoints miss
-   fail hold/func/FF: -0.010106 ns (at least 0), req_data[194] to u_req_xbar/gen_port[1].gen_slot[1].entry[93]$_DFF_P_/D; 13 of 12579 endpoints miss
-   fail hold/shift/FF: -0.010106 ns (at least 0), req_data[194] to u_req_xbar/gen_port[1].gen_slot[1].entry[93]$_DFF_P_/D; 13 of 12706 endpoints miss
-   fail slew/func/SS: 19 pins over; worst u_req_xbar/_11697_/Y 0.3745 ns (at most 0.32)
-   fail slew/func/TT: 61.395 ps (at most 60), u_req_xbar/gen_port[1].gen_slot[1].entry[31]$_DFF_P_/CLK; 5 of 5566 pins over
+   signoff-top    PASS  SIGNOFF PASS tmem: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   --release      SIGNOFF PASS tmem: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   clock-top-slow PASS  all 5574 sinks: min 701.6 mean 727.7 max 756.9 ps, spread 55.3 ps (limit 55.6 ps)
+   clock-top-fast PASS  all 5574 sinks: min 413.5 mean 429.0 max 457.4 ps, spread 43.9 ps (limit 55.6 ps)
+   flat-shift-fast PASS inside a bank: hold 13.5 ps flat (u_bank_0) against 13.5 ps alone, +0.0 ps; top: FLAT TIMING PASS
+   shift-clocks-top PASS shift-clocks: PASS every register and macro clock pin has a clock and every data pin a setup and a hold check
+   scan-shift-top PASS  scan flops in the netlist: 13206, on chains: 13206
+   make signoff ended 2026-12-24 05:11:31, wall time 9 h 34 min (34445 s)
 
-Shift mode now times 12,706 endpoints against 12,579 in functional mode (the
-clock gates' SE pins and the paths from ``scan_en``), and its worst hold at
-each corner is the functional one, so the registers that the old constraints
-left out add no miss of their own. Shift setup passes.
+.. list-table:: Top sign-off slack, t19, registers and outputs (ps)
+   :header-rows: 1
+
+   * - check
+     - SS
+     - TT
+     - FF
+   * - setup, ``func``
+     - +5.2
+     - +146.1
+     - +210.7
+   * - hold, ``func``
+     - +25.7
+     - +15.0
+     - +8.8
+   * - setup, ``shift``
+     - +3,435.9
+     - +3,908.9
+     - +4,141.6
+   * - hold, ``shift``
+     - +25.7
+     - +15.0
+     - +8.8
+
+Each figure is the worst of the register and the output checks. Functional
+setup and hold are t17's. Shift setup is now limited by ``scan_en`` into a clock gate's SE
+pin (``u_ret_xbar/gen_port[2].u_response_gate/u_icg_part3/SE``), a path that
+release 1.3's case analysis held constant; t17 read +4,498.3 ps at SS. Shift
+hold equals functional hold at every corner. Clock slew is 49.4 ps at TT,
+port skew 17.1 ps at SS, no pin is over the slew limit (worst 0.298 ns at
+SS), IR drop is 1.93% on VDD and 1.73% on VSS, and power is 279.1 mW, all as
+in t17. ``signoff run --release`` on the same databases, with ``-j 14``
+after the run, passed with 30 (``record`` included) in 41 min. ``runs/signoff.csv`` as written by this run differs from release
+1.3's in one figure of each level, ``timed_endpoints``: 26,529 for 26,402 at
+the top and 5,343 for 5,304 in the bank.
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make -j3 handoff HANDOFF_RUN=t19 HANDOFF_BANK_RUN=r19 HANDOFF_THREADS=1``
+wrote the 36 files of both levels in 36 min, beside the project checks and
+the top's sign-off run, and checked every shift SDC:
 
 .. code-block:: text
 
-   shift-clocks-bank      PASS  shift-clocks: PASS every register and macro clock pin has a clock and every data pin a setup and a hold check
-   shift-clocks-top       PASS  shift-clocks: PASS every register and macro clock pin has a clock and every data pin a setup and a hold check
-   scan-shift-top         PASS  scan flops in the netlist: 13206, on chains: 13206
-   clock-top-slow         FAIL  all 5574 sinks: min 701.6 mean 727.4 max 766.8 ps, spread 65.2 ps (limit 55.6 ps)
-   flat-shift-fast        FAIL  inside a bank: hold 13.5 ps flat (u_bank_0) against 13.5 ps alone, +0.0 ps; top: FLAT TIMING FAIL (1): hold slack -9.7 ps
+   handoff: build/handoff/tmem/tmem.gds: 8 tmem_bank references, a cell of 169440 instances and 4 macros
+   HANDOFF PASS: 36 files of runs tmem=t19, tmem_bank=r19 at 9619a561707ddc865e396720c5203040d8dcafb2-dirty in build/handoff/manifest.tsv
+   shift-clocks: PASS every register and macro clock pin has a clock and every data pin a setup and a hold check
 
-The top's sign-off run ended SIGNOFF FAIL with 26 passed. It failed slack,
-clocks and electrical as shown, and record on setup and hold against t17's
-recorded figures. DRC passed on 212 of the die's 1,058 windows, and LVS, IR,
-routing, power, gatesim, mutants, levels and goals passed.
+The manifest names the commit as dirty because the bank's sign-off run had
+already written its record into ``runs/signoff.csv`` in the clone. The top's
+shift SDCs hold the SE pins of its 5,566 own scan flops at 1 and the bank's
+those of its 955.
 
-The spread at SS and flat timing's hold miss are the pre-ECO state that t17's
-ECO mended (its spread after the ECO was 55.3 ps).
+``make handoff-boundary`` on this set gives t17's comparison line for line:
+35 of 36 port groups within 5 ps, input setup of ``req`` at FF 6.3 ps
+optimistic in the view on ``req_valid[1]`` (``runs/handoff_boundary.rst``).
 
 Wall times
 ----------
 
-This machine ran the flow about 2.1 times slower than t17's: the bank took
-54.4 min to GDS (26.2 min in r17) and the top 77.1 min to global route (35.0
-min in t17). At that rate a whole ``make signoff`` with the two ECO rounds
-takes about 8.5 hours, longer than the working session, so the release run
-was stopped after the top's GDS (see below).
+This machine ran the flow 1.8 to 2.4 times slower by step than t17's. The
+summary's wall time of 9 h 34 min includes the 1 h 21 min between the stop
+after the top's GDS (23:42:14) and the resume (01:03:27), so the steps took
+8 h 13 min.
 
 .. list-table::
    :header-rows: 1
@@ -122,28 +223,36 @@ was stopped after the top's GDS (see below).
    * - step
      - threads
      - wall time
+     - t17
    * - bank to GDS
      - 4
      - 54.4 min
+     - 26.2 min
    * - bank views
      - 4
      - 85 s
+     - 42 s
    * - bank sign-off run, beside the top
      - ``-j 4``
      - 15.2 min
+     - 7.5 min
    * - top to global route
      - 10
      - 77.1 min
+     - 35.0 min
    * - top detailed route to GDS
      - 14
      - 111.8 min
-   * - project checks, flat timing and top sign-off run, by hand
-     - 2, 2 and ``-j 8``
-     - 26 min, 15 min and 52.5 min
-
-Not run
--------
-
-- The top's two ECO rounds, and with them the top's sign-off pass, the
-  hand-off set of release 1.4 and its record in ``runs/signoff.csv``.
-- ``signoff run --release`` at either level.
+     - 63.2 min
+   * - top timing ECO, two rounds
+     - 14
+     - 186.5 min
+     - 99.4 min
+   * - project checks and flat timing, beside the top's sign-off run
+     - 2 and 2
+     - 30.3 and 15.8 min
+     - 12.4 and 6.6 min
+   * - top sign-off run
+     - ``-j 8``
+     - 61.6 min
+     - 25.2 min
