@@ -146,6 +146,9 @@ ci-bank: $(PLATFORM_STAMP)
 	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py \
 	  --database $(CI_BANK_DB) --config flow/tmem_bank/config.mk
 	signoff run signoff/tmem_bank.toml --early $(CI_BANK_DB) --out build/ci/bank_early
+	DATABASE=$(CI_BANK_DB) SDC=constraints/tmem_bank.sdc MACROS=fakeregfile_128x64 \
+	  LIBS="$(call corner_libs,SS) $(LIB_NLDM)/fakeregfile_128x64.lib" \
+	  $(OPENROAD) -no_init -exit scripts/shift_clocks.tcl
 
 FORCE:
 

@@ -10,7 +10,7 @@ ci-function:
 	signoff run signoff/tmem.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/ci/tmem_function
 	signoff run signoff/tmem_bank.toml --only lock,design,bench -j $(CI_CORES) --out build/ci/bank_function
 
-ci-own: platform-selftest route-times-selftest
+ci-own: platform-selftest route-times-selftest shift-clocks-selftest
 	scripts/reset_x.sh
 	scripts/reset_x_selftest.sh
 
@@ -22,6 +22,22 @@ route-times-selftest:
 	! python3 scripts/route_worker_times.py tests/cases/route_worker_times/bad_line.log >/dev/null 2>&1
 	! python3 scripts/route_worker_times.py tests/cases/route_worker_times/no_workers.log >/dev/null 2>&1
 	@echo "route_worker_times selftest: PASS (good log read, bad line and missing workers fail)"
+
+# The shift-mode clock check fails on a clock gate whose SE is held by case analysis on scan_en, and
+# passes once the scan flops' SE pins are held instead
+SHIFT_CLOCKS_CASE := NETLIST=tests/cases/shift_clocks/gated.v TOP=gated \
+  LIBS=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+.PHONY: shift-clocks-selftest
+shift-clocks-selftest: $(PLATFORM_STAMP)
+	mkdir -p build/shift_clocks_selftest
+	! $(SHIFT_CLOCKS_CASE) SDC=tests/cases/shift_clocks/port.sdc sta -no_init -no_splash -exit scripts/shift_clocks.tcl \
+	  >build/shift_clocks_selftest/port.log 2>&1
+	grep -q '^shift-clocks: FAIL 2 clock pins without a clock' build/shift_clocks_selftest/port.log
+	$(SHIFT_CLOCKS_CASE) SDC=tests/cases/shift_clocks/pins.sdc sta -no_init -no_splash -exit scripts/shift_clocks.tcl \
+	  >build/shift_clocks_selftest/pins.log 2>&1
+	grep -q '^shift-clocks: PASS' build/shift_clocks_selftest/pins.log
+	@echo "shift_clocks selftest: PASS (held scan_en port fails, held scan flop SE pins pass)"
 
 ci-top-early: $(PLATFORM_STAMP) $(BANK_PLACEHOLDER_DIR)/tmem_bank.lef
 	rm -rf build/ci/tmem

@@ -24,9 +24,21 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
-# Shift mode holds scan_en high, so the chains are timed at the shift clock and every clock gate is open.
+# Shift mode holds the scan flops' SE pins high, found by query, so the chains are timed at the shift
+# clock. scan_en itself stays free: an ICG whose SE is held constant passes no clock edge in the timer,
+# which would leave every register behind a clock gate unclocked.
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_enables {}
+  foreach pin [get_pins -hierarchical -quiet -filter "lib_pin_name == SE" *] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend scan_enables $pin
+    }
+  }
+  if {[llength $scan_enables] == 0} {
+    error "tmem.sdc: shift mode finds no scan flop"
+  }
+  # The scan flops' SE pins are held at 1 in shift mode.
+  set_case_analysis 1 $scan_enables
 }
 
 # DRIVERS AND LOADS

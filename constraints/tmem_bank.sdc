@@ -34,10 +34,23 @@ if {$mode eq "flow"} {
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
-# Shift mode: every scan flop takes SI, the clock gates are open and the
-# macro write enables are held off.
+# Shift mode: every scan flop takes SI. The case analysis is on the scan
+# flops' SE pins, found by query, and not on scan_en: an ICG whose SE is held
+# constant passes no clock edge in the timer, which would leave every register
+# behind a clock gate unclocked. scan_en stays free, so the clock gates pass the
+# clock and the macro write enables are timed at the shift clock.
 if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_enables {}
+  foreach pin [get_pins -hierarchical -quiet -filter "lib_pin_name == SE" *] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend scan_enables $pin
+    }
+  }
+  if {[llength $scan_enables] == 0} {
+    error "tmem_bank.sdc: shift mode finds no scan flop"
+  }
+  # The scan flops' SE pins are held at 1 in shift mode.
+  set_case_analysis 1 $scan_enables
 }
 
 # DERATES

@@ -134,6 +134,12 @@ $(foreach corner,slow fast,\
     SPEF=$(TOP_FINAL)/6_final.spef BLOCK_DELAYS="tmem_bank $(call bank_insertion,$(corner))" \
     MAX_SKEW_PS=$(CLOCK_SKEW_LIMIT_PS) REPORT=$(SIGNOFF_DIR)/clock_top_$(corner).rpt \
     $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) scripts/clock_report.tcl,spread|CLOCK REPORT FAIL)$(newline))
+$(call signoff_step,shift-clocks-bank,DATABASE=$(BANK_FINAL)/6_final.odb SDC=constraints/tmem_bank.sdc \
+  LIBS="$(call corner_libs,SS) $(LIB_NLDM)/fakeregfile_128x64.lib" MACROS=fakeregfile_128x64 \
+  REPORT=$(SIGNOFF_DIR)/shift_clocks_bank.rpt $(OPENROAD) -no_init -exit scripts/shift_clocks.tcl,^shift-clocks: (PASS|FAIL))
+$(call signoff_step,shift-clocks-top,DATABASE=$(TOP_FINAL)/6_final.odb SDC=constraints/tmem.sdc \
+  LIBS="$(call corner_libs,SS) $(BANK_VIEW_DIR)/tmem_bank_slow.lib" MACROS=tmem_bank \
+  REPORT=$(SIGNOFF_DIR)/shift_clocks_top.rpt $(OPENROAD) -no_init -exit scripts/shift_clocks.tcl,^shift-clocks: (PASS|FAIL))
 $(call signoff_step,outline,$(OPENROAD) -python -no_init -exit scripts/check_outline.py --database $(TOP_FINAL)/6_final.odb \
   --bank-database $(BANK_FINAL)/3_place.odb --config flow/tmem/config.mk,check_outline:)
 endef

@@ -252,23 +252,6 @@ if {[catch {
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
   }
 
-  # SHIFT MODE CLOCK GATES
-  # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode every register
-  # behind a clock gate would go untimed. The case analysis on scan_en is moved to the scan flops' SE
-  # pins, and the clock gates and macro write enables are timed with scan_en free.
-  if {$mode eq "shift"} {
-    run "shift mode case analysis" {
-      unset_case_analysis [get_ports scan_en]
-      set scan_enables {}
-      foreach pin [get_pins -hierarchical -quiet -filter "lib_pin_name == SE" *] {
-        if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
-          lappend scan_enables $pin
-        }
-      }
-      set_case_analysis 1 $scan_enables
-    }
-    say "shift mode   case analysis 1 on [llength $scan_enables] scan flop SE pins in place of scan_en"
-  }
   foreach {clock reference} [array get ::clock_arrival::chosen] {
     say "reference    port budgets count from [lindex [split $clock ,] 1]"
   }
