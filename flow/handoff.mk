@@ -29,6 +29,19 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF_DIR) --run tmem=$(HANDOFF_RUN) --run tmem_bank=$(HANDOFF_BANK_RUN) \
 	  $(foreach level,$(HANDOFF_LEVELS),--source $(level)=$(call handoff_source,$(level))) \
 	  $(foreach view,$^,--view $(view))
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_shift_clocks,$(level),$(corner))$(newline)))
+
+# The written shift SDCs keep every register behind a clock gate clocked and checked
+handoff_corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+handoff_macro_libs = $(if $(filter tmem,$(1)),$(HANDOFF_BANK_VIEWS)/tmem_bank_$(2).lib,$(LIB_NLDM)/fakeregfile_128x64.lib)
+define handoff_shift_clocks
+	DATABASE=$(HANDOFF_DIR)/$(1)/source/6_final.odb SDC=$(HANDOFF_DIR)/$(1)/$(1)_shift_$(2).sdc \
+	  LIBS="$(call corner_libs,$(call handoff_corner_tag,$(2))) $(call handoff_macro_libs,$(1),$(2))" \
+	  MACROS=$(if $(filter tmem,$(1)),tmem_bank,fakeregfile_128x64) REPORT=$(HANDOFF_DIR)/$(1)/shift_clocks_$(2).rpt \
+	  $(OPENROAD) -no_init -exit scripts/shift_clocks.tcl >$(HANDOFF_DIR)/$(1)/shift_clocks_$(2).log 2>&1 \
+	  || { grep '^shift-clocks:' $(HANDOFF_DIR)/$(1)/shift_clocks_$(2).log; exit 1; }
+	grep '^shift-clocks: PASS' $(HANDOFF_DIR)/$(1)/shift_clocks_$(2).log
+endef
 
 define handoff_level
 # One copy of the level's results, checked before any session reads it
