@@ -115,7 +115,7 @@ A second review worked four more cases through the plan and the RTL as they stoo
    * - R2
      - All four ports contend for one bank. Quad A's store waits at the head of port 0's skid buffer while the sender releases A. Quad B at the same position is granted four cycles later, and its load of the same word on another port reaches the bank before A's store and returns the old data.
      - serious
-     - Every store now returns an acknowledgement on its own port, in the slot a load would use, with zero data and the store's tag. The sender releases a quad, or passes a compute barrier, only after its stores are acknowledged. A load accepted in the cycle of the acknowledgement or later, on any port, sees the store.
+     - Every store now returns an acknowledgement on its own port, in the slot a load would use, with zero data and the store's tag. The sender releases a quad, or passes a compute barrier, only after the responses of its loads and atomics and the acknowledgements of its stores have been shown. A load accepted in the cycle of the acknowledgement or later, on any port, sees the store.
      - ``ordering`` (12 rounds of a store that waits behind the other ports, released at its acknowledgement, and a raster-order blend of 16 quads). With the release moved to the store's handshake, B's load returned the old data in all 12 rounds.
      - fixed
    * - R3

@@ -12,7 +12,7 @@ Neighbours
 The neighbours must keep the interface specification's rules, which the block does not check. The ones that shape the chip around it:
 
 - Responses and grants have no ready. The register file and the dispatcher take them in the cycle in which they are shown.
-- Every store is acknowledged on the east edge (``rsp_valid`` with the store's tag and zero data). The unit that releases a quad or passes a compute barrier must see those acknowledgements first (Ruian-TMEM interface specification, section Store acknowledgement).
+- Every store is acknowledged on the east edge (``rsp_valid`` with the store's tag and zero data). The unit that releases a quad must first see the responses of all the quad's loads and atomics and the acknowledgements of all its stores, and the unit that passes a compute barrier must first see the same for every access from before the barrier (Ruian-TMEM interface specification, section Store acknowledgement).
 - The dispatcher keeps sequences in order and within their span, and releases only grants it holds (Ruian-TMEM interface specification, section Sender rules).
 
 Outline
@@ -102,7 +102,7 @@ The obstruction was read from r17's abstract, which is the LEF that t17 was buil
 Clock
 =====
 
-``clk`` is the block's only clock, 1.111 ns in functional mode and 10 ns in scan shift. There are no synchronizers, so the neighbours must run on the same clock.
+``clk`` is the block's only clock, 1.111 ns in functional mode and 10 ns in scan shift. There are no synchronizers, so the neighbours must run on the same clock. ``clk`` may stop, high or low, between cycles outside reset, and the block holds its state.
 
 The clock enters on the west edge in line with the channel between the bank rows (y = 113.58 um in t17). Clock buffers and clock gates are LVT.
 
@@ -157,7 +157,7 @@ Reset
 - A reset empties the skid buffers, pipelines and scoreboard, voids every outstanding grant, and returns the split to 0 and every field format to fp32. SRAM contents are undefined afterwards.
 - With ``rst_n`` high from cycle 0, all three readies rise in cycle 2, when the banks have left reset, and a transfer offered in cycle 2 is served. The earliest grant is in cycle 6 and the earliest response in cycle 9.
 - Every control output is known from the cycle after ``rst_n`` is first seen low, including after power-up (``scripts/reset_x.sh`` passes on the RTL and on the final netlists of t17 and r17).
-- The dispatcher takes the first cycle with ``ord_release_ready`` low as a reset and drops the releases it owes (Ruian-TMEM interface specification, section Sender rules).
+- The load-store pipeline and the dispatcher are reset with the block, or take the first cycle with ``ord_release_ready`` low as a reset and stop waiting for the responses and grants of everything they sent up to the cycle before. A dispatcher that does so also drops the releases it owes (Ruian-TMEM interface specification, sections Reset and Sender rules).
 
 The full cycle table is in the Ruian-TMEM interface specification, section Reset.
 
@@ -204,7 +204,7 @@ The chip must meet these external delays against ``clk``. Minimum delays are zer
    ``clk``                            in    west   none       none        ``BUFx4_ASAP7_75t_R``
    =================================  ====  =====  =========  ==========  =======================
 
-In shift mode the functional ports keep their interface's share of the 10 ns period, and the scan ports get half of it. ``scan_en`` is held at 0 by case analysis in ``func`` and at 1 in ``shift``. The bank's ports take 65% of the period from the top (722 ps in ``func``, 6.5 ns in ``shift``) on ``req_*``, ``rsp_*`` and ``rst_n``, and the same scan budgets as the top.
+In shift mode the functional ports keep their interface's share of the 10 ns period, and the scan ports get half of it. In ``func`` case analysis holds ``scan_en`` at 0. In ``shift`` it holds the scan flip-flops' SE pins at 1 and leaves ``scan_en`` free, because a clock gate whose SE is held constant passes no clock edge in the timer and would leave every register behind it untimed. The shift-mode SDCs of the hand-off set carry the same case analysis. The bank's ports take 65% of the period from the top (722 ps in ``func``, 6.5 ns in ``shift``) on ``req_*``, ``rsp_*`` and ``rst_n``, and the same scan budgets as the top.
 
 Timing at these budgets, from the whole sign-off run of each level:
 

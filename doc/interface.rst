@@ -9,6 +9,7 @@ Conventions
 
 - All ports are synchronous to the rising edge of ``clk``.
 - A transfer on a valid/ready pair takes place in the cycle in which both are high. We call it the handshake cycle h. It is captured at the edge that ends cycle h, and a result "in cycle h+N" is shown by an output register during cycle h+N.
+- An offer may change or be withdrawn while its ready is low.
 - Responses and grants have no ready. The receiver must take them in the cycle they are shown.
 - Ports are packed vectors with port or lane 0 in the low bits. A field of width W for port p is at bits W*p+W-1 down to W*p. Lane l of port p's data is ``req_data[128p+32l+31:128p+32l]``, and bit b of a port's mask enables byte b of its 128-bit word, so lane l owns mask bits 4l to 4l+3.
 - Data outputs are don't-care in a cycle in which their valid is low.
@@ -347,14 +348,12 @@ A request that wins arbitration in cycle d is loaded into the bank request regis
 Store acknowledgement
 ---------------------
 
-A store acknowledged in cycle k won its bank in cycle k-6. A load or atomic on any port whose handshake is in cycle k or later is therefore served after the store and sees its bytes. A load on another port accepted before cycle k may reach the bank first, because the store may still be waiting at its skid buffer head behind other ports (One word in consecutive cycles).
+A store acknowledged in cycle k won its bank in cycle k-6. A load or atomic on any port whose handshake is in cycle k or later is therefore served after the store and sees its bytes. A load on another port accepted before cycle k may reach the bank first, because the store may still be waiting at its skid buffer head behind other ports (One word in consecutive cycles). In the same way, a load or atomic whose response is shown in cycle k won its bank in cycle k-6, and a store on any port whose handshake is in cycle k or later cannot change its data.
 
-The sender must therefore wait for the acknowledgements of its stores wherever another port must see them:
+The sender must therefore wait for responses and acknowledgements wherever accesses on different ports must stay in order:
 
-- before it releases a quad (``ord_release_valid``), so that the next quad at the position sees the quad's stores on any port
-- before a compute barrier, so that the other threads of the workgroup see the stores on any port
-
-The responses of atomics serve the same purpose for atomics.
+- A quad is released (``ord_release_valid``) only after the responses of all its loads and atomics and the acknowledgements of all its stores have been shown. On any port, the next quad at the position then sees the quad's stores and cannot change the data of the quad's loads.
+- A compute barrier is passed only after the responses of all loads and atomics and the acknowledgements of all stores from before the barrier have been shown. On any port, an access from after the barrier then sees the stores from before it and cannot change the data of the loads from before it.
 
 Bank execution
 --------------
@@ -584,8 +583,8 @@ The block checks none of these rules. The testbench asserts the first three on t
 - The sequences of all quads in flight, from check to release, lie within a span below 2^15.
 - Checks of one position and group are sent in sequence order. A check must not be older by sequence than a check at its position and group that has been accepted and not yet released. Only the two checks of one cycle may be in either order, because they are compared with each other. An entry already held never waits for a later check, so a breach lets two quads run together (Checks out of sequence order).
 - A release names the ``grant_id`` of a grant that has been received and not yet released.
-- A quad is released only after the acknowledgements of all its stores, and the responses of all its atomics, have been shown (Store acknowledgement).
-- The sender takes the first cycle in which ``ord_release_ready`` is low as a reset. In that cycle it drops every release that it owes for the grants it has seen up to the cycle before.
+- A quad is released only after the responses of all its loads and atomics and the acknowledgements of all its stores have been shown (Store acknowledgement).
+- The sender is reset with the block, or takes the first cycle in which ``ord_release_ready`` is low as a reset and in that cycle drops every release that it owes for the grants it has seen up to the cycle before (Reset).
 
 Reset
 =====
@@ -599,6 +598,8 @@ When ``rst_n`` is first low in cycle t:
 - The skid buffers and pipelines are emptied, the round-robin pointers return to 0, the split to 0 and all field formats to fp32.
 - The scoreboard is emptied and its count returns to ``SB_DEPTH``. Every outstanding grant, including one shown in cycle t, is void.
 - Memory contents are undefined.
+
+The load-store pipeline and the dispatcher are reset with the block, or take the first cycle with ``ord_release_ready`` low as a reset and stop waiting for the responses and grants of everything they sent up to the cycle before.
 
 When ``rst_n`` is low in cycle -1 and high from cycle 0:
 
@@ -628,6 +629,7 @@ Scan and clock gating
 
 - ``scan_en`` is low in functional mode. In shift mode it is high and ``clk`` runs at 10 ns.
 - While ``scan_en`` is high, every clock gate is open (test enable) and the SRAM write enables are forced off, so a shift never writes the memory.
+- While ``scan_en`` is high the functional inputs are don't-care and the functional outputs are undefined.
 - After a shift the flip-flops hold scan data, so functional traffic must follow a reset.
 - ``scan_in[4b+3:4b]`` and ``scan_out[4b+3:4b]`` are the four chains of bank b, passed straight to it, and bits 39:32 are the top's eight chains. No chain has more than 1,000 flip-flops. The chains are stitched by the flow, and the RTL ties ``scan_out`` low. The scan flip-flop (``SDFH``) has an inverting output, so a chain's polarity depends on the flip-flops along it.
 - Clock gating is not otherwise visible at the ports.
@@ -879,20 +881,22 @@ Sent in one cycle, B and C are compared with each other, C depends on B, and B i
 Store and release of one quad
 -----------------------------
 
-Quad A stores to a word on port s, and quad B, the next at A's position, loads the word on port l after its grant.
+Quad A accesses a word on port a, and quad B, the next at A's position, accesses the word on port b after its grant.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - A's release
-     - B's load
+     - Outcome
    * - after A's store acknowledgement
-     - returns A's data on any port
-   * - after the store's handshake but before its acknowledgement, l equal to s
-     - returns A's data, because one port is served in order
-   * - after the store's handshake but before its acknowledgement, l not equal to s
-     - may reach the bank before A's store and return the old data. The sender rules forbid this
+     - B's load returns A's data on any port
+   * - after the handshake of A's store but before its acknowledgement, b equal to a
+     - B's load returns A's data, because one port is served in order
+   * - after the handshake of A's store but before its acknowledgement, b not equal to a
+     - B's load may reach the bank before A's store and return the old data. The sender rules forbid this
+   * - after the handshake of A's load but before its response, b not equal to a
+     - B's store may reach the bank before A's load, which then returns B's data. The sender rules forbid this
 
 Two checks in one cycle
 -----------------------

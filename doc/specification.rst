@@ -190,7 +190,7 @@ The scoreboard keeps ``SB_DEPTH`` entries, set to 24 (32 planned, 24 to 40 accep
 
 In the compare cycle, each of the two checks is compared with every valid entry and with the other check, so each incoming position bit fans out to every entry's comparator. The match and the hold decision are made in that one cycle. The grant pick reads only the valid and granted flags, the row-empty test and the age matrix, and its result is registered at the scoreboard on the edge that sets the granted flags. The east register then only retimes the grant across the die.
 
-The scoreboard orders grants, not the memory accesses of the granted quads. A quad's store can still wait in its skid buffer behind the other ports (up to 7 cycles with all four on one bank) when the quad is released, and the next quad at the position, granted four cycles after the release, can load the word on a free port and reach the bank first. Every store is therefore acknowledged on its own port, in the response slot a load would use, with zero data and the store's tag. The sender releases a quad only after all its stores are acknowledged, and passes a compute barrier only after the workgroup's stores are acknowledged. A load or atomic accepted in the cycle of an acknowledgement or later, on any port, sees the store. The acknowledgement takes no bank cycle and uses response slots that stores left empty. The rule is in the interface specification, section Store acknowledgement.
+The scoreboard orders grants, not the memory accesses of the granted quads. A quad's store can still wait in its skid buffer behind the other ports (up to 7 cycles with all four on one bank) when the quad is released, and the next quad at the position, granted four cycles after the release, can load the word on a free port and reach the bank first. Every store is therefore acknowledged on its own port, in the response slot a load would use, with zero data and the store's tag. A quad's load can wait in the same way, and the next quad's store on a free port can then reach the bank first and change the data that the load returns. The sender releases a quad only after the responses of all its loads and atomics and the acknowledgements of all its stores have been shown. It passes a compute barrier only after the responses of all loads and atomics and the acknowledgements of all stores from before the barrier have been shown. A load or atomic accepted in the cycle of an acknowledgement or later, on any port, sees the store, and a store accepted in the cycle of a load's response or later cannot change the load's data. The acknowledgement takes no bank cycle and uses response slots that stores left empty. The rule is in the interface specification, section Store acknowledgement.
 
 Two rules keep the tables consistent when a release and a check meet. The new row is masked with the releases applied in the same cycle, because the column clear cannot reach a row that is being written. An entry freed in one cycle is allocatable only from the next. Flow control uses a count of unreserved entries that falls when a check is accepted and rises once for each entry that a release frees, and ``ord_ready`` is high when the count after the edge is at least two. The exact rules are in the interface specification, section Ordering scoreboard.
 
@@ -201,7 +201,7 @@ These points are settled as well:
 - ``grant_id`` and ``grant_tag`` are loaded in every cycle and are meaningful only in a lane whose ``grant_valid`` is high.
 - Equal sequences are not dependencies, so two quads of one position and group with one sequence can be granted together.
 - The sender sends the checks of one position and group in sequence order (the two checks of one cycle may come in either order). Only the new entry's row is written, so an entry already held never waits for a later check.
-- The dispatcher takes the first cycle with ``ord_release_ready`` low as the reset, and in that cycle drops every release it owes for grants seen up to the cycle before. The scoreboard cannot tell a stale release from a good one, so this is the sender's duty. Without it two quads at one position can run together (counterexample O4).
+- The dispatcher is reset with the block, or takes the first cycle with ``ord_release_ready`` low as a reset and in that cycle drops every release it owes for grants seen up to the cycle before. The scoreboard cannot tell a stale release from a good one, so this is the sender's duty. Without it two quads at one position can run together (counterexample O4).
 
 Clocks, reset and test
 ======================
@@ -876,7 +876,7 @@ The models leave out these points:
 - Release ids of ``SB_DEPTH`` or more, releases of entries that the dispatcher does not hold, and a release in the same cycle as its ``grant_valid``.
 - Position and tag widths, configuration packets and depths of 24 to 40. The rules depend on the depth only through the ready threshold of two.
 - In the bank, byte values above 1 (three values reached 99 million states in 10 minutes without finishing), every atomic except add, the conversions (a formatted store is a masked store there), the other lanes and ports, arbitration, reset and the write-enable forcing in scan.
-- Memory accesses of granted quads. The ordering model has no memory and the bank model no ports, so the rule that a quad is released only after its stores are acknowledged is covered by the ``ordering`` run alone.
+- Memory accesses of granted quads. The ordering model has no memory and the bank model no ports, so the rule that a quad is released only after its loads, stores and atomics have been answered is covered for stores by the ``ordering`` run alone, and for loads by no run.
 
 .. list-table::
    :header-rows: 1
