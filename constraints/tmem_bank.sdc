@@ -46,11 +46,11 @@ if {$mode eq "shift"} {
       lappend scan_enables $pin
     }
   }
-  if {[llength $scan_enables] == 0} {
-    error "tmem_bank.sdc: shift mode finds no scan flop"
+  # A netlist from before scan insertion has no scan flop and is timed with scan_en free.
+  if {[llength $scan_enables]} {
+    # The scan flops' SE pins are held at 1 in shift mode.
+    set_case_analysis 1 $scan_enables
   }
-  # The scan flops' SE pins are held at 1 in shift mode.
-  set_case_analysis 1 $scan_enables
 }
 
 # DERATES
