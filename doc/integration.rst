@@ -4,7 +4,7 @@ Ruian-TMEM integration notes
 
 Ruian-TMEM (``tmem``) is a hard block of one shader core, placed with the load-store pipeline and the fragment dispatcher on its west edge and the register file and the dispatcher's grant input on its east edge. It holds eight hardened bank partitions (``tmem_bank``) and runs on one clock, ``clk``, at 900 MHz in ASAP7 with RVT and LVT cells only. The behaviour at the ports is defined in the Ruian-TMEM interface specification. These notes give what the chip needs to place, clock, reset, test, constrain and supply the block.
 
-Release 1.3 is signed off from one ``make signoff SIGNOFF_RECORD=1`` on a clean clone of commit 358c265 (flow of commit 52cdf20), started from an empty build folder. That one command built bank run r17 and top run t17, repaired the top with two rounds of its timing ECO, and ran both sign-off runs and the project's checks. Both sign-off runs ended in SIGNOFF PASS (bank 28 passed, top 29 passed), and every project check passed. t17 repeats top run t16 of release 1.2 (commit 4a0b833) in every figure, and r17 repeats bank run r16. Each figure below names the run that gave it. A few were only measured on older runs, and those keep their run's name with the reason they still hold. The run table in ``runs/`` lists every run.
+Release 1.4 is signed off from one ``make signoff SIGNOFF_RECORD=1`` on a clean clone of commit 9619a56, started from an empty build folder. It is release 1.3 with its shift-mode constraints mended (section Port budgets and timing views) and the interface rules of the current Ruian-TMEM interface specification. The command built bank run r19 and top run t19; it was stopped for time after the top's GDS and resumed in the same build folder from the top's timing ECO, whose two rounds, both sign-off runs and the project's checks then ran as ``make signoff`` orders them. Both sign-off runs ended in SIGNOFF PASS in both modes (bank 27 passed with the lock run apart, top 29 passed), ``signoff run --release`` passed at both levels, and every project check passed. The RTL and flow are release 1.3's, and t19 and r19 repeat its runs t17 and r17 in every figure that the sign-off runs record except the count of timed endpoints, which the mended shift mode raises, and in every flow, ECO and project-check figure compared. Each figure below names the run that gave it; figures named t17 or r17 were read on those runs, and t19 and r19 repeat them where they were compared. The run table in ``runs/`` lists every run.
 
 Neighbours
 ==========
@@ -211,12 +211,12 @@ Timing at these budgets, from the whole sign-off run of each level:
 .. table::
 
    ==========================  ====================  ==========================================
-   Figure                      bank r17              top t17
+   Figure                      bank r19              top t19
    ==========================  ====================  ==========================================
    setup, ``func``, SS         +83.7 ps              +5.2 ps
    setup, ``func``, TT         +182.4 ps             +146.1 ps
    setup, ``func``, FF         +223.9 ps             +210.7 ps
-   setup, ``shift``, SS        +3,213.5 ps           +4,498.2 ps
+   setup, ``shift``, SS        +3,213.5 ps           +3,435.9 ps
    hold, SS                    +39.3 ps              +25.7 ps
    hold, TT                    +24.1 ps              +15.0 ps
    hold, FF                    +13.5 ps              +8.8 ps
@@ -225,15 +225,15 @@ Timing at these budgets, from the whole sign-off run of each level:
    slew at SS (limit 0.32 ns)  passes, worst 0.224   passes, worst 0.298
    ==========================  ====================  ==========================================
 
-Setup and hold pass in both modes at every corner at both levels, and the hold figures are those of both ``func`` and ``shift``.
+Setup and hold pass in both modes at every corner at both levels, and the hold figures are those of both ``func`` and ``shift``. The top's worst shift setup path is ``scan_en`` into the SE pin of the clock gate ``u_ret_xbar/gen_port[2].u_response_gate/u_icg_part3``; ``scan_en`` reaches every clock gate's SE pin and every scan flop's SE pin, and is timed at the shift budgets like any other input.
 
 The block's limiting path is an input. In t17, as in t16, the worst setup path at SS (+5.2 ps in sign-off) starts at ``req_op[8]`` (500 ps input delay) and runs through a hold buffer, the port buffer and the request decode into the enable of the clock gate ``u_req_xbar/gen_port[2].gen_slot[0].u_entry_gate/u_icg``. That is a clock-gating check, timed at the gate's own clock pin, and the gate's clock arrives early: 567 ps at SS against 728 ps at the port reference register, which stands at the registers' mean. The gate therefore loses about 160 ps of the input's budget, and what is left after its own setup time (55.3 ps) and the uncertainty is +5.18 ps. The next paths are the same gate's other parts (``u_icg_part4`` +7.61 ps, ``u_icg_part5`` +8.56 ps, ``u_icg_part3`` +10.58 ps) and ``u_order_sb/ready_q`` from ``ord_valid[1]`` (+9.25 ps, its clock at 632 ps). An integration that delivers ``req_*`` later than the budget, or drives them with a weaker cell than ``BUFx4_ASAP7_75t_R``, meets this path first. These figures were measured on t17's final database with its SPEF at SS in ``func``, with the kit's SS Liberty views, the macro's view, bank r17's slow view and the SDC above with propagated clocks.
 
 Before its ECO, the flow's final report of t17 read setup -18.50 ps and hold -20.71 ps at SS and hold -15.61 ps at FF. Round one of the ECO split four clock leaves and added 40 slew buffers and 503 hold buffers, and round two added 6 slew buffers and 24 hold buffers, all inside the block. The port budgets stayed as above.
 
-Flat timing of t17 with r17 (``scripts/flat_timing.sh``) passes at SS and FF in both modes: setup +3.5 ps and hold +25.7 ps at SS in ``func`` (setup +3,440.6 ps in ``shift``), and hold +8.8 ps at FF in both modes. The worst flat setup path crosses into a bank (``u_req_xbar/bank_req_data[487]`` into ``u_bank_3/g_lane[3].a2_value[7]``), which the top's own timing sees only through the bank's view. Inside the banks flat timing equals the bank alone. The flat sessions also count pins over the Liberty slew limit (637 at SS, 482 at FF), where the sign-off runs of both levels, which time each bank through its view, find none. These pins were not looked into.
+Flat timing of t19 with r19 (``scripts/flat_timing.sh``) passes at SS and FF in both modes: setup +3.5 ps and hold +25.7 ps at SS in ``func`` (setup +3,443.9 ps in ``shift``), and hold +8.8 ps at FF in both modes. The worst flat setup path crosses into a bank (``u_req_xbar/bank_req_data[487]`` into ``u_bank_3/g_lane[3].a2_value[7]``), which the top's own timing sees only through the bank's view. Inside the banks flat timing equals the bank alone. The flat sessions of t17 also counted pins over the Liberty slew limit (637 at SS, 482 at FF), where the sign-off runs of both levels, which time each bank through its view, find none. These pins were not looked into.
 
-The hand-off views of both levels are built by ``make handoff`` into ``build/handoff/tmem/`` and ``build/handoff/tmem_bank/``, with a manifest (``build/handoff/manifest.tsv``). The release set is written from the final databases of t17 and r17 (``HANDOFF_RUN=t17``, ``HANDOFF_BANK_RUN=r17``).
+The hand-off views of both levels are built by ``make handoff`` into ``build/handoff/tmem/`` and ``build/handoff/tmem_bank/``, with a manifest (``build/handoff/manifest.tsv``). The release set is written from the final databases of t19 and r19 (``HANDOFF_RUN=t19``, ``HANDOFF_BANK_RUN=r19``). ``make handoff`` times every shift SDC it writes with ``scripts/shift_clocks.tcl`` at its corner, and on this set all six pass: every register and macro clock pin has a clock and every data pin a setup and a hold check. The shift SDCs hold the SE pins of the top's 5,566 own scan flops, and of the bank's 955, at 1.
 
 ``make handoff-boundary`` times the top's Liberty view as a black box with the ``func`` port budgets against the full layout and fails when a port group differs from it by more than 5 ps. The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that wrote them. The top's views are therefore written with the slew that the SDC's driver, ``BUFx4_ASAP7_75t_R``, gives each input. On ``clk``, which drives the trunk's first ``BUFx12``, that is about 55 ps rising at SS in t17.
 
@@ -244,7 +244,7 @@ The top's input setup and hold checks are measured behind the same drivers, in a
 
 The next level adds its own drivers' delays into the view's pins on both sides. What remains is the difference between a driver into the view's lumped pin capacitance and into the routed net, which was 3.0 ps optimistic on ``req_op[4]`` at SS when it was measured on top run t13f's set. On bank run r17 the same method puts every input group of the bank's views within 1.3 ps of the full layout at SS and FF. The bank's views that the top's flow reads are still written with ideal input edges, and their content is unchanged.
 
-On the release set of t17 and r17, 35 of 36 port groups are within 5 ps of the full layout. At SS every group is within 4.2 ps, and input setup of ``req`` reads 0.5 ps pessimistic. At FF input setup of ``req`` reads 6.3 ps optimistic in the view on ``req_valid[1]`` (**open**), whose first net of 16.47 fF the view carries only as a lumped pin load, so the wire's own delay behind the pin is missing from the view; an integration should allow 6.3 ps of input setup margin on ``req_*`` at FF until the checks are counted from the driver's delay into the lumped load. Every other group at FF is within 3.8 ps. An integration that drives the top's inputs with another cell moves the first stage's delay by the difference in slew, which the views do not follow. Shift mode, TT and the LEF abstracts were not compared.
+On the release set of t19 and r19, as on t17 and r17's, 35 of 36 port groups are within 5 ps of the full layout, with the same figure for every group. At SS every group is within 4.2 ps, and input setup of ``req`` reads 0.5 ps pessimistic. At FF input setup of ``req`` reads 6.3 ps optimistic in the view on ``req_valid[1]`` (**open**), whose first net of 16.47 fF the view carries only as a lumped pin load, so the wire's own delay behind the pin is missing from the view; an integration should allow 6.3 ps of input setup margin on ``req_*`` at FF until the checks are counted from the driver's delay into the lumped load. Every other group at FF is within 3.8 ps. An integration that drives the top's inputs with another cell moves the first stage's delay by the difference in slew, which the views do not follow. Shift mode, TT and the LEF abstracts were not compared.
 
 .. table::
 
@@ -380,7 +380,9 @@ Every view is rebuilt from a clean checkout with the tools listed in the README.
 
 ``make signoff`` runs its steps as a dependency graph, each with a fixed thread count, so that the steps running together stay within the machine's 15 cores (``flow/signoff.mk``). After the clean step it builds the platform and the bank to GDS on 4 threads, because the bank's layout changes with the thread count, and then the bank's views. ``BANK_ECO=1`` runs the bank's timing ECO between the two. The top then runs to global route on 10 threads beside the bank's sign-off run (``-j 4``), and its detailed route to GDS runs alone on 14 threads once the bank's run has ended, followed by two rounds of the top's timing ECO on 14 threads (``TOP_ECO=1``, ``TOP_ECO_ROUNDS=2``). After the ECO, the top's sign-off run (``-j 8``) runs beside the project's checks and the flat timing, on 2 threads each. A failing step stops no other step.
 
-The release run of t17 and r17 took 4 h 9 min (14,981 s) on a machine with 15 cores and 47 GB, within the five hours it should take. t16 took 3 h 41 min, and t17's longer time comes from the top's detailed route and ECO, which gave the same figures more slowly. Its steps took these times (``build/signoff/summary.txt``):
+The release run of release 1.4, t19 and r19, ran on a machine with 15 cores and 47 GB that ran each step 1.8 to 2.4 times slower than the one of t17. Its steps took 8 h 13 min, over the five hours the run should take: bank to GDS 54.4 min, top to global route 77.1 min, detailed route to GDS 111.8 min, the ECO's two rounds 186.5 min, the project checks 30.3 min and flat timing 15.8 min beside the top's sign-off run of 61.6 min (``runs/top_t19.rst``). It was stopped after the top's GDS and resumed from the ECO in the same build folder, so it did not run as one command.
+
+The release run of release 1.3, t17 and r17, took 4 h 9 min (14,981 s) on a machine with 15 cores and 47 GB, within the five hours it should take. t16 took 3 h 41 min, and t17's longer time comes from the top's detailed route and ECO, which gave the same figures more slowly. Its steps took these times (``build/signoff/summary.txt``):
 
 .. table::
 

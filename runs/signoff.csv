@@ -19,7 +19,7 @@ tmem,period_ns,1.111
 tmem,power_mw,279.126
 tmem,setup_slack_ns,0.005183
 tmem,synth_cells,29176
-tmem,timed_endpoints,26402
+tmem,timed_endpoints,26529
 tmem,wire_length_um,995196
 tmem_bank,bench_access_rate,4
 tmem_bank,bench_load_latency,7
@@ -39,5 +39,5 @@ tmem_bank,period_ns,1.111
 tmem_bank,power_mw,31.5585
 tmem_bank,setup_slack_ns,0.083717
 tmem_bank,synth_cells,11603
-tmem_bank,timed_endpoints,5304
+tmem_bank,timed_endpoints,5343
 tmem_bank,wire_length_um,57974.8

@@ -97,3 +97,9 @@ tmem,t17,grt,0.020,,0.010,0,,,38913,"10 threads, 35.0 min; no overflow, 21.46% o
 tmem,t17,route,,,,,0,,,"14 threads: flow's final setup -18.50 ps SS, hold -20.71 ps SS, -15.61 ps FF, as t16; 63.2 min to GDS"
 tmem,t17,eco,,,,,0,,,"two ECO rounds, 99.4 min, no DRT-1231; round two routed 683 / 248 / 2 / 0; final setup +12.6 ps SS, hold +7.9 ps FF, as t16"
 tmem,t17,final,0.005,,0.009,,0,,39492,"release 1.3: whole sign-off run SIGNOFF PASS (29 passed, recorded): setup +5.2 ps SS, hold +8.8 ps FF; clock slew 49.4 ps TT; port skew 17.1 ps; spread 55.3 ps SS, 43.9 ps FF; flat timing passes; IR 1.93% VDD, 1.73% VSS; 279.1 mW; make signoff 4 h 9 min; hand-off set written from this database"
+tmem_bank,r19,final,0.084,,0.013,,0,,13423,"release 1.4: make signoff SIGNOFF_RECORD=1 of 9619a56 (release 1.3 with the mended shift-mode SDCs) from an empty build folder, 4 threads, 54.4 min to GDS on a machine 2.1 times slower than r17's; whole sign-off run SIGNOFF PASS (27 passed, recorded; lock not applicable without the lock folder), --release SIGNOFF PASS (29 passed); shift setup +3,213.5 ps SS, shift hold as func; every recorded figure equals r17 but timed_endpoints (5,343 for 5,304)"
+tmem,t19,grt,0.020,,0.010,0,,,,"10 threads, 77.1 min; no overflow, 21.46% of resources used; figures after the repair at global route, as t17"
+tmem,t19,route,,,,,0,,,"14 threads: flow's final setup -18.50 ps SS, hold -20.71 ps SS, -15.61 ps FF, as t17; 111.8 min to GDS (detailed route 96.4 min, 13824 / 1487 / 1055 / 38 / 6 / 5 / 4 / 4 / 0, peak 34.7 GB); make signoff stopped here for time and resumed in the same build from the ECO step"
+tmem,t19,pre-eco,-0.019,,-0.014,,0,,,"before any ECO, checks by hand: sign-off SIGNOFF FAIL (26 passed; slack, clocks, electrical, record); setup -18.5 ps SS; hold -10.1 ps FF, shift hold as func over 12,706 endpoints; shift_clocks passes at both levels; DRC passes on 212 of 1,058 windows"
+tmem,t19,eco,,,,,0,,,"two ECO rounds, 186.5 min on 14 threads, no DRT-1231; round one 1,458 nets routed 3280 / 1541 / 20 / 2 / 2 / 0, round two 303 nets 683 / 248 / 2 / 0; final setup +12.6 ps SS, hold +7.9 ps FF, as t17"
+tmem,t19,final,0.005,,0.009,,0,,39492,"release 1.4: whole sign-off run SIGNOFF PASS (29 passed, recorded), --release SIGNOFF PASS (30 passed); setup +5.2 ps SS, hold +8.8 ps FF in both modes; shift setup +3,435.9 ps SS; 26,529 endpoints timed (26,402 in t17); every other recorded figure equals t17; every project check passes; make signoff steps 8 h 13 min on the slower machine; hand-off set of 36 files written"

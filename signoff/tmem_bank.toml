@@ -11,7 +11,7 @@ gds = "build/tmem_bank/results/asap7/tmem_bank/base/6_final.gds"
 name = "func"
 sdc = ["constraints/tmem_bank.sdc"]
 
-# Scan shift at 100 MHz, scan_en held high in the SDC
+# Scan shift at 100 MHz, the scan flops' SE pins held high in the SDC and scan_en left free
 [[mode]]
 name = "shift"
 sdc = ["constraints/tmem_bank.sdc"]
