@@ -6,7 +6,7 @@ Ruian-TMEM (``tmem``) is a hard block of one shader core, placed with the load-s
 
 Release 1.4 is signed off from one ``make signoff SIGNOFF_RECORD=1`` on a clean clone of commit 9619a56, started from an empty build folder. It is release 1.3 with its shift-mode constraints mended (section Port budgets and timing views) and the interface rules of the current Ruian-TMEM interface specification. The command built bank run r19 and top run t19; it was stopped for time after the top's GDS and resumed in the same build folder from the top's timing ECO, whose two rounds, both sign-off runs and the project's checks then ran as ``make signoff`` orders them. Both sign-off runs ended in SIGNOFF PASS in both modes (bank 27 passed with the lock run apart, top 29 passed), ``signoff run --release`` passed at both levels, and every project check passed. The RTL and flow are release 1.3's, and t19 and r19 repeat its runs t17 and r17 in every figure that the sign-off runs record except the count of timed endpoints, which the mended shift mode raises, and in every flow, ECO and project-check figure compared. Each figure below names the run that gave it; figures named t17 or r17 were read on those runs, and t19 and r19 repeat them where they were compared. The run table in ``runs/`` lists every run.
 
-These notes describe release 1.4, whose scoreboard has 24 entries (commit 9b8b198, branch ``release-1.4``). The main line now carries a derivative with 40 entries on a 483.84 x 241.92 um die, which is not signed off. Its ports and their budgets are the same, and only its outline, its size and the use of ``grant_id[5]`` and ``grant_id[11]`` differ.
+These notes describe release 1.4, whose scoreboard has 24 entries (commit d5184c9, the second parent of the main line's merge 0f77d15). The main line now carries a derivative with 40 entries on a 483.84 x 241.92 um die, which is not signed off. Its ports and their budgets are the same, and only its outline, its size and the use of ``grant_id[5]`` and ``grant_id[11]`` differ.
 
 Neighbours
 ==========

@@ -2,7 +2,7 @@ Run t19: the release run of release 1.4
 =======================================
 
 Run t19 with bank run r19 is ``make signoff SIGNOFF_RECORD=1`` on a clean
-clone of commit 9619a56 (branch ``release-1.4``) with an empty build folder.
+clone of commit 9619a56 (release 1.4's line, the parent of commit d5184c9) with an empty build folder.
 That commit is release 1.3 with the shift-mode constraints mended and the
 interface rules stated. No RTL or flow file differs from release 1.3, and the
 flow reads the SDCs in its own mode, whose lines did not change.

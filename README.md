@@ -4,7 +4,7 @@ Ruian-TMEM is the tile memory and raster-order scoreboard of a mobile GPU shader
 
 ![Floorplan of the 40-entry top, run t18: banks, fences, regions and pin groups, drawn from its global-route database](runs/tmem_plan_t18.png)
 
-Release 1.4 is the signed-off release. Its scoreboard has 24 entries, and it is built from commit 9b8b198 (branch `release-1.4`): a clone of that commit, then `make signoff`, rebuilds it with the RTL and flow of runs t19 and r19, which are those of release 1.3 (commit c96f7f1, tag `release-1.3`). Main holds the 40-entry derivative, the accepted depth nearest the planned size of about 200,000 cells. Its RTL is frozen at 40 entries with a 483.84 x 241.92 um die, and its first full pass (runs t18 and r18, commit d3b98fe) is **not signed off**. What it leaves open is listed under Status.
+Release 1.4 is the signed-off release. Its scoreboard has 24 entries, and it is built from commit d5184c9, which main's history holds as the second parent of merge 0f77d15 (`git checkout -b release-1.4 d5184c9` names it): a clone at that commit, then `make signoff`, rebuilds it with the RTL and flow of runs t19 and r19, which are those of release 1.3 (commit c96f7f1, on main). Main holds the 40-entry derivative, the accepted depth nearest the planned size of about 200,000 cells. Its RTL is frozen at 40 entries with a 483.84 x 241.92 um die, and its first full pass (runs t18 and r18, commit d3b98fe) is **not signed off**. What it leaves open is listed under Status.
 
 Release 1.4 differs from release 1.3 only in its shift-mode constraints, their check and the interface rules of the current interface specification. Its hand-off set replaces release 1.3's, whose shift-mode SDCs leave every register behind a clock gate untimed (below).
 
@@ -77,7 +77,7 @@ Run t17 repeats t16 in every stage and sign-off figure, as did a repeat of the r
 
 ## Status
 
-Release 1.4 (24 entries, commit 9b8b198): both levels are signed off in both modes from one `make signoff` (runs t19 and r19, stopped after the top's GDS for time and resumed from its ECO in the same build), and its hand-off set, run records and `runs/signoff.csv` name those runs. Its outlines are those of release 1.3: an 82.89 x 61.56 um bank (80.73 x 57.24 um core) and a 451.98 x 225.99 um top.
+Release 1.4 (24 entries, commit d5184c9): both levels are signed off in both modes from one `make signoff` (runs t19 and r19, stopped after the top's GDS for time and resumed from its ECO in the same build), and its hand-off set, run records and `runs/signoff.csv` name those runs. Its outlines are those of release 1.3: an 82.89 x 61.56 um bank (80.73 x 57.24 um core) and a 451.98 x 225.99 um top.
 
 Main (40 entries): the RTL is frozen at 40 entries with a 483.84 x 241.92 um top die (specification, section RTL freeze at 40 entries), and the bank is as released. The bench passes at 24, 32 and 40 entries with 4 accesses and 2 checks per cycle, loads at 7 cycles and grants at 4, and the frozen RTL places at -3.3 ps at SS after the flow's setup repair (placement trial d40d, within 5% of the period). The first full pass, run t18 with bank run r18, is described in `runs/top_t18.rst`. What is open on main:
 
