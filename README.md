@@ -101,7 +101,7 @@ The project needs these tools on the PATH: the `signoff` sign-off command, OpenR
 
 From a fresh clone, in this order:
 
-1. `make ci` runs the test command (22 min 20 s on a clean clone of commit eace853 with an empty HOME, on 8 cores beside another CI run, on a machine about twice as slow as t17's) and builds the platform on the way.
+1. `make ci` runs the test command (22 min 57 s on a clean clone of commit cdace56 with an empty HOME, on 8 cores beside another CI run, on a machine about twice as slow as t17's) and builds the platform on the way.
 2. `make signoff` rebuilds both levels from an empty build folder, repairs the top's last timing misses with two rounds of its ECO and runs every sign-off step (4 h 9 min in run t17 and 8 h 13 min in run t19 on a slower machine at 24 entries, see below; at 40 entries run t18 reached GDS in 4 h 46 min before the ECO). `build/` may be a link to a larger disk.
 3. `make handoff HANDOFF_RUN=t19 HANDOFF_BANK_RUN=r19` writes the views for chip integration from the final databases that `make signoff` left, and fails unless every shift SDC it writes passes `scripts/shift_clocks.tcl` (the release's runs are t19 and r19; `TOP_VARIANT` stays at its default, `base`, since the ECO rounds of `make signoff` write the top's final database there), and `make handoff-boundary` compares the top's view with the full layout.
 4. `make model` checks the protocol models (needs rumur), and `make formal` proves the bank equal with and without each mutant in `formal/mutants/` (about 15 minutes a proof on one core; `make formal-selftest` shows the proof failing on the observable mutants in `tests/cases/`).
@@ -149,7 +149,7 @@ Release 1.4's run of `make signoff SIGNOFF_RECORD=1` on a clean clone of commit 
 
 `make handoff` writes the views that chip integration receives, for the bank and the top, from each level's final database, whose database, SPEF and GDS are copied first. Under `build/handoff/LEVEL/` it writes the GDS (the top's holds the eight banks), an abstract LEF, Liberty views at SS, TT and FF with a `_min` view of each for hold (read with `read_liberty -max` and `-min`), the netlist with and without fill, tap and decap cells, the SPEF (one extraction rule set serves all three corners), and the SDC of each mode at each corner. `build/handoff/manifest.tsv` lists every file with its level, kind, run, commit and sha256; `HANDOFF_RUN` and `HANDOFF_BANK_RUN` name the runs. The target fails on a missing or empty input or view (`make handoff-selftest`). `make handoff-boundary` times the top's view as a black box with the func-mode port budgets and fails when a port group differs from the full layout by more than 5 ps (`make handoff-boundary-selftest`, `runs/handoff_boundary.rst`). The view's arcs and checks are tables of the output load only, so they keep the input slews of the session that writes them. The top's views are therefore written with the slew that the SDC's driver (`BUFx4_ASAP7_75t_R`) gives each input, and their input checks are measured behind those drivers, both in a session of their own before the Liberty session; an integration that drives the top otherwise should expect its boundary to move by the change in the first stage's delay. On release 1.4's set of t19 and r19 (36 files in 36 min, three sessions side by side, on the slower machine) every shift SDC passes `scripts/shift_clocks.tcl`, and the comparison is that of release 1.3's set of t17 and r17 line for line: 35 of 36 port groups are within 5 ps; input setup of `req` at SS, 5.4 ps pessimistic on t13f's set, reads 0.5 ps, and input setup of `req` at FF reads 6.3 ps optimistic on `req_valid[1]` (**open**, `signoff/pending`, `runs/handoff_boundary.rst`).
 
-`.ci/run` runs `make ci` on a clean checkout; on a clean clone of commit eace853 with an empty HOME it took 22 min 20 s on 8 cores beside a CI run of branch `release-1.4` and passed. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
+`.ci/run` runs `make ci` on a clean checkout; on a clean clone of commit cdace56 with an empty HOME it took 22 min 57 s on 8 cores and passed, beside a CI run of release 1.4's commit d5184c9 on 8 more, which passed in 15 min 44 s. In CI the top's early sign-off runs without the bank's Liberty views, which only the bank's routed database gives, so paths into and out of the banks are judged there only in the full runs.
 
 ## Layout of the repository
 
